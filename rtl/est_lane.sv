@@ -1,0 +1,140 @@
+// Estimator lane
+
+module est_lane #(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               est_enable,
+
+  // Reference request
+  input  logic signed [13:0] index_base,
+  input  logic [1:0]         band,
+  input  logic               read_enable,
+  output logic [7:0]         lane_addr,
+  output logic [1:0]         lane_bank,
+  output logic               lane_valid,
+
+  // Return register of the crossbar
+  input  logic [63:0]        ret_ref_data,
+  input  logic [3:0]         ret_ref_valid,
+  input  logic [1:0]         ret_lane_bank,
+
+  // Multiply and accumulate
+  input  logic [31:0]        word,
+  input  logic               acc_enable,
+  input  logic               acc_first,
+  input  logic               acc_last,
+  output logic signed [15:0] operand,
+  output logic signed [31:0] product_i,
+  output logic signed [31:0] product_q,
+  output logic signed [34:0] sum_i,
+  output logic signed [34:0] sum_q,
+  output logic signed [15:0] score_i,
+  output logic signed [15:0] score_q
+);
+
+  localparam logic signed [13:0] STEP_NARROW = 14'(LANE);
+  localparam logic signed [13:0] STEP_WIDE = 14'(10 * LANE);
+
+  logic               lane_clk;
+  logic signed [13:0] index;
+  logic signed [34:0] next_i;
+  logic signed [34:0] next_q;
+  logic signed [23:0] high_i;
+  logic signed [23:0] high_q;
+  logic signed [24:0] low_i;
+  logic signed [24:0] low_q;
+  logic               hold_load;
+
+  clk_gate u_clk_gate (
+    .clk(clk),
+    .enable(est_enable),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  // Index, bank and word address of this lane's candidate
+  assign index = index_base - (band == 2'd2 ? STEP_WIDE : STEP_NARROW);
+  assign lane_valid = read_enable && index >= 14'sd0 && index <= 14'sd256;
+
+  always_comb begin
+    if (band == 2'd2) begin
+      lane_bank = index[2:1];
+      lane_addr = 8'd130 + {1'b0, index[8:3], index[0]};
+    end else begin
+      lane_bank = index[1:0];
+      lane_addr = (band == 2'd1 ? 8'd65 : 8'd0) + {1'b0, index[8:2]};
+    end
+  end
+
+  // Operand register after the bank select
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand <= 16'sd0;
+    end else if (ret_ref_valid[ret_lane_bank]) begin
+      operand <= ret_ref_data[16 * ret_lane_bank +: 16];
+    end else begin
+      operand <= 16'sd0;
+    end
+  end
+
+  // Split each product by operand byte so that a multiply fits in one cycle without Booth encoding
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_i <= 24'sd0;
+      high_q <= 24'sd0;
+      low_i <= 25'sd0;
+      low_q <= 25'sd0;
+    end else begin
+      high_i <= $signed(word[31:16]) * $signed(operand[15:8]);
+      high_q <= $signed(word[15:0]) * $signed(operand[15:8]);
+      low_i <= $signed(word[31:16]) * $signed({1'b0, operand[7:0]});
+      low_q <= $signed(word[15:0]) * $signed({1'b0, operand[7:0]});
+    end
+  end
+
+  assign product_i = 32'({high_i, 8'd0}) + 32'(low_i);
+  assign product_q = 32'({high_q, 8'd0}) + 32'(low_q);
+
+  // Sums over the taps of a band
+  assign next_i = (acc_first ? 35'sd0 : sum_i) + 35'($signed({high_i, 8'd0})) + 35'(low_i);
+  assign next_q = (acc_first ? 35'sd0 : sum_q) + 35'($signed({high_q, 8'd0})) + 35'(low_q);
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= 35'sd0;
+      sum_q <= 35'sd0;
+    end else if (acc_enable) begin
+      sum_i <= next_i;
+      sum_q <= next_q;
+    end
+  end
+
+  // Keep the scaled sums of the finished band for the score
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_load <= 1'b0;
+      score_i <= 16'sd0;
+      score_q <= 16'sd0;
+    end else begin
+      hold_load <= acc_enable && acc_last;
+      if (hold_load) begin
+        score_i <= saturate(sum_i[34:16]);
+        score_q <= saturate(sum_q[34:16]);
+      end
+    end
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -19'sd32768) begin
+      return -16'sd32768;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule
