@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work against concrete cases: ordinary operation, limits and
+errors, mode changes, and the budgets across boundaries and corners. A second review added rows
+23 to 28. Each row gives the failing case, its severity (S is serious), the fix that the
+specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 36 26
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - 1
+     - Marks are 135,036 cycles apart, so against a free-running divide-by-2 the mark's parity is
+       random, and in half the power-ups the first byte would leave at 24,001
+     - S
+     - One divider flop reset only by ``rst_n``. The synchronized mark is the first launch-phase
+       edge at or after the pop
+     - ``workload`` (epoch latency 24,000 at every mark, random clock phase, every byte on a falling
+       edge of ``clk_rec``)
+   * - 2
+     - No code or carrier phase was captured at the mark, so the records could not be corrected
+     - S
+     - Snapshot of code count, fraction, carrier cycles and phase at the marked sample
+     - ``workload`` (record bytes against the model)
+   * - 3
+     - One delay index for all bands places an L5 reflection ten times too close
+     - S
+     - Grid of 1/64 L1 chip, L5 index moves 10 per step, L5 interleaved by pairs
+     - ``workload`` (a reflection outside the L5 table), ``host`` (grid edges of every band)
+   * - 4
+     - A sign flip at the code period start inside an epoch cancels the dumped shape
+     - S
+     - Before and after parts per tap, combined with a host or automatic sign at the mark
+     - ``workload`` (an L5 channel whose sign flips at mid-epoch)
+   * - 5
+     - A 702.83 um shape bank with halos does not fit half of a 1,360 um core
+     - S
+     - Columns set by the macros, west about 780 um, east at least 620 um with a corridor
+     - Flow floorplan check (``scripts/check_floorplan.py``)
+   * - 6
+     - 10 pF board loads exceed the output pads' Liberty limit, and the record bus allows only
+       about 1.7 ns of data-to-clock skew
+     - S
+     - Pad outside pins listed as macro pins. Record data and ``clk_rec`` launched from one
+       ``clk_core`` branch, ``rec_epoch_irq`` retimed to the same edges
+     - Sign-off timing at slow and fast with 10 pF (not yet run; see the README)
+   * - 7
+     - Resetting one side of the FIFO replays old samples and marks
+     - S
+     - FIFO reset as a unit, writer held, reader discards words to the next mark, first epoch
+       flagged, reset bits cleared on acknowledgement
+     - ``resets``, ``reset_sweep``
+   * - 8
+     - A core clock 20 ppm slow overflows the FIFO in about 9 ms
+     - S
+     - Samples processed when popped, sticky overflow and underflow flags
+     - ``ppm`` (50 ppm fast: no loss, 50 ppm slow: overflow flagged)
+   * - 9
+     - The first SPI bits after power-up are lost, and an ``rst_n`` pulse mid-frame decodes the rest
+       as a new command
+     - S
+     - SPI reset by ``rst_n`` or ``spi_cs_n`` high, frame ignored after ``rst_n`` until
+       ``spi_cs_n`` has been high
+     - ``spi``, ``resets``
+   * - 10
+     - In scan shift a chain that sets a reset bit clears the datapath, and ``spi_cs_n`` resets the
+       SPI flops
+     - S
+     - In test mode every asynchronous reset comes from the ``rst_n`` pad, reset bits and framing
+       gated off
+     - Scan shift simulation (not yet written; chains are not stitched)
+   * - 11
+     - Host table writes overlap fits, and a window write mid-search breaks the loop bound
+     - S
+     - Posted requests granted while the estimator is idle, busy bit, shadowed and clamped windows
+     - ``host``
+   * - 12
+     - Rates in separate frames mix at a mark, and a tap offset change reaches shapes measured
+       with the old one
+     - 
+     - Shadow set with a commit bit. The fit and record of an epoch use the settings active during it
+     - ``settings`` (commit at mark -1, 0, +1), ``workload`` (offset change in epoch 1)
+   * - 13
+     - A fit's first shape read can meet the dump write on the same word
+     - 
+     - First shape read after the last dump write, wrapper assertion on the two-port macro
+     - ``workload``, ``host`` (shape read posted at the mark)
+   * - 14
+     - An SPI memory read needs 9 to 10 core cycles, but the first data bit is due 50 ns after the
+       address
+     - 
+     - Dummy byte in read frames
+     - ``host`` (memory reads at 10 MHz)
+   * - 15
+     - A glitch, held or missing mark drops records or dumps twice
+     - 
+     - Rising edge, least spacing, watchdog, saturating accumulators
+     - ``marks``
+   * - 16
+     - An index outside the table wraps into another band, and a zero residual gives 0/0
+     - 
+     - Out-of-table reads give zero, address 65 x band, lowest delay wins ties, zero denominator
+       gives zero
+     - ``fit``, ``workload``
+   * - 17
+     - Eight dump writes cannot finish before the accumulators restart three cycles later
+     - 
+     - Holding registers, counted in the size
+     - First synthesis (``runs/``)
+   * - 18
+     - The fit budget left out loading shapes and clearing models
+     - 
+     - 130 cycles added, budget 4,762 at planned windows, at most 5,338 at the clamps
+     - ``fit`` (largest windows), ``workload`` (``fit_cycles``)
+   * - 19
+     - CORDIC pre-rotation of -32,768 and the 1.6468 gain overflow 16 bits
+     - 
+     - Two guard bits
+     - ``workload`` (records against the model's CORDIC)
+   * - 20
+     - An interrupt clear in the same cycle as a set loses the set, and a reset between a mark
+       and its first byte leaves a monitor running
+     - 
+     - Set wins, a reset aborts the measurement
+     - ``spi``, ``settings``
+   * - 21
+     - Negative-edge flops mid-chain and clock mux glitches on ``test_mode`` changes break shift
+     - 
+     - Negative-edge flops at chain heads, ``test_mode`` changes only under reset
+     - Scan shift simulation (not yet written)
+   * - 22
+     - If lanes read only the reference banks, the latency figures never cover the farthest bank
+     - 
+     - The latency probe moves round-robin over all eight banks
+     - ``workload`` (``xbar_latency_min`` and ``xbar_latency_max``)
+   * - 23
+     - One line-of-sight delay for all bands leaves a band whose replica is offset by 3 steps
+       wrong by up to 14 m
+     - S
+     - Each band keeps its own line-of-sight delay. Reflections add the shared excess delay to it
+     - ``workload`` (true delays differ by band in every channel)
+   * - 24
+     - The fit used the next epoch's tap offsets on the shapes of the epoch just ended
+     - S
+     - The offsets active during the epoch are kept at the mark for its fit
+     - ``workload`` (offset change committed in epoch 1)
+   * - 25
+     - The host cannot know the sign of a navigation bit before it is received, so one epoch in
+       about 40 dumps near zero
+     - S
+     - Automatic sign mode chooses the sign that keeps the prompt power
+     - ``workload`` (automatic sign on a flipping channel)
+   * - 26
+     - Scan capture paths between clock branches were timed in neither mode
+     - S
+     - The ``shift`` mode holds only ``test_mode``, so shift and capture paths are both timed
+     - ``constraints/shift.sdc``, sign-off timing in ``shift`` (not yet run)
+   * - 27
+     - A host read of a shape bank can meet the dump write to the same word
+     - 
+     - Host shape access held off from the mark to the end of the dump
+     - ``host`` (shape read posted at the mark returns the new word)
+   * - 28
+     - A core datapath reset can change the record bus on the host's sampling edge
+     - 
+     - The record output registers clear only at a launch-phase edge
+     - ``resets`` (every record bus change on a falling edge of ``clk_rec``)
+
+Known weakness
+--------------
+
+The search score is the scaled power at each candidate, not divided by the reference energy.
+Where a ray falls between taps, the score favours delays at which a tap sits on the peak, and
+the reference model's workload shows reflection delays a few grid steps from the true ones. The
+specification and the model agree, so the bench does not see it. A normalized score would need
+a division or a cross-multiplication per candidate and is not in this design.

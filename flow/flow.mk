@@ -1,0 +1,94 @@
+# Implementation flow through detailed placement
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_PERIOD_NS ?= 7.405
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC ?= constraints/func.sdc
+FLOW_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_DIR := flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW_DIR
+
+FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
+
+# Stages in order, each with the files it reads besides the previous database
+FLOW_STAGES := scan floorplan macros pdn place resize detail
+synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
+floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
+macros_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/macros.tcl $(FLOW_SHARED)
+pdn_inputs := $(FLOW_BUILD)/macros.odb $(FLOW_DIR)/pdn.tcl $(FLOW_SHARED)
+place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_SHARED)
+resize_inputs := $(FLOW_BUILD)/place.odb $(FLOW_DIR)/resize.tcl $(FLOW_SHARED)
+detail_inputs := $(FLOW_BUILD)/resize.odb $(FLOW_DIR)/detail.tcl $(FLOW_SHARED)
+
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow check-floorplan-bad flow-image flow-clean FORCE
+FORCE:
+
+$(FLOW_BUILD):
+	mkdir -p $@
+
+# Record the content of a stage's inputs; the file changes only when a hash does
+# The variables that steer the flow count as inputs too.
+$(FLOW_BUILD)/%.inputs: FORCE | $(FLOW_BUILD)
+	@{ sha256sum $($*_inputs); echo "rtl $(FLOW_RTL) sdc $(FLOW_SDC) period $(FLOW_PERIOD_NS) macros $(FLOW_MACROS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+# Stage prerequisites: the previous result is built first, then hashed
+$(FLOW_BUILD)/synth.inputs: $(synth_inputs)
+$(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/macros.inputs: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/macros.odb
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/resize.inputs: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/detail.inputs: $(FLOW_BUILD)/resize.odb
+
+# Synthesis
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	@echo "flow: synth"
+	@/usr/bin/time -f "flow: synth took %e s, %M kB" $(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(FLOW_BUILD)/synth.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+
+# OpenROAD stages
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.inputs
+	@echo "flow: $*"
+	@/usr/bin/time -f "flow: $* took %e s, %M kB" $(OPENROAD) -no_init -exit $(FLOW_DIR)/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/$*.log; rm -f $@; exit 1; }
+	@grep -h "^$*:" $(FLOW_BUILD)/$*.log || true
+
+synth: $(FLOW_BUILD)/synth.v
+$(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
+flow-placed: detail
+
+# Continuous integration: synthesis through global placement, then the checks
+# Each mode's constraints are read in a session of their own.
+ci-flow: $(FLOW_BUILD)/place.odb
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	    mode=$$(basename $$sdc .sdc); \
+	    echo "flow: ci checks in $$mode"; \
+	    FLOW_SDC=$$sdc $(OPENROAD) -no_init -exit $(FLOW_DIR)/ci.tcl > $(FLOW_BUILD)/ci_$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep "^ci:" $(FLOW_BUILD)/ci_$$mode.log; \
+	    if [ $$status -ne 0 ]; then tail -5 $(FLOW_BUILD)/ci_$$mode.log; exit 1; fi; \
+	done
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report.json $(FLOW_DIR)
+
+# Show that the floorplan check fails on a bad report made from the placed one
+check-floorplan-bad: $(FLOW_BUILD)/floorplan_report.json
+	python3 tests/cases/floorplan_bad/make_bad_report.py $< $(FLOW_BUILD)/floorplan_bad
+	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_bad/floorplan_report.json $(FLOW_DIR); then \
+	    echo "flow: the floorplan check passed a bad report"; exit 1; \
+	else \
+	    echo "flow: the floorplan check rejected the bad report, as it must"; \
+	fi
+
+# Layout picture
+flow-image: $(FLOW_BUILD)/detail.odb
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,30 @@
+# Repair after global placement
+
+source $::env(FLOW_DIR)/views.tcl
+open_stage place slow
+estimate_parasitics -placement
+
+# Keep the kit cells that the wrappers place by hand
+set wrapped [find_insts */u_cell]
+foreach inst $wrapped {
+    $inst setDoNotTouch 1
+}
+
+# Repair slew, capacitance, fanout and long wires, then setup at the slow corner
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Release the wrapper cells, since global_connect skips cells that are marked
+foreach inst $wrapped {
+    $inst setDoNotTouch 0
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Connect the supplies of the cells that this stage added
+global_connect
+
+write_db $build/resize.odb

@@ -1,0 +1,51 @@
+# Synthesis
+
+yosys -import
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_BUILD)
+set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_libs [lmap macro $::env(FLOW_MACROS) { file join $pdk sg13g2_sram/lib ${macro}_slow_1p08V_125C.lib }]
+set pad_lib $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# Keep the cells that only the wrappers may use out of mapping
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp}
+set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
+
+# Read the kit cells as black boxes
+read_liberty -lib $stdcell_lib
+read_liberty -lib $pad_lib
+foreach lib $macro_libs {
+    read_liberty -lib $lib
+}
+
+# Elaborate the RTL
+read_slang --top mashamo_met --best-effort-hierarchy {*}$::env(FLOW_RTL)
+hierarchy -check -top mashamo_met
+
+# Drop simulation-only assertions
+chformal -remove
+
+# Flatten with the sign-off hierarchy separator
+flatten -separator /
+synth -top mashamo_met -booth -run coarse:
+
+# Name registers after the signals they drive
+yosys rename -wire
+opt -purge
+
+# Map flops and logic
+dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+opt
+setundef -zero
+abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args -D [expr {int($::env(FLOW_PERIOD_NS) * 1000)}]
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+# Check and write
+check -assert -mapped
+tee -o $build/synth_stat.txt stat -liberty $stdcell_lib -liberty $pad_lib {*}[concat {*}[lmap lib $macro_libs { list -liberty $lib }]]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,62 @@
+# Shared stage setup
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the slow and fast corners, or the slow one alone
+# The SRAMs are characterized at -55 C only, the nearest view to the fast corner at -40 C.
+proc read_timing_views {{corners {slow fast}}} {
+    set views {
+        slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+        fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells pads memories
+        read_liberty -corner $corner $::pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $::pdk/sg13g2_io/lib/sg13g2_io_$pads.lib
+        foreach macro $::env(FLOW_MACROS) {
+            read_liberty -corner $corner $::pdk/sg13g2_sram/lib/${macro}_$memories.lib
+        }
+    }
+}
+
+# Apply constraints, cell choices and wire models to a linked design
+proc apply_design_rules {} {
+    read_sdc $::env(FLOW_SDC)
+    set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+
+    # Keep repair off the divider output, which is both the clk_rec_div source and the divider's own data
+    # Timing-driven placement and repair crash in OpenSTA when they rebuffer it.
+    set_dont_touch [get_nets -of_objects [get_pins u_core/u_clk_rst/u_rec_buf/u_cell/A]]
+
+    # Propagate the record clocks before the tree is built, since their path from the divider through the
+    # output pad has no tree to wait for, and its pad delay offsets that of the record data
+    set_propagated_clock [get_clocks {clk_rec_div clk_rec}]
+}
+
+# Open the database that a stage wrote
+proc open_stage {stage {corners {slow fast}}} {
+    read_timing_views $corners
+    read_db $::build/$stage.odb
+    apply_design_rules
+}
+
+# Name an instance as sign-off does, without the escapes that the netlist reader adds
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Find instances whose plain names match a pattern
+proc find_insts {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
