@@ -193,7 +193,7 @@ first accepted mark after a commit.
    * - 0x006
      - ``EPOCH``
      - RO
-     - [15:0] epochs since reset, [31:16] epoch at which the active settings became active
+     - [15:0] number of the running epoch, 0xFFFF from reset to the first accepted mark. [31:16] epoch at which the active settings became active
    * - 0x007
      - ``MARK_SPACING``
      - RW
@@ -285,17 +285,19 @@ Reads return the shadow value. *W* is 10 for L1, 27 for L2 and 13 for L5.
      - [7:0] ``REFL_START``, [23:16] ``W1_REFL``
    * - 0x2
      - ``WIN_TRACK``
-     - [7:0] ``WN``, [9:8] ``REFL_COUNT`` (0 to 2; 3 reads as 2)
+     - [7:0] ``WN``, [9:8] ``REFL_COUNT`` (0 to 2; a written 3 is stored and read as 2)
 
-Reads return the shadow value as written. The clamps of the specification apply when the value
-is used.
+Reads return the shadow value as written, apart from ``REFL_COUNT``. The clamps of the
+specification apply when the value is used, so a ``REFL_START`` of 0 searches from 1.
 
 Records
 -------
 
 Multi-byte fields are sent least significant byte first. Every record starts with an 8-byte
 header, followed by a 72-byte block for each channel that was enabled in the epoch, in channel
-order.
+order. With ``CTRL.FIT_EN`` low, or for a channel whose fit did not finish, the delays, magnitudes
+and phases are zero, and the corrected code and carrier are the snapshot's with a zero delay and
+phase.
 
 .. list-table:: Header
    :header-rows: 1
@@ -369,6 +371,10 @@ Requests that meet
      - The epoch latency measurement is aborted and not counted, and that record is not sent
    * - ``rst_n`` during an SPI frame
      - No register or memory changes. The rest of the frame is ignored
+   * - ``CTRL.SMP_RST`` between an accepted mark and its first record byte
+     - The record is sent. The next record carries the first-epoch flag, and the FIFO underflow flag may be set while the sample domain is held
+   * - ``CTRL.CORE_RST`` without a new commit
+     - The active settings stay, and the settings epoch field keeps the number they were given before the reset
    * - ``CTRL.CORE_RST`` and ``CTRL.SMP_RST`` written together
      - Both domains reset, and each bit clears when its own domain acknowledges
    * - Two crossbar reads of one single-port bank in one cycle

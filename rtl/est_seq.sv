@@ -5,6 +5,7 @@ module est_seq #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_core_n,
 
   // Register bus
   input  logic                reg_write,
@@ -174,8 +175,9 @@ module est_seq #(
   assign reg_hit = reg_addr[11:6] == 6'b0100_00 && reg_addr[5:4] < 2'(NUM_SAT) && reg_addr[3:0] < 4'd3;
   assign reg_channel = reg_addr[5:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Settings survive a core datapath reset, so they reset only with rst_n
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       for (int index = 0; index < NUM_SAT; index++) begin
         shadow[index] <= 42'd0;
       end
@@ -198,8 +200,8 @@ module est_seq #(
   end
 
   // Keep the settings of the ending epoch for its fit, and apply a pending commit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       for (int index = 0; index < NUM_SAT; index++) begin
         active[index] <= 42'd0;
         fitted[index] <= 42'd0;

@@ -619,6 +619,7 @@ module met_core #(
   ) u_est_seq (
     .clk(clk_core),
     .rst_n(rst_dp_n),
+    .rst_core_n(rst_core_n),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
