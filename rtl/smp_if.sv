@@ -129,8 +129,10 @@ module smp_if (
   end
 
   // Step through slots 0 to 2
-  always_ff @(posedge clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  // A frame that has started runs to its end through a sample-domain reset, because the correlators
+  // predict the slot order and are reset only with the core datapath.
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
       slot_valid <= 1'b0;
       slot_index <= 2'd0;
       slot_sample <= 12'd0;
