@@ -495,3 +495,56 @@ asynchronous reset straight from the ``rst_n`` pad, and gates off the reset bits
 scan outputs on ``rec_data[7:0]``, negative-edge flops at the chain heads and lockup latches
 where a chain changes clock branch. ``scan_en`` selects shift. ``test_mode`` may change only while
 ``rst_n`` is low. Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is square. Samples enter on the west side and records leave on the east side, as the
+front end and the host sit on the board. The core is sized for 53% utilization of standard
+cells and SRAMs at RTL freeze, and its side is the larger of two figures:
+
+.. list-table:: Core size (floorplan stage of the flow)
+   :header-rows: 1
+
+   * - Basis
+     - Value
+   * - Standard cells after scan replacement, ``NUM_SAT`` = 1
+     - 1,214,868 um2
+   * - SRAMs (three 702.83 x 136.97, four 236.80 x 118.78, one 416.64 x 118.78)
+     - 450,797 um2
+   * - Side for 53% utilization, sqrt((1,214,868 + 450,797) / 0.53)
+     - 1,773 um
+   * - Side for the macro columns: west 702.83 + 4 x 20 = 782.8, east 2 x 236.80 + 4 x 20 + 60 = 613.6
+     - 1,396 um
+   * - Core side
+     - 1,773 um
+   * - Ring margin: 140 um of seal ring and bond pads, 180 um of pad cells, 30 um of core ring
+     - 350 um a side
+   * - Die side
+     - 2,473 um
+
+Sixteen pads with two corners need about 1,640 um a side, so the core sets the die. The pad order
+on each side is in the interface description's port table and in ``rtl/mashamo_met.sv``. Each
+clock pad sits in the middle of its bus's pads.
+
+The columns are set by the macros. The west column holds three band slices, L1 in the north, L2
+in the middle and L5 in the south, each with its shape bank along its top edge in R0, pins facing
+down into the band's correlator logic. The east column holds the crossbar hub in the middle, two
+reference banks north of it (R0) and two south of it (MX) with their pins facing the hub, and the
+residual bank beside the hub. A north-to-south corridor of at least 60 um in the east column is
+kept free of macros for the ``clk_core`` root and the host wiring. The CORDIC and the formatter lie
+between the hub and the east pads, and the SPI slave near the north pads.
+
+Each bank port's request and capture registers are placed by script in rows under their macro's
+pins. SRAMs keep a halo of 20 um and a channel of 40 um where pins face logic. Signals route on
+Metal1 to Metal5 and cross the SRAMs only on Metal5. A core ring on TopMetal1 and TopMetal2 is fed
+from the eight core supply pairs, with straps of both across the core, and Metal5 straps cross
+each SRAM to reach its Metal4 supply pins.
+
+Timing budget of the crossbar hops
+   The long hops are the issue register to the request registers (three 32-bit broadcast buses)
+   and the capture registers back to the hub (the 64-bit lane return and the 32-bit word). Each
+   has one cycle for up to about 1.7 mm of wire at this die size. The SRAM read itself is the
+   tightest internal stage: clock to output at the slow corner is 5.25 to 5.57 ns into at most
+   0.064 pF, which leaves about 1.1 ns with OCV and uncertainty, so the capture registers sit
+   next to the data pins with no logic between.
