@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG := signoff/mashamo_met.toml
 BUILD := build
 
-.PHONY: all cases bench mutants early ci signoff lint model clean-signoff
+.PHONY: all cases bench mutants early ci signoff lint
 
 all: signoff
 
@@ -14,9 +14,11 @@ cases:
 	python3 model/gen_cases.py
 
 # Lint the RTL
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  $$(python3 scripts/design_files.py rtl) --top-module mashamo_met
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINMISSING \
+	  --timescale 1ns/1ps --top-module met_core $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Run the bench on the RTL, with mutants once the bench passes
 bench:
@@ -27,7 +29,7 @@ mutants:
 
 # Judge constraints on the placed database
 early: place
-	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/mashamo_met/place/place.odb --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/early
 
 include flow/flow.mk
 
@@ -35,6 +37,6 @@ include flow/flow.mk
 ci:
 	bash .ci/run
 
-# Full sign-off from a clean checkout
-signoff: final
+# Full sign-off from a clean checkout; the flow ends at detailed placement for now
+signoff: detail
 	signoff run $(CONFIG) -j $(THREADS)

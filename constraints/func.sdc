@@ -74,6 +74,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # Bound the host words and handshakes to one core period, because they are held stable until the synchronized handshake is seen.
 set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+# Bound spi_cs_n into the core synchronizer to one core period after the host's 40 ns input delay. The crossing bound
+# above would count that delay against 7.405 ns, since the port is also timed against clk_spi.
+set_max_delay 47.405 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 # Drop hold across the host crossing, because clk_spi is asynchronous to the core.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

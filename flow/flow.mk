@@ -87,8 +87,11 @@ check-floorplan-bad: $(FLOW_BUILD)/floorplan_report.json
 	fi
 
 # Layout picture
+# The picture is drawn without a display, on Qt's offscreen platform.
 flow-image: $(FLOW_BUILD)/detail.odb
-	$(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
+	    || { tail -10 $(FLOW_BUILD)/image.log; exit 1; }
+	@grep "^image:" $(FLOW_BUILD)/image.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

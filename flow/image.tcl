@@ -3,10 +3,11 @@
 source $::env(FLOW_DIR)/views.tcl
 read_db $build/detail.odb
 
-# Show cells, macros, pads and the top power straps, without signal wires
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Nets/Signal" visible false
-save_image -resolution 2.0 $build/placed.png
+# Draw the die, pads, macros and cells at 800 pixels, with the placement density over them
+# Signal wires and the grid's lower layers would hide the cells, so only the top power straps are drawn.
+set options [list -display_option {{Heat Maps/Placement Density} true} -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopVia2 Via1 Via2 Via3 Via4} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 800 {*}$options $build/placed.png
+puts "image: wrote $build/placed.png"

@@ -71,32 +71,114 @@ place_bank resid [expr {$core_width - $halo - $resid_width}] [expr {($core_heigh
 # Keep cells out of a halo around each SRAM
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Hold each bank port next to its macro's pins, in a fence from the halo to 60 um from the pin edge
-# The placer ignores inclusive regions, so the band is exclusive and other cells stay out of it.
-foreach {port bank} {
-    shape_l1 shape_l1 shape_l2 shape_l2 shape_l5 shape_l5
-    ref0 ref0 ref1 ref1 ref2 ref2 ref3 ref3 resid resid
-} {
-    set inst [dict get $macros u_core/u_$bank/u_macro]
-    set box [$inst getBBox]
-    set reach [expr {round(($halo + $channel) * $dbu)}]
-    set gap [expr {round($halo * $dbu)}]
-    if {[$inst getOrient] eq "R0"} {
-        set band [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMin] - $gap}]]
-    } else {
-        set band [list [$box xMin] [expr {[$box yMax] + $gap}] [$box xMax] [expr {[$box yMax] + $reach}]]
+# Place each bank port's flops in the channel under its macro's pins, each below the pin that it drives or reads
+# The placer keeps neither inclusive nor exclusive regions tight enough to hold a port within 60 um of the pins, so
+# the flops are placed here and fixed, every other row where the channel allows, to leave room for the select logic.
+proc place_port {bank} {
+    set block [ord::get_db_block]
+    set macro [dict get $::macros u_core/u_$bank/u_macro]
+    set box [$macro getBBox]
+    set facing_down [expr {[$macro getOrient] eq "R0"}]
+    set site [expr {round(0.48 * $::dbu)}]
+
+    # Find the rows of the channel, nearest to the macro first
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+            continue
+        }
+        if {$facing_down} {
+            set gap [expr {[$box yMin] - [$row_box yMax]}]
+        } else {
+            set gap [expr {[$row_box yMin] - [$box yMax]}]
+        }
+        if {$gap >= 0 && $gap <= round(($::halo + $::channel) * $::dbu)} {
+            lappend rows [list $gap [$row_box yMin] [$row_box xMin] [$row getOrient]]
+        }
     }
-    set members [find_insts u_core/u_xbar/u_port_$port/*]
-    if {![llength $members]} {
-        error "macros: no cells in u_core/u_xbar/u_port_$port"
+    set rows [lsort -integer -index 0 $rows]
+    if {![llength $rows]} {
+        error "macros: no rows in the channel of u_$bank"
     }
-    set region [odb::dbRegion_create $block port_$port]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}$band
-    foreach member $members {
-        $region addInst $member
+
+    # Aim each flop at the macro pin on its data input or output, or at the middle of the pins
+    set pin_left {}
+    set pin_right {}
+    set targets {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        lappend pin_left [$pin xMin]
+        lappend pin_right [$pin xMax]
+        dict set targets [$net getName] [expr {([$pin xMin] + [$pin xMax]) / 2}]
     }
-    puts "macros: [llength $members] cells of u_port_$port held in region port_$port"
+    set middle [expr {([tcl::mathfunc::min {*}$pin_left] + [tcl::mathfunc::max {*}$pin_right]) / 2}]
+    set flops {}
+    foreach inst [find_insts u_core/u_xbar/u_port_$bank/*] {
+        set target $middle
+        foreach pin {D Q} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && [dict exists $targets [$net getName]]} {
+                set target [dict get $targets [$net getName]]
+            }
+        }
+        set width [[$inst getMaster] getWidth]
+        lappend flops [list [expr {$target - $width / 2}] $inst $width]
+    }
+    if {![llength $flops]} {
+        error "macros: no cells in u_core/u_xbar/u_port_$bank"
+    }
+
+    # Share the flops out over enough rows, in the order of their targets, so that each row keeps near its pins
+    set total 0
+    foreach flop $flops {
+        incr total [lindex $flop 2]
+    }
+    set count [expr {int(ceil($total / (0.8 * ([$box xMax] - [$box xMin]))))}]
+    set step [expr {2 * $count - 1 <= [llength $rows] ? 2 : 1}]
+    if {$count * $step > [llength $rows] + $step - 1} {
+        error "macros: the channel of u_$bank has no room for its port"
+    }
+    set flops [lsort -integer -index 0 $flops]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $rows [expr {$index * $step}]] gap y origin orient
+        set members {}
+        for {set member $index} {$member < [llength $flops]} {incr member $count} {
+            lappend members [lindex $flops $member]
+        }
+
+        # Pack from the left at each target, then push back from the right edge
+        set spots {}
+        set cursor [$box xMin]
+        foreach flop $members {
+            lassign $flop want inst width
+            set x [expr {max($want, $cursor)}]
+            lappend spots $x
+            set cursor [expr {$x + $width}]
+        }
+        set limit [$box xMax]
+        for {set member [expr {[llength $members] - 1}]} {$member >= 0} {incr member -1} {
+            lassign [lindex $members $member] want inst width
+            set x [expr {min([lindex $spots $member], $limit - $width)}]
+            set x [expr {$origin + (($x - $origin) / $site) * $site}]
+            if {$x < [$box xMin] - round($::halo * $::dbu)} {
+                error "macros: row $index of the channel of u_$bank is full"
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            set limit $x
+        }
+    }
+    puts "macros: [llength $flops] flops of u_port_$bank placed in $count rows under the pins"
+}
+
+foreach bank {shape_l1 shape_l2 shape_l5 ref0 ref1 ref2 ref3 resid} {
+    place_port $bank
 }
 
 write_db $build/macros.odb

@@ -28,7 +28,18 @@ chformal -remove
 
 # Flatten with the sign-off hierarchy separator
 flatten -separator /
-synth -top mashamo_met -booth -run coarse:
+opt_clean
+
+# Keep each bank port's request registers apart
+# Their inputs are equal across the banks, and one merged flop would then drive macros on both sides of the core.
+select -assert-min 13 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
+setattr -set keep 1 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
+synth -top mashamo_met -booth -run coarse:fine
+
+# Build adders with parallel-prefix carries
+# The default ripple carry makes the 35-bit lane accumulators alone about 5 ns deep at the slow corner.
+techmap -map +/techmap.v -map +/choices/han-carlson.v {t:$alu t:$lcu}
+synth -top mashamo_met -run fine:
 
 # Name registers after the signals they drive
 yosys rename -wire

@@ -38,3 +38,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Bond pads drawn over each pad cell
+[[macro]]
+name = "bondpad_70x70"
+lef = "flow/bondpad_70x70.lef"
+
+# Output pads driving the board
+[[timing.macro_pin]]
+name = ["u_pad_rec_data_0/u_cell/pad", "u_pad_rec_data_1/u_cell/pad", "u_pad_rec_data_2/u_cell/pad", "u_pad_rec_data_3/u_cell/pad", "u_pad_rec_data_4/u_cell/pad", "u_pad_rec_data_5/u_cell/pad", "u_pad_rec_data_6/u_cell/pad", "u_pad_rec_data_7/u_cell/pad", "u_pad_rec_parity/u_cell/pad", "u_pad_rec_valid/u_cell/pad", "u_pad_clk_rec/u_cell/pad", "u_pad_rec_epoch_irq/u_cell/pad", "u_pad_spi_miso/u_cell/pad"]
+reason = "Every board load is 10 pF, above the output pad's Liberty limit of 2.1 pF at the slow corner. The pad's delay tables reach 15 pF, so the pin is held to the tables' range and the SDC's limits."

@@ -24,6 +24,10 @@ def main(good_report, out_dir):
     first, second = by_name["u_pad_smp_data_0/u_cell"], by_name["u_pad_smp_data_1/u_cell"]
     first["box"], second["box"] = second["box"], first["box"]
 
+    # Move one bank-port flop 200 um away from its macro's pins
+    port_cell = next(item for item in report["instances"] if item["name"].startswith("u_core/u_xbar/u_port_ref0/"))
+    port_cell["box"] = [port_cell["box"][0], port_cell["box"][1] - 200.0, port_cell["box"][2], port_cell["box"][3] - 200.0]
+
     # Leave one flop without scan
     report["plain_flops"] = 1
 
