@@ -102,34 +102,23 @@ module corr_bank #(
   logic [NUM_SAT-1:0]     next_hit;
   logic                   frame_marked;
   logic [31:0]            phase_now;
-  logic [31:0]            cycles_now;
   logic [31:0]            frac_now;
-  logic [16:0]            phase_low;
-  logic [16:0]            phase_high;
-  logic [16:0]            phase_high_carry;
-  logic [16:0]            frac_low;
-  logic [16:0]            frac_high;
-  logic [16:0]            frac_high_carry;
+  logic [3:0][8:0]        phase_sum;
+  logic [3:0][8:0]        frac_sum;
   logic [WIDTH-1:0]       gen_a_now;
   logic [WIDTH-1:0]       gen_b_now;
   logic [13:0]            count_now;
   logic [13:0]            count_a_now;
   logic [3:0]             history_now;
   logic                   part_now;
-  logic                   carrier_carry;
-  logic [31:0]            phase_next;
-  logic [31:0]            cycles_next;
-  logic                   advance;
-  logic [31:0]            frac_next;
+  logic                   count_end;
+  logic                   count_a_end;
+  logic                   count_one;
   logic                   chip_now;
   logic [WIDTH-1:0]       gen_a_shift;
   logic [WIDTH-1:0]       gen_b_shift;
-  logic [WIDTH-1:0]       gen_a_next;
-  logic [WIDTH-1:0]       gen_b_next;
-  logic [13:0]            count_next;
-  logic [13:0]            count_a_next;
-  logic [3:0]             history_next;
-  logic                   part_next;
+  logic [WIDTH-1:0]       gen_a_step;
+  logic [WIDTH-1:0]       gen_b_step;
   logic [1:0]             sample_i;
   logic [1:0]             sample_q;
   logic signed [2:0]      value_i;
@@ -142,13 +131,46 @@ module corr_bank #(
   logic [TAPS-1:0]        tap_chip;
   logic [2:0]             prompt_now;
 
-  // Pipeline
+  // Step stage: NCO and generator write-back
   logic [NUM_SAT-1:0]     stage1_hit;
   logic [SELECT_BITS-1:0] stage1_channel;
   logic                   stage1_proc;
   logic                   stage1_dump;
   logic                   stage1_mark;
+  logic                   stage1_start;
   logic                   stage1_part;
+  logic [3:0][8:0]        stage1_phase_sum;
+  logic [3:0][8:0]        stage1_frac_sum;
+  logic [3:1]             stage1_phase_ones;
+  logic [3:1]             stage1_frac_ones;
+  logic                   stage1_car_negative;
+  logic                   stage1_count_end;
+  logic                   stage1_reload_a;
+  logic                   stage1_count_one;
+  logic                   stage1_chip_now;
+  logic [WIDTH-1:0]       stage1_gen_a;
+  logic [WIDTH-1:0]       stage1_gen_b;
+  logic [31:0]            phase_next;
+  logic                   carrier_carry;
+  logic [31:0]            frac_next;
+  logic                   advance;
+  logic [31:0]            cycles_kept;
+  logic [31:0]            cycles_up;
+  logic [31:0]            cycles_down;
+  logic [31:0]            cycles_next;
+  logic [WIDTH-1:0]       gen_a_kept;
+  logic [WIDTH-1:0]       gen_b_kept;
+  logic [13:0]            count_kept;
+  logic [13:0]            count_a_kept;
+  logic [3:0]             history_kept;
+  logic [WIDTH-1:0]       gen_a_next;
+  logic [WIDTH-1:0]       gen_b_next;
+  logic [13:0]            count_next;
+  logic [13:0]            count_a_next;
+  logic [3:0]             history_next;
+  logic                   part_next;
+
+  // Sign decision
   logic [TAPS-1:0]        stage1_chip;
   logic signed [4:0]      stage1_mix_i;
   logic signed [4:0]      stage1_mix_q;
@@ -166,6 +188,7 @@ module corr_bank #(
   logic                   stage2_mark;
   logic                   stage2_part;
   logic [TAPS-1:0]        stage2_chip;
+  logic [TAPS-1:0]        stage2_negate;
   logic signed [4:0]      stage2_mix_i;
   logic signed [4:0]      stage2_mix_q;
   logic                   stage2_sign;
@@ -176,9 +199,9 @@ module corr_bank #(
   logic [TAPS-1:0][15:0] after_i_next;
   logic [TAPS-1:0][15:0] after_q_next;
   logic [TAPS-1:0][15:0] sum_i;
+  logic [TAPS-1:0][15:0] sum_q;
   logic signed [4:0]     contribution_i [TAPS];
   logic signed [4:0]     contribution_q [TAPS];
-  logic [TAPS-1:0][15:0] sum_q;
 
   // Dump
   logic                   dump_trigger;
@@ -191,15 +214,33 @@ module corr_bank #(
   logic [SELECT_BITS-1:0] fit_select;
   logic [SELECT_BITS-1:0] snap_select;
 
-  // Add with saturation at every addition
+  // Add with saturation at every addition. The upper byte is summed for both carries from the
+  // lower byte, because a 16-bit carry chain does not fit the accumulate cycle.
   function automatic logic [15:0] add_sat(input logic [15:0] left, input logic [15:0] right, input logic carry);
-    logic [16:0] total;
-    total = {left[15], left} + {right[15], right} + {16'd0, carry};
-    if (total[16] != total[15]) begin
-      add_sat = {total[16], {15{!total[16]}}};
-    end else begin
-      add_sat = total[15:0];
+    logic [8:0]  low;
+    logic [8:0]  high_plain;
+    logic [8:0]  high_carry;
+    logic [15:0] sum_plain;
+    logic [15:0] sum_carry;
+    low = {1'b0, left[7:0]} + {1'b0, right[7:0]} + {8'd0, carry};
+    high_plain = {left[15], left[15:8]} + {right[15], right[15:8]};
+    high_carry = {left[15], left[15:8]} + {right[15], right[15:8]} + 9'd1;
+    sum_plain = (high_plain[8] != high_plain[7]) ? {high_plain[8], {15{!high_plain[8]}}} : {high_plain[7:0], low[7:0]};
+    sum_carry = (high_carry[8] != high_carry[7]) ? {high_carry[8], {15{!high_carry[8]}}} : {high_carry[7:0], low[7:0]};
+    add_sat = low[8] ? sum_carry : sum_plain;
+  endfunction
+
+  // Join four byte sums into a 32-bit sum and its carry out. Each byte comes with a flag that
+  // it is all ones, taken in the slot cycle so that the carries are only a few gates here.
+  function automatic logic [32:0] join_bytes(input logic [3:0][8:0] sum, input logic [3:1] ones);
+    logic carry;
+    join_bytes[7:0] = sum[0][7:0];
+    carry = sum[0][8];
+    for (int j = 1; j < 4; j++) begin
+      join_bytes[8*j +: 8] = sum[j][7:0] + {7'd0, carry};
+      carry = sum[j][8] || (ones[j] && carry);
     end
+    join_bytes[32] = carry;
   endfunction
 
   // Decode the register window
@@ -298,7 +339,7 @@ module corr_bank #(
     );
 
     // Load enables by slot and stage
-    assign nco_load[c] = slot_hit[c] && slot_proc;
+    assign nco_load[c] = stage1_hit[c] && stage1_proc;
     assign snap_load[c] = slot_hit[c] && slot_dump;
     assign before_load[c] = stage2_hit[c] && stage2_proc && !stage2_part;
     assign after_load[c] = stage2_hit[c] && stage2_proc && (stage2_mark || stage2_part);
@@ -358,68 +399,26 @@ module corr_bank #(
   assign count_a_now = slot_start ? count_a_start[slot_channel] : count_a[slot_channel];
   assign history_now = slot_start ? 4'd0 : history[slot_channel];
   assign part_now = !frame_marked && part[slot_channel];
-
-  // Step the carrier NCO and its cycle count. Both NCO adders select their upper half by the
-  // lower carry, because a plain 32-bit carry chain does not fit the slot cycle.
   assign phase_now = slot_start ? 32'd0 : phase[slot_channel];
-  assign phase_low = {1'b0, phase_now[15:0]} + {1'b0, car_rate[slot_channel][15:0]};
-  assign phase_high = {1'b0, phase_now[31:16]} + {1'b0, car_rate[slot_channel][31:16]};
-  assign phase_high_carry = {1'b0, phase_now[31:16]} + {1'b0, car_rate[slot_channel][31:16]} + 17'd1;
-  assign {carrier_carry, phase_next} = phase_low[16] ? {phase_high_carry, phase_low[15:0]} : {phase_high, phase_low[15:0]};
+  assign frac_now = slot_start ? code_frac_start[slot_channel] : frac[slot_channel];
 
-  assign cycles_now = slot_start ? 32'd0 : cycles[slot_channel];
-
-  always_comb begin
-    cycles_next = cycles_now;
-    if (!car_rate[slot_channel][31] && carrier_carry) begin
-      cycles_next = cycles_now + 32'd1;
-    end else if (car_rate[slot_channel][31] && !carrier_carry) begin
-      cycles_next = cycles_now - 32'd1;
-    end
+  // Add the NCO rates byte by byte. The step stage joins the bytes, because a 32-bit carry
+  // chain after the start select does not fit the slot cycle.
+  for (genvar j = 0; j < 4; j++) begin : g_byte_sum
+    assign phase_sum[j] = {1'b0, phase_now[8*j +: 8]} + {1'b0, car_rate[slot_channel][8*j +: 8]};
+    assign frac_sum[j] = {1'b0, frac_now[8*j +: 8]} + {1'b0, code_rate[slot_channel][8*j +: 8]};
   end
 
-  // Step the code NCO
-  assign frac_now = slot_start ? code_frac_start[slot_channel] : frac[slot_channel];
-  assign frac_low = {1'b0, frac_now[15:0]} + {1'b0, code_rate[slot_channel][15:0]};
-  assign frac_high = {1'b0, frac_now[31:16]} + {1'b0, code_rate[slot_channel][31:16]};
-  assign frac_high_carry = {1'b0, frac_now[31:16]} + {1'b0, code_rate[slot_channel][31:16]} + 17'd1;
-  assign {advance, frac_next} = frac_low[16] ? {frac_high_carry, frac_low[15:0]} : {frac_high, frac_low[15:0]};
-
-  // Advance the code generator on a carry
+  // Prepare the generator step, taken in the next cycle if the code NCO carries
+  // Compare the running and the start counts apart, so that the late start decision only selects
+  assign count_end = slot_start ? count_start[slot_channel] == code_len[slot_channel] : count[slot_channel] == code_len[slot_channel];
+  assign count_a_end = slot_start ? count_a_start[slot_channel] == a_len[slot_channel] : count_a[slot_channel] == a_len[slot_channel];
+  assign count_one = (slot_start ? count_start[slot_channel] == 14'd1 : count[slot_channel] == 14'd1) && code_len[slot_channel] != 14'd1;
   assign chip_now = gen_a_now[WIDTH-1] ^ gen_b_now[WIDTH-1];
   assign gen_a_shift = {gen_a_now[WIDTH-2:0], ^(gen_a_now & a_taps[slot_channel])};
   assign gen_b_shift = {gen_b_now[WIDTH-2:0], ^(gen_b_now & b_taps[slot_channel])};
-
-  always_comb begin
-    gen_a_next = gen_a_now;
-    gen_b_next = gen_b_now;
-    count_next = count_now;
-    count_a_next = count_a_now;
-    history_next = history_now;
-    if (advance) begin
-      history_next = {history_now[2:0], chip_now};
-      if (count_now == code_len[slot_channel]) begin
-        count_next = '0;
-        count_a_next = '0;
-        gen_a_next = a_init[slot_channel];
-        gen_b_next = b_init[slot_channel];
-      end else begin
-        count_next = count_now + 14'd1;
-        gen_b_next = gen_b_shift;
-        if (count_a_now == a_len[slot_channel]) begin
-          count_a_next = '0;
-          gen_a_next = a_init[slot_channel];
-        end else begin
-          count_a_next = count_a_now + 14'd1;
-          gen_a_next = gen_a_shift;
-        end
-      end
-    end
-  end
-
-  // Switch to the after part once the prompt chip starts a new period, that is when the
-  // generator advances from count 1 to count 2 (decoded before the advance to save time)
-  assign part_next = part_now || (advance && count_now == 14'd1 && code_len[slot_channel] != 14'd1);
+  assign gen_a_step = (count_end || count_a_end) ? a_init[slot_channel] : gen_a_shift;
+  assign gen_b_step = count_end ? b_init[slot_channel] : gen_b_shift;
 
   // Wipe off the carrier
   assign sample_i = slot_sample[4*BAND +: 2];
@@ -482,9 +481,9 @@ module corr_bank #(
     end
   end
 
-  // Pipeline to the sign decision
   assign prompt_now = fit_prompt[slot_channel];
 
+  // Slot stage registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_hit <= '0;
@@ -492,32 +491,90 @@ module corr_bank #(
       stage1_proc <= 1'b0;
       stage1_dump <= 1'b0;
       stage1_mark <= 1'b0;
+      stage1_start <= 1'b0;
       stage1_part <= 1'b0;
-      stage1_chip <= '0;
-      stage1_mix_i <= '0;
-      stage1_mix_q <= '0;
-      stage1_sign_mode <= '0;
-      stage1_before_i <= '0;
-      stage1_before_q <= '0;
-      stage1_after_i <= '0;
-      stage1_after_q <= '0;
     end else begin
       stage1_hit <= slot_hit;
       stage1_channel <= slot_channel;
       stage1_proc <= slot_proc;
       stage1_dump <= slot_dump;
       stage1_mark <= slot_mark;
+      stage1_start <= slot_start;
       stage1_part <= part_now;
-      stage1_chip <= tap_chip;
-      stage1_mix_i <= mix_i;
-      stage1_mix_q <= mix_q;
-      stage1_sign_mode <= fit_sign_mode[slot_channel];
-      stage1_before_i <= before_i[slot_channel][prompt_now][15:6];
-      stage1_before_q <= before_q[slot_channel][prompt_now][15:6];
-      stage1_after_i <= after_i[slot_channel][prompt_now][15:6];
-      stage1_after_q <= after_q[slot_channel][prompt_now][15:6];
     end
   end
+
+  // Slot stage data, used only under the flags above
+  always_ff @(posedge clk) begin
+    stage1_phase_sum <= phase_sum;
+    stage1_frac_sum <= frac_sum;
+    for (int j = 1; j < 4; j++) begin
+      stage1_phase_ones[j] <= &phase_sum[j][7:0];
+      stage1_frac_ones[j] <= &frac_sum[j][7:0];
+    end
+    stage1_car_negative <= car_rate[slot_channel][31];
+    stage1_count_end <= count_end;
+    stage1_reload_a <= count_end || count_a_end;
+    stage1_count_one <= count_one;
+    stage1_chip_now <= chip_now;
+    stage1_gen_a <= gen_a_step;
+    stage1_gen_b <= gen_b_step;
+    stage1_chip <= tap_chip;
+    stage1_mix_i <= mix_i;
+    stage1_mix_q <= mix_q;
+    stage1_sign_mode <= fit_sign_mode[slot_channel];
+    stage1_before_i <= before_i[slot_channel][prompt_now][15:6];
+    stage1_before_q <= before_q[slot_channel][prompt_now][15:6];
+    stage1_after_i <= after_i[slot_channel][prompt_now][15:6];
+    stage1_after_q <= after_q[slot_channel][prompt_now][15:6];
+  end
+
+  // Join the NCO byte sums
+  assign {carrier_carry, phase_next} = join_bytes(stage1_phase_sum, stage1_phase_ones);
+  assign {advance, frac_next} = join_bytes(stage1_frac_sum, stage1_frac_ones);
+
+  // Read the channel's state again for the fields that a step can leave unchanged. It is
+  // written only at the end of this cycle. Settings are not read here, because a commit can
+  // land between the slot and this cycle.
+  assign cycles_kept = stage1_start ? 32'd0 : cycles[stage1_channel];
+  assign gen_a_kept = stage1_start ? a_start[stage1_channel] : gen_a[stage1_channel];
+  assign gen_b_kept = stage1_start ? b_start[stage1_channel] : gen_b[stage1_channel];
+  assign count_kept = stage1_start ? count_start[stage1_channel] : count[stage1_channel];
+  assign count_a_kept = stage1_start ? count_a_start[stage1_channel] : count_a[stage1_channel];
+  assign history_kept = stage1_start ? 4'd0 : history[stage1_channel];
+
+  // Count carrier cycles
+  assign cycles_up = cycles_kept + 32'd1;
+  assign cycles_down = cycles_kept - 32'd1;
+
+  always_comb begin
+    cycles_next = cycles_kept;
+    if (!stage1_car_negative && carrier_carry) begin
+      cycles_next = cycles_up;
+    end else if (stage1_car_negative && !carrier_carry) begin
+      cycles_next = cycles_down;
+    end
+  end
+
+  // Advance the code generator on a carry
+  always_comb begin
+    gen_a_next = gen_a_kept;
+    gen_b_next = gen_b_kept;
+    count_next = count_kept;
+    count_a_next = count_a_kept;
+    history_next = history_kept;
+    if (advance) begin
+      gen_a_next = stage1_gen_a;
+      gen_b_next = stage1_gen_b;
+      history_next = {history_kept[2:0], stage1_chip_now};
+      count_next = stage1_count_end ? 14'd0 : count_kept + 14'd1;
+      count_a_next = stage1_reload_a ? 14'd0 : count_a_kept + 14'd1;
+    end
+  end
+
+  // Switch to the after part once the prompt chip starts a new period, that is when the
+  // generator advances from count 1 to count 2
+  assign part_next = stage1_part || (advance && stage1_count_one);
 
   // Decide the sign of the after part from the prompt tap
   assign prompt_power = 21'(stage1_before_i * stage1_after_i) + 21'(stage1_before_q * stage1_after_q);
@@ -531,10 +588,6 @@ module corr_bank #(
       stage2_dump <= 1'b0;
       stage2_mark <= 1'b0;
       stage2_part <= 1'b0;
-      stage2_chip <= '0;
-      stage2_mix_i <= '0;
-      stage2_mix_q <= '0;
-      stage2_sign <= 1'b0;
     end else begin
       stage2_hit <= stage1_hit;
       stage2_channel <= stage1_channel;
@@ -542,11 +595,15 @@ module corr_bank #(
       stage2_dump <= stage1_dump;
       stage2_mark <= stage1_mark;
       stage2_part <= stage1_part;
-      stage2_chip <= stage1_chip;
-      stage2_mix_i <= stage1_mix_i;
-      stage2_mix_q <= stage1_mix_q;
-      stage2_sign <= stage1_sign;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_chip <= stage1_chip;
+    stage2_negate <= stage1_dump ? {TAPS{stage1_sign}} : stage1_chip;
+    stage2_mix_i <= stage1_mix_i;
+    stage2_mix_q <= stage1_mix_q;
+    stage2_sign <= stage1_sign;
   end
 
   // Start the before part with the marked sample
@@ -557,26 +614,25 @@ module corr_bank #(
     end
   end
 
-  // Accumulate, or form the dump in the marked slot
+  // Accumulate, or form the dump in the marked slot. The operands are picked by the dump flag,
+  // which equals the mark wherever the sum is kept, so that the mark's large fanout stays at the
+  // end of the path.
   always_comb begin
     logic [15:0] left;
     logic [15:0] right;
-    logic        negate;
     logic [15:0] mix_wide;
     for (int k = 0; k < TAPS; k++) begin
-      negate = stage2_mark ? stage2_sign : stage2_chip[k];
-
       mix_wide = 16'(stage2_mix_i);
       left = stage2_part ? after_i[stage2_channel][k] : before_i[stage2_channel][k];
-      right = stage2_mark ? after_i[stage2_channel][k] : mix_wide;
-      sum_i[k] = add_sat(left, right ^ {16{negate}}, negate);
+      right = stage2_dump ? after_i[stage2_channel][k] : mix_wide;
+      sum_i[k] = add_sat(left, right ^ {16{stage2_negate[k]}}, stage2_negate[k]);
       before_i_next[k] = stage2_mark ? 16'(contribution_i[k]) : sum_i[k];
       after_i_next[k] = stage2_mark ? 16'd0 : sum_i[k];
 
       mix_wide = 16'(stage2_mix_q);
       left = stage2_part ? after_q[stage2_channel][k] : before_q[stage2_channel][k];
-      right = stage2_mark ? after_q[stage2_channel][k] : mix_wide;
-      sum_q[k] = add_sat(left, right ^ {16{negate}}, negate);
+      right = stage2_dump ? after_q[stage2_channel][k] : mix_wide;
+      sum_q[k] = add_sat(left, right ^ {16{stage2_negate[k]}}, stage2_negate[k]);
       before_q_next[k] = stage2_mark ? 16'(contribution_q[k]) : sum_q[k];
       after_q_next[k] = stage2_mark ? 16'd0 : sum_q[k];
     end

@@ -55,7 +55,6 @@ module est_update (
   logic [5:0]         ctrl_delay [9];
   logic [1:0]         op5;
   logic [1:0]         band5;
-  logic [1:0]         op6;
   logic [1:0]         op7;
   logic [1:0]         op8;
   logic [1:0]         band8;
@@ -75,6 +74,7 @@ module est_update (
   logic [31:0]        ray_residual;
 
   logic               score_start;
+  logic               measure_select;
   logic               score_active;
   logic [2:0]         score_step;
   logic [1:0]         sequence_band;
@@ -146,7 +146,6 @@ module est_update (
 
   assign op5 = ctrl_delay[4][5:4];
   assign band5 = ctrl_delay[4][3:2];
-  assign op6 = ctrl_delay[5][5:4];
   assign op7 = ctrl_delay[6][5:4];
   assign op8 = ctrl_delay[7][5:4];
   assign band8 = ctrl_delay[7][3:2];
@@ -205,7 +204,18 @@ module est_update (
   end
 
   // Square the lanes' band sums one at a time, lane 0 first and I before Q
-  assign score_start = op9 == OP_SCORE && last9;
+  // Decode the squarer's selects a stage early from the control delay line, so that the operand
+  // mux in front of the multiplier is driven straight from flops.
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_start <= 1'b0;
+      measure_select <= 1'b0;
+    end else begin
+      score_start <= op8 == OP_SCORE && last8;
+      measure_select <= op5 == OP_MEASURE;
+    end
+  end
+
   assign step = score_start ? 3'd0 : score_step;
   assign step_band = score_start ? band9 : sequence_band;
 
@@ -228,7 +238,7 @@ module est_update (
   end
 
   // The squarer serves the energy while measuring; it is split by operand byte like the lane products
-  assign square_in = op6 == OP_MEASURE ? lane0_operand : $signed(lane_scores[32 * step[2:1] + (step[0] ? 0 : 16) +: 16]);
+  assign square_in = measure_select ? lane0_operand : $signed(lane_scores[32 * step[2:1] + (step[0] ? 0 : 16) +: 16]);
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,7 +311,13 @@ module est_update (
       if (!reflection) begin
         if (first_candidate || score[31:0] > best_power[score_band]) begin
           best_power[score_band] <= score[31:0];
-          best_offset[7 * score_band +: 7] <= candidate;
+          // Write each band's field under a constant select. Yosys writes a select at 7 x score_band
+          // out as a part-select from a negative offset, which Verilator reads as zero.
+          for (int band = 0; band < 3; band++) begin
+            if (score_band == 2'(band)) begin
+              best_offset[7 * band +: 7] <= candidate;
+            end
+          end
         end
       end else if (first_candidate || score > best_total) begin
         best_total <= score;

@@ -72,11 +72,11 @@ module mashamo_met_tb;
   logic        clk_rec;
   logic        rec_epoch_irq;
   logic        clk_spi = 1'b0;
-  logic        spi_cs_n = 1'b1;
+  logic        spi_cs_n = 1'b0;
   logic        spi_mosi = 1'b0;
   logic        spi_miso;
   logic        clk_core = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
 
@@ -2634,6 +2634,14 @@ module mashamo_met_tb;
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
+
+  // Give rst_n and the SPI frame reset a falling edge at power-up, so that a random start state is cleared
+  initial begin
+    #1ns;
+    rst_n = 1'b0;
+    #1ns;
+    spi_cs_n = 1'b1;
+  end
 
   initial begin
     logic [63:0] seed_mix;
