@@ -66,6 +66,10 @@ set_false_path -hold -from [get_ports rst_n]
 # Bound the FIFO words and Gray pointers to one core period, so that each pointer bit settles before the receiving synchronizer samples twice.
 set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# Give the FIFO's stored words two core periods. A word is written on the clk_smp edge that also moves the write
+# pointer, and the reader acts on it only after the pointer has passed both synchronizer flops, which is more than
+# two core periods after that edge.
+set_max_delay 14.81 -ignore_clock_latency -from [get_cells {u_core/u_smp_if/u_fifo/words*}] -to [get_clocks clk_core]
 # Drop hold across the sample crossing, because the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]

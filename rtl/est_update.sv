@@ -76,7 +76,6 @@ module est_update (
   logic               score_start;
   logic               measure_select;
   logic               score_active;
-  logic [2:0]         score_step;
   logic [1:0]         sequence_band;
   logic [2:0]         step;
   logic [1:0]         step_band;
@@ -216,23 +215,25 @@ module est_update (
     end
   end
 
-  assign step = score_start ? 3'd0 : score_step;
   assign step_band = score_start ? band9 : sequence_band;
 
+  // Step through the eight sums, restarting at 0 in the cycle that score_start will be high
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_active <= 1'b0;
-      score_step <= 3'd0;
+      step <= 3'd0;
       sequence_band <= 2'd0;
     end else begin
       if (score_start) begin
         score_active <= 1'b1;
         sequence_band <= band9;
-      end else if (score_step == 3'd7) begin
+      end else if (step == 3'd7) begin
         score_active <= 1'b0;
       end
-      if (score_start || score_active) begin
-        score_step <= step + 3'd1;
+      if (op8 == OP_SCORE && last8) begin
+        step <= 3'd0;
+      end else if (score_start || score_active) begin
+        step <= step + 3'd1;
       end
     end
   end
