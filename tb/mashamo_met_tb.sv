@@ -1111,6 +1111,9 @@ module mashamo_met_tb;
       finish_run();
     end
     note($sformatf("chip identified, NUM_SAT %0d", num_sat));
+
+    // Expect every register at its reset value, whatever the state before rst_n
+    check_reset_values("after power-up");
   endtask
 
   // Settings under which no candidate can score: every tap offset at 127 and
@@ -1167,6 +1170,10 @@ module mashamo_met_tb;
 
   function automatic int channel_base(int band, int channel);
     return 'h100 * (band + 1) + 'h20 * channel;
+  endfunction
+
+  function automatic int code_width(int band);
+    return (band == 0) ? 10 : (band == 1) ? 27 : 13;
   endfunction
 
   task automatic write_channel(int channel);
@@ -1317,6 +1324,18 @@ module mashamo_met_tb;
     if (int'((value >> lsb) & ((32'h1 << (msb - lsb + 1)) - 1)) != expected) begin
       fail($sformatf("%s: register 0x%03x bits %0d:%0d read %0d, expected %0d", what, address, msb, lsb,
                      (value >> lsb) & ((32'h1 << (msb - lsb + 1)) - 1), expected));
+    end
+  endtask
+
+  // Host reads with the estimator idle are the only crossbar reads, so each is measured at most once
+  task automatic expect_host_reads_measured(int reads, string what);
+    logic [31:0] value;
+    reg_read(REG_XBAR_LATENCY, value);
+    note($sformatf("%s: %0d of %0d reads measured, latency %0d to %0d", what, value[31:16], reads, value[7:0],
+                   value[15:8]));
+    if (int'(value[31:16]) > reads) fail($sformatf("%s: %0d reads measured after %0d reads", what, value[31:16], reads));
+    if (value[31:16] != 16'd0 && (value[7:0] != 8'd5 || value[15:8] != 8'd5)) begin
+      fail($sformatf("%s: crossbar latency %0d to %0d, expected 5", what, value[7:0], value[15:8]));
     end
   endtask
 
@@ -1988,6 +2007,21 @@ module mashamo_met_tb;
     reg_expect(channel_base(0, 0), 32'h73, 32'hFFFFFFFF, "CH_CTRL unused bits");
     reg_write(channel_base(1, 0) + 5, 32'hFFFFFFFF);
     reg_expect(channel_base(1, 0) + 5, 32'h07FFFFFF, 32'hFFFFFFFF, "L2 A_INIT width");
+
+    // Read back every code register at its width, once with bit 0 clear
+    for (int band = 0; band < 3; band++) begin
+      for (int channel = 0; channel < num_sat; channel++) begin
+        for (int offset = 5; offset <= 8; offset++) begin
+          data = (32'h1 << code_width(band)) - 32'h1;
+          reg_write(channel_base(band, channel) + offset, 32'hFFFFFFFE);
+          reg_expect(channel_base(band, channel) + offset, data & 32'hFFFFFFFE, 32'hFFFFFFFF,
+                     $sformatf("band %0d channel %0d code register %0d with bit 0 clear", band, channel, offset));
+          reg_write(channel_base(band, channel) + offset, 32'h1);
+          reg_expect(channel_base(band, channel) + offset, 32'h1, 32'hFFFFFFFF,
+                     $sformatf("band %0d channel %0d code register %0d with bit 0 set", band, channel, offset));
+        end
+      end
+    end
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, CHIP_ID, 32'hFFFFFFFF, "ID after a write");
     reg_write(REG_EPOCH, 32'hFFFFFFFF);
@@ -2201,21 +2235,25 @@ module mashamo_met_tb;
         mem_write(bank * 256 + words[i], data);
       end
     end
+    reg_write(REG_MONITOR_CLEAR, 32'h1);
     for (int bank = 0; bank < 4; bank++) begin
       for (int i = 0; i < 14; i++) begin
         data = {hash12(bank * 300 + i), 4'h0, hash12(bank * 300 + i + 7), 4'(i)};
         mem_expect(bank * 256 + words[i], ref_word(data[15:0]), "reference word read in its own frame");
       end
     end
+    expect_host_reads_measured(4 * 14, "reference reads");
     reg_expect(REG_MEM_RDATA, ref_word(data[15:0]), 32'hFFFFFFFF, "MEM_RDATA after a read");
     reg_expect(REG_FLAGS, 32'h0, FLAG_MEM_LATE | FLAG_MEM_OVERRUN, "FLAGS after idle memory reads");
 
     // Shape and residual banks discard writes
+    reg_write(REG_MONITOR_CLEAR, 32'h1);
     for (int bank = 4; bank < 8; bank++) begin
       mem_read(bank * 256 + 5, value);
       mem_write(bank * 256 + 5, ~value);
       mem_expect(bank * 256 + 5, value, "write to a bank that discards writes");
     end
+    expect_host_reads_measured(2 * 4, "shape and residual reads");
 
     // Quiet channels with longer searches
     choose_all_quiet();
@@ -2435,6 +2473,13 @@ module mashamo_met_tb;
     if (rec_epoch_irq !== 1'b1) fail("rec_epoch_irq low after a record with RECORD_DONE enabled");
     reg_write(REG_FLAGS, 32'h0);
     reg_expect(REG_FLAGS, FLAG_RECORD_DONE, FLAG_RECORD_DONE, "FLAGS after writing 0");
+
+    // Write ones to other addresses, which must leave FLAGS alone
+    reg_write(REG_ID, 32'hFFFFFFFF);
+    reg_write('h00A, 32'hFFFFFFFF);
+    reg_write(REG_IRQ_EN, FLAG_RECORD_DONE);
+    reg_expect(REG_FLAGS, FLAG_RECORD_DONE, FLAG_RECORD_DONE, "FLAGS after writes to other registers");
+    if (rec_epoch_irq !== 1'b1) fail("rec_epoch_irq low after writes to other registers");
     reg_write(REG_FLAGS, FLAG_RECORD_DONE);
     wait_core(12);
     if (rec_epoch_irq !== 1'b0) fail("rec_epoch_irq high after RECORD_DONE is cleared");
@@ -2679,7 +2724,7 @@ module mashamo_met_tb;
 
     case (test_name)
       "workload": begin watchdog_ns = 12.0e6; fork watchdog(); join_none test_workload(); end
-      "resets": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_resets(); end
+      "resets": begin watchdog_ns = 7.0e6; fork watchdog(); join_none test_resets(); end
       "reset_sweep": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_reset_sweep(); end
       "spi": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_spi(); end
       "ppm": begin watchdog_ns = 8.0e6; fork watchdog(); join_none test_ppm(); end
