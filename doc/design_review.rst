@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against concrete cases: ordinary operation, limits and
+The architecture was reviewed before RTL work against concrete cases: ordinary operation, limits and
 errors, mode changes, and the budgets across boundaries and corners. A second review added rows
 23 to 28. Each row gives the failing case, its severity (S is serious), the fix that the
 specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.

@@ -34,8 +34,8 @@ every fanout. Buffering is left to the placer's repair, which sees the wires. Th
 lane multipliers were then mapped with Booth encoding, because the kit has no full-adder cell and
 plain partial-product arrays took about 3,000 cells a lane.
 
-The plan's size table expected 31,000 cells at two channels. The count nearest 31,000 is the one
-at ``NUM_SAT`` = 1, so the RTL is set to one channel. The main differences from the plan:
+The first size estimate was 31,000 cells at two channels. The count nearest 31,000 is the one
+at ``NUM_SAT`` = 1, so the RTL is set to one channel. The main differences from that estimate:
 
 - Correlator banks: about 12,000 to 14,000 cells a bank at two channels, against 5,000. The
   per-channel settings alone are about 835 flops (shadow, active and fit copies of every
@@ -46,4 +46,4 @@ at ``NUM_SAT`` = 1, so the RTL is set to one channel. The main differences from 
 
 The locked ceiling is 62,000 cells with 1.5 times that allowed in the synthesized netlist, so
 both counts are inside it. The die grows with the logic: at 53% the core is about 2.1 mm, not
-the plan's 1.425 mm.
+the 1.425 mm first estimated.
