@@ -44,6 +44,6 @@ at ``NUM_SAT`` = 1, so the RTL is set to one channel. The main differences from 
   multipliers and the two normalization dividers.
 - CORDIC 3,746 and formatter 2,385, against 2,500 and 1,500.
 
-The locked ceiling is 62,000 cells with 1.5 times that allowed in the synthesized netlist, so
+The specification's ceiling is 62,000 cells, with 1.5 times that allowed in the synthesized netlist, so
 both counts are inside it. The die grows with the logic: at 53% the core is about 2.1 mm, not
 the 1.425 mm first estimated.
