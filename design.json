@@ -34,6 +34,7 @@
     "rtl/pad_vss.sv",
     "rtl/pad_iovdd.sv",
     "rtl/pad_iovss.sv",
+    "rtl/scan_out.sv",
     "rtl/mashamo_met.sv"
   ],
   "inc": [],

@@ -23,6 +23,7 @@ module mashamo_met (
   logic        clk_smp_core;
   logic        smp_mark_core;
   logic [7:0]  rec_data_core;
+  logic [7:0]  rec_data_pad;
   logic        rec_parity_core;
   logic        rec_valid_core;
   logic        clk_rec_core;
@@ -73,10 +74,10 @@ module mashamo_met (
   (* keep *) pad_vss u_pad_vss_n2 ();
 
   // East side
-  pad_out u_pad_rec_data_7 (.core(rec_data_core[7]), .pad(rec_data[7]));
-  pad_out u_pad_rec_data_6 (.core(rec_data_core[6]), .pad(rec_data[6]));
-  pad_out u_pad_rec_data_5 (.core(rec_data_core[5]), .pad(rec_data[5]));
-  pad_out u_pad_rec_data_4 (.core(rec_data_core[4]), .pad(rec_data[4]));
+  pad_out u_pad_rec_data_7 (.core(rec_data_pad[7]), .pad(rec_data[7]));
+  pad_out u_pad_rec_data_6 (.core(rec_data_pad[6]), .pad(rec_data[6]));
+  pad_out u_pad_rec_data_5 (.core(rec_data_pad[5]), .pad(rec_data[5]));
+  pad_out u_pad_rec_data_4 (.core(rec_data_pad[4]), .pad(rec_data[4]));
   (* keep *) pad_iovdd u_pad_iovdd_e0 ();
   pad_out u_pad_rec_valid (.core(rec_valid_core), .pad(rec_valid));
   (* keep *) pad_vdd u_pad_vdd_e0 ();
@@ -84,10 +85,10 @@ module mashamo_met (
   (* keep *) pad_vss u_pad_vss_e0 ();
   pad_out u_pad_rec_parity (.core(rec_parity_core), .pad(rec_parity));
   (* keep *) pad_iovss u_pad_iovss_e0 ();
-  pad_out u_pad_rec_data_3 (.core(rec_data_core[3]), .pad(rec_data[3]));
-  pad_out u_pad_rec_data_2 (.core(rec_data_core[2]), .pad(rec_data[2]));
-  pad_out u_pad_rec_data_1 (.core(rec_data_core[1]), .pad(rec_data[1]));
-  pad_out u_pad_rec_data_0 (.core(rec_data_core[0]), .pad(rec_data[0]));
+  pad_out u_pad_rec_data_3 (.core(rec_data_pad[3]), .pad(rec_data[3]));
+  pad_out u_pad_rec_data_2 (.core(rec_data_pad[2]), .pad(rec_data[2]));
+  pad_out u_pad_rec_data_1 (.core(rec_data_pad[1]), .pad(rec_data[1]));
+  pad_out u_pad_rec_data_0 (.core(rec_data_pad[0]), .pad(rec_data[0]));
   pad_out u_pad_rec_epoch_irq (.core(rec_epoch_irq_core), .pad(rec_epoch_irq));
 
   // South side
@@ -107,6 +108,16 @@ module mashamo_met (
   (* keep *) pad_vss u_pad_vss_s2 ();
   (* keep *) pad_iovdd u_pad_iovdd_s3 ();
   (* keep *) pad_iovss u_pad_iovss_s3 ();
+
+  // Scan outputs share the record data pads in test mode
+  scan_out u_scan_out_0 (.data(rec_data_core[0]), .test_mode(test_mode_core), .pad_data(rec_data_pad[0]));
+  scan_out u_scan_out_1 (.data(rec_data_core[1]), .test_mode(test_mode_core), .pad_data(rec_data_pad[1]));
+  scan_out u_scan_out_2 (.data(rec_data_core[2]), .test_mode(test_mode_core), .pad_data(rec_data_pad[2]));
+  scan_out u_scan_out_3 (.data(rec_data_core[3]), .test_mode(test_mode_core), .pad_data(rec_data_pad[3]));
+  scan_out u_scan_out_4 (.data(rec_data_core[4]), .test_mode(test_mode_core), .pad_data(rec_data_pad[4]));
+  scan_out u_scan_out_5 (.data(rec_data_core[5]), .test_mode(test_mode_core), .pad_data(rec_data_pad[5]));
+  scan_out u_scan_out_6 (.data(rec_data_core[6]), .test_mode(test_mode_core), .pad_data(rec_data_pad[6]));
+  scan_out u_scan_out_7 (.data(rec_data_core[7]), .test_mode(test_mode_core), .pad_data(rec_data_pad[7]));
 
   // Core
   met_core u_core (
