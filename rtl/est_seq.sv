@@ -94,9 +94,9 @@ module est_seq #(
   localparam logic [2:0] BANK_RESID = 3'd7;
 
   // Tail from the last search request to the final best candidate
-  localparam logic [7:0] TAIL_LAST = 8'd20;
+  localparam logic [7:0] TAIL_LAST = 8'd21;
   // Measure until the band 0 amplitude reaches the first model multiply
-  localparam logic [7:0] MEASURE_LAST = 8'd30;
+  localparam logic [7:0] MEASURE_LAST = 8'd31;
   localparam logic [7:0] CLEAR_LAST = 8'd21;
   localparam logic [7:0] REPORT_LAST = 8'd5;
 

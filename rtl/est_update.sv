@@ -52,17 +52,19 @@ module est_update (
 
   logic               update_clk;
 
-  logic [5:0]         ctrl_delay [9];
+  logic [5:0]         ctrl_delay [10];
   logic [1:0]         op5;
   logic [1:0]         band5;
   logic [1:0]         op7;
   logic [1:0]         op8;
   logic [1:0]         band8;
-  logic               first8;
   logic               last8;
   logic [1:0]         op9;
   logic [1:0]         band9;
-  logic               last9;
+  logic               first9;
+  logic [1:0]         op10;
+  logic [1:0]         band10;
+  logic               last10;
 
   logic [31:0]        word_operand;
   logic [31:0]        word_hold;
@@ -80,6 +82,11 @@ module est_update (
   logic [2:0]         step;
   logic [1:0]         step_band;
   logic signed [15:0] square_in;
+  logic signed [15:0] square_operand;
+  logic               operand_valid;
+  logic [1:0]         operand_lane;
+  logic               operand_second;
+  logic [1:0]         operand_band;
   logic signed [23:0] square_high;
   logic signed [24:0] square_low;
   logic               partial_valid;
@@ -132,12 +139,12 @@ module est_update (
   // Delay the request control to the operand, product and sum stages
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 9; stage++) begin
+      for (int stage = 0; stage < 10; stage++) begin
         ctrl_delay[stage] <= 6'd0;
       end
     end else begin
       ctrl_delay[0] <= {ctrl_op, ctrl_band, ctrl_first, ctrl_last};
-      for (int stage = 1; stage < 9; stage++) begin
+      for (int stage = 1; stage < 10; stage++) begin
         ctrl_delay[stage] <= ctrl_delay[stage - 1];
       end
     end
@@ -148,11 +155,13 @@ module est_update (
   assign op7 = ctrl_delay[6][5:4];
   assign op8 = ctrl_delay[7][5:4];
   assign band8 = ctrl_delay[7][3:2];
-  assign first8 = ctrl_delay[7][1];
   assign last8 = ctrl_delay[7][0];
   assign op9 = ctrl_delay[8][5:4];
   assign band9 = ctrl_delay[8][3:2];
-  assign last9 = ctrl_delay[8][0];
+  assign first9 = ctrl_delay[8][1];
+  assign op10 = ctrl_delay[9][5:4];
+  assign band10 = ctrl_delay[9][3:2];
+  assign last10 = ctrl_delay[9][0];
 
   // Broadcast operand registers: the lanes take the amplitude instead when writing the model
   always_ff @(posedge update_clk or negedge rst_n) begin
@@ -241,6 +250,24 @@ module est_update (
   // The squarer serves the energy while measuring; it is split by operand byte like the lane products
   assign square_in = measure_select ? lane0_operand : $signed(lane_scores[32 * step[2:1] + (step[0] ? 0 : 16) +: 16]);
 
+  // Register the selected operand so that the multipliers start from flops. The select itself
+  // cannot move a cycle earlier, because the lanes write their scores in the cycle of step 0.
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_operand <= 16'sd0;
+      operand_valid <= 1'b0;
+      operand_lane <= 2'd0;
+      operand_second <= 1'b0;
+      operand_band <= 2'd0;
+    end else begin
+      square_operand <= square_in;
+      operand_valid <= score_start || score_active;
+      operand_lane <= step[2:1];
+      operand_second <= step[0];
+      operand_band <= step_band;
+    end
+  end
+
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_high <= 24'sd0;
@@ -255,12 +282,12 @@ module est_update (
       square_second <= 1'b0;
       square_band <= 2'd0;
     end else begin
-      square_high <= square_in * $signed(square_in[15:8]);
-      square_low <= square_in * $signed({1'b0, square_in[7:0]});
-      partial_valid <= score_start || score_active;
-      partial_lane <= step[2:1];
-      partial_second <= step[0];
-      partial_band <= step_band;
+      square_high <= square_operand * $signed(square_operand[15:8]);
+      square_low <= square_operand * $signed({1'b0, square_operand[7:0]});
+      partial_valid <= operand_valid;
+      partial_lane <= operand_lane;
+      partial_second <= operand_second;
+      partial_band <= operand_band;
       square <= 31'({square_high, 8'd0}) + 31'(square_low);
       square_valid <= partial_valid;
       square_lane <= partial_lane;
@@ -334,14 +361,14 @@ module est_update (
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= 34'd0;
-    end else if (op8 == OP_MEASURE) begin
-      energy <= (first8 ? 34'd0 : energy) + 34'(square);
+    end else if (op9 == OP_MEASURE) begin
+      energy <= (first9 ? 34'd0 : energy) + 34'(square);
     end
   end
 
-  // Keep the sums, which the lane holds for one cycle only, and the energy a cycle later
+  // Keep the sums, which the lane holds for one cycle only, and the energy two cycles later
   assign measure_sum = op8 == OP_MEASURE && last8;
-  assign measure_done = op9 == OP_MEASURE && last9;
+  assign measure_done = op10 == OP_MEASURE && last10;
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,16 +386,16 @@ module est_update (
     if (!rst_n) begin
       hold_energy[0] <= 34'd0;
       hold_energy[1] <= 34'd0;
-    end else if (measure_done && band9 != 2'd0) begin
-      hold_energy[band9[1]] <= energy;
+    end else if (measure_done && band10 != 2'd0) begin
+      hold_energy[band10[1]] <= energy;
     end
   end
 
   // Divide band 0 as soon as it is measured, then bands 1 and 2 in turn
-  assign divide_start = (measure_done && band9 == 2'd0) || (divide_done && divide_band != 2'd2);
+  assign divide_start = (measure_done && band10 == 2'd0) || (divide_done && divide_band != 2'd2);
 
   always_comb begin
-    if (measure_done && band9 == 2'd0) begin
+    if (measure_done && band10 == 2'd0) begin
       dividend_i = hold_sum_i[0];
       dividend_q = hold_sum_q[0];
       divisor_next = energy;
@@ -383,7 +410,7 @@ module est_update (
     if (!rst_n) begin
       divisor <= 34'd0;
       divide_band <= 2'd0;
-    end else if (measure_done && band9 == 2'd0) begin
+    end else if (measure_done && band10 == 2'd0) begin
       divisor <= divisor_next;
       divide_band <= 2'd0;
     end else if (divide_start) begin
