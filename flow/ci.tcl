@@ -1,4 +1,4 @@
-# Integration checks on the globally placed design
+# Integration checks on the placed design
 
 source $::env(FLOW_DIR)/views.tcl
 set failures 0
@@ -19,12 +19,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     }]
 }
 
-# Read the placed design with both corners and the mode's constraints
+# Read the stitched design, or the stage named, with both corners and the mode's constraints
+set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "stitch"}]
 read_timing_views
-read_db $build/place.odb
+read_db $build/$stage.odb
 apply_design_rules
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
-puts "ci: checking $build/place.odb in mode $mode"
+puts "ci: checking $build/$stage.odb in mode $mode"
 
 # Name the clock source pins, which are no endpoints or port budgets of their own
 set clock_sources {}
@@ -186,14 +187,14 @@ foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
     set layer [[[ord::get_db] getTech] findRoutingLayer $level]
     lappend layers [expr {$layer eq "NULL" ? "null" : "\"[$layer getName]\""}]
 }
-set report [open $build/floorplan_report.json w]
+set report [open $build/floorplan_report_$stage.json w]
 puts $report "{\"die\": [box_list [$block getDieArea]], \"core\": [box_list $core],"
 puts $report " \"cell_area\": $cell_area, \"scan_flops\": $scan, \"plain_flops\": $plain,"
 puts $report " \"routing_layers\": \[[join $layers {, }]\],"
 puts $report " \"rows\": \[[join $rows {, }]\],"
 puts $report " \"instances\": \[\n  [join $records ",\n  "]\n \]}"
 close $report
-puts "ci: wrote $build/floorplan_report.json"
+puts "ci: wrote $build/floorplan_report_$stage.json"
 
 if {$failures} {
     puts "ci: $failures failures in mode $mode"

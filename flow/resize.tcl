@@ -1,7 +1,7 @@
 # Repair after global placement
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage place slow
+open_stage stitch slow
 estimate_parasitics -placement
 
 # Keep the kit cells that the wrappers place by hand

@@ -23,8 +23,12 @@ proc read_timing_views {{corners {slow fast}}} {
 }
 
 # Apply constraints, cell choices and wire models to a linked design
-proc apply_design_rules {} {
+# From the clock tree on, scan_en is left free, so that the stitched shift paths get hold repair.
+proc apply_design_rules {{scan_free 0}} {
     read_sdc $::env(FLOW_SDC)
+    if {$scan_free} {
+        unset_case_analysis [get_ports scan_en]
+    }
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
     set_wire_rc -signal -layers {Metal2 Metal3}
     set_wire_rc -clock -layers {Metal4 Metal5}
@@ -39,10 +43,17 @@ proc apply_design_rules {} {
 }
 
 # Open the database that a stage wrote
-proc open_stage {stage {corners {slow fast}}} {
+proc open_stage {stage {corners {slow fast}} {scan_free 0}} {
     read_timing_views $corners
     read_db $::build/$stage.odb
-    apply_design_rules
+    apply_design_rules $scan_free
+}
+
+# Time the built clock tree: read the constraints again and propagate every clock
+proc time_clock_tree {} {
+    set ::clock_tree_built 1
+    apply_design_rules 1
+    set_propagated_clock [all_clocks]
 }
 
 # Name an instance as sign-off does, without the escapes that the netlist reader adds

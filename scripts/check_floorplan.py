@@ -33,6 +33,7 @@ CORRIDOR = 60.0
 PORT_REACH = 60.0
 ROW_HEIGHT = 3.78
 TOP_SIGNAL_LAYER = "Metal5"
+CHAINS = 8
 POWER_LAYERS = {"TopMetal1", "TopMetal2"}
 
 failures = []
@@ -148,9 +149,34 @@ def main(report_path, flow_dir):
     covers = [item for item in instances if item["kind"] == "cover" and item["master"].startswith("bondpad")]
     check(len(covers) == 64, f"{len(covers)} bond pads")
 
-    # Scan
+    # Scan flops and chains
     check(report["scan_flops"] > 0 and report["plain_flops"] == 0,
           f"{report['scan_flops']} scan flops, {report['plain_flops']} flops without scan")
+    chains = json.loads(Path(report_path).with_name("scan_chains.json").read_text())["chains"]
+    check(len(chains) == CHAINS, f"{len(chains)} scan chains (want {CHAINS})")
+    ports = all(chain["scan_in"] == f"smp_data[{index}]" and chain["scan_out"] == f"rec_data[{index}]"
+                for index, chain in enumerate(chains))
+    check(ports, "chain k runs from smp_data[k] to rec_data[k]")
+    flops = [cell["inst"] for chain in chains for cell in chain["cells"] if cell["kind"] == "flop"]
+    check(len(flops) == len(set(flops)) == report["scan_flops"],
+          f"{len(set(flops))} flops in the chains, each once, of {report['scan_flops']} scan flops")
+    lengths = [chain["length"] for chain in chains]
+    counted = [sum(cell["kind"] == "flop" for cell in chain["cells"]) for chain in chains]
+    check(lengths == counted, "chain lengths count their flops")
+    check(max(lengths) <= 1.1 * min(lengths), f"chain lengths {min(lengths)} to {max(lengths)} within 10%")
+    for chain in chains:
+        cells = chain["cells"]
+        edges = [cell["edge"] for cell in cells if cell["kind"] == "flop"]
+        heads = len(edges) - len(edges[edges.index("pos"):]) if "pos" in edges else len(edges)
+        check("neg" not in edges[heads:], f"{chain['name']}: {heads} falling-edge flops, all at the head")
+        check(cells[0]["kind"] == "flop" and cells[-1]["kind"] == "flop", f"{chain['name']}: starts and ends on a flop")
+        stages = [index for index, cell in enumerate(cells) if "/meta$" in cell["inst"]]
+        paired = all(index + 1 < len(cells) and cells[index + 1]["kind"] == "flop"
+                     and cells[index + 1]["inst"].startswith(cells[index]["inst"].split("/meta$")[0] + "/")
+                     for index in stages)
+        check(paired, f"{chain['name']}: each of {len(stages)} synchronizer first stages feeds its second stage next")
+    lockups = sum(cell["kind"] == "lockup" for chain in chains for cell in chain["cells"])
+    print(f"check_floorplan: {lockups} lockup latches in the chains")
 
     # Routing layers in the database and in the flow's settings
     check(report["routing_layers"][1] == TOP_SIGNAL_LAYER, f"signal routing ends on {report['routing_layers'][1]}")

@@ -5,9 +5,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/mashamo_met/synth/synth.v"
-odb = "build/mashamo_met/final/final.odb"
-gds = "build/mashamo_met/final/final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # Pad views for each corner
 [[corner]]
@@ -21,6 +21,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Scan stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "The scan chains and their lockup latches are stitched after global placement, and in test mode the chain ends replace the tied inputs of the record data selects. Both straps are held in functional mode."
 
 [[mode]]
 name = "func"

@@ -31,7 +31,20 @@ def main(good_report, out_dir):
     # Leave one flop without scan
     report["plain_flops"] = 1
 
+    # Stretch the die so that it is no longer square
+    report["die"][3] += 50.0
+
     (out / "floorplan_report.json").write_text(json.dumps(report))
+
+    # End one chain on a synchronizer's first stage and put a falling-edge flop in the middle of another
+    chains = json.loads(Path(good_report).with_name("scan_chains.json").read_text())
+    first = chains["chains"][0]["cells"]
+    meta = next(index for chain in chains["chains"] for index, cell in enumerate(chain["cells"]) if "/meta$" in cell["inst"])
+    meta_chain = next(chain for chain in chains["chains"] if any("/meta$" in cell["inst"] for cell in chain["cells"]))
+    meta_chain["cells"] = meta_chain["cells"][:meta + 1]
+    meta_chain["length"] = sum(cell["kind"] == "flop" for cell in meta_chain["cells"])
+    first[len(first) // 2] = dict(first[len(first) // 2], edge="neg")
+    (out / "scan_chains.json").write_text(json.dumps(chains))
     shutil.copy(Path(good_report).with_name("floorplan_sizing.json"), out / "floorplan_sizing.json")
     print(f"make_bad_report: wrote {out / 'floorplan_report.json'}")
 
