@@ -1,4 +1,4 @@
-# Implementation flow through detailed placement
+# Implementation flow
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
@@ -15,17 +15,22 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place resize detail
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute route final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
 macros_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/macros.tcl $(FLOW_SHARED)
 pdn_inputs := $(FLOW_BUILD)/macros.odb $(FLOW_DIR)/pdn.tcl $(FLOW_SHARED)
 place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_SHARED)
-resize_inputs := $(FLOW_BUILD)/place.odb $(FLOW_DIR)/resize.tcl $(FLOW_SHARED)
+stitch_inputs := $(FLOW_BUILD)/place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_SHARED)
+resize_inputs := $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/resize.tcl $(FLOW_SHARED)
 detail_inputs := $(FLOW_BUILD)/resize.odb $(FLOW_DIR)/detail.tcl $(FLOW_SHARED)
+cts_inputs := $(FLOW_BUILD)/detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_SHARED)
+groute_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_SHARED)
+route_inputs := $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED)
+final_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow check-floorplan-bad flow-image flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow check-final check-floorplan-bad flow-image flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -44,8 +49,13 @@ $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/macros.inputs: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/macros.odb
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/pdn.odb
-$(FLOW_BUILD)/resize.inputs: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/stitch.inputs: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/resize.inputs: $(FLOW_BUILD)/stitch.odb
 $(FLOW_BUILD)/detail.inputs: $(FLOW_BUILD)/resize.odb
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/detail.odb
+$(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
@@ -64,9 +74,9 @@ synth: $(FLOW_BUILD)/synth.v
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
 flow-placed: detail
 
-# Continuous integration: synthesis through global placement, then the checks
+# Continuous integration: synthesis through global placement and scan stitching, then the checks
 # Each mode's constraints are read in a session of their own.
-ci-flow: $(FLOW_BUILD)/place.odb
+ci-flow: $(FLOW_BUILD)/stitch.odb
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
 	    mode=$$(basename $$sdc .sdc); \
 	    echo "flow: ci checks in $$mode"; \
@@ -75,10 +85,17 @@ ci-flow: $(FLOW_BUILD)/place.odb
 	    grep "^ci:" $(FLOW_BUILD)/ci_$$mode.log; \
 	    if [ $$status -ne 0 ]; then tail -5 $(FLOW_BUILD)/ci_$$mode.log; exit 1; fi; \
 	done
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report.json $(FLOW_DIR)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report_stitch.json $(FLOW_DIR)
+
+# The same checks on the final database
+check-final: $(FLOW_BUILD)/final.odb
+	FLOW_CHECK_STAGE=final FLOW_SDC=constraints/func.sdc $(OPENROAD) -no_init -exit $(FLOW_DIR)/ci.tcl > $(FLOW_BUILD)/ci_final.log 2>&1 \
+	    || { grep "^ci:" $(FLOW_BUILD)/ci_final.log; exit 1; }
+	@grep "^ci:" $(FLOW_BUILD)/ci_final.log
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report_final.json $(FLOW_DIR)
 
 # Show that the floorplan check fails on a bad report made from the placed one
-check-floorplan-bad: $(FLOW_BUILD)/floorplan_report.json
+check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
 	python3 tests/cases/floorplan_bad/make_bad_report.py $< $(FLOW_BUILD)/floorplan_bad
 	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_bad/floorplan_report.json $(FLOW_DIR); then \
 	    echo "flow: the floorplan check passed a bad report"; exit 1; \
