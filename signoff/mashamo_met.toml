@@ -22,6 +22,46 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Clock-domain crossings
+# In test mode every asynchronous reset comes straight from the rst_n pad.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "In test mode rst_n drives every asynchronous reset directly, and the tester changes it only while the shift clock is stopped."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "The SPI slave is reset by rst_n and released only when spi_cs_n falls. clk_spi runs only inside frames, so no clock edge meets the release."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clk_rst.smp_run", "u_core.u_smp_if.u_rd_reset.u_sync.q"]
+to = ["u_core.u_clk_rst.u_core_sync.*", "u_core.u_clk_rst.u_smp_sync.*", "u_core.u_smp_if.u_rd_reset.*", "u_core.u_smp_if.u_wr_reset.*"]
+reason = "The pad reset, the sample-domain run flag and the FIFO reader's reset reach only two-flop reset synchronizers, which release them in the receiving domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "u_core.u_clk_rst.smp_req", "u_core.u_clk_rst.smp_run", "u_core.u_regs.resp_toggle", "u_core.u_smp_if.u_fifo.rd_gray*", "u_core.u_smp_if.u_fifo.rd_bin[3]", "u_core.u_smp_if.u_fifo.wr_gray*", "u_core.u_smp_if.u_fifo.wr_bin[3]", "u_core.u_smp_if.u_fifo.wr_lost_toggle", "u_core.u_spi.armed", "u_core.u_spi.due_toggle", "u_core.u_spi.req_toggle"]
+reason = "Gray pointer bits, request and response toggles and level flags, each through a two-flop synchronizer. Synthesis merges each pointer's top Gray bit with its binary top bit, so the binary name stands for it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_if.u_fifo.words*"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_mem", "u_core.u_spi.req_write", "u_core.u_spi.req_addr*", "u_core.u_spi.req_wdata*"]
+reason = "Host request fields are held from the request toggle until the synchronized acknowledge, and the core takes them on the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.resp_data*"]
+reason = "The response word is held from the response toggle until the SPI slave loads it on the synchronized toggle."
+
 # Scan stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
