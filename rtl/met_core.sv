@@ -132,7 +132,7 @@ module met_core #(
   logic               fit_end;
   logic               fits_done;
   logic               host_busy;
-  logic               bank_clk;
+  logic [7:0]         bank_clk;
   logic signed [13:0] lane_index;
   logic [1:0]         lane_band;
   logic [3:0]         lane_read;
@@ -471,7 +471,7 @@ module met_core #(
     .en_a(shape_l1_en_a),
     .addr_a(shape_l1_addr_a),
     .wdata_a(shape_l1_wdata_a),
-    .clk_b(bank_clk),
+    .clk_b(bank_clk[4]),
     .en_b(shape_l1_en_b),
     .addr_b(shape_l1_addr_b),
     .rdata_b(shape_l1_rdata_b)
@@ -482,7 +482,7 @@ module met_core #(
     .en_a(shape_l2_en_a),
     .addr_a(shape_l2_addr_a),
     .wdata_a(shape_l2_wdata_a),
-    .clk_b(bank_clk),
+    .clk_b(bank_clk[5]),
     .en_b(shape_l2_en_b),
     .addr_b(shape_l2_addr_b),
     .rdata_b(shape_l2_rdata_b)
@@ -493,7 +493,7 @@ module met_core #(
     .en_a(shape_l5_en_a),
     .addr_a(shape_l5_addr_a),
     .wdata_a(shape_l5_wdata_a),
-    .clk_b(bank_clk),
+    .clk_b(bank_clk[6]),
     .en_b(shape_l5_en_b),
     .addr_b(shape_l5_addr_b),
     .rdata_b(shape_l5_rdata_b)
@@ -501,7 +501,7 @@ module met_core #(
 
   // Reference banks
   sram_1p_256x16 u_ref0 (
-    .clk(bank_clk),
+    .clk(bank_clk[0]),
     .en(ref0_en),
     .we(ref0_we),
     .addr(ref0_addr),
@@ -510,7 +510,7 @@ module met_core #(
   );
 
   sram_1p_256x16 u_ref1 (
-    .clk(bank_clk),
+    .clk(bank_clk[1]),
     .en(ref1_en),
     .we(ref1_we),
     .addr(ref1_addr),
@@ -519,7 +519,7 @@ module met_core #(
   );
 
   sram_1p_256x16 u_ref2 (
-    .clk(bank_clk),
+    .clk(bank_clk[2]),
     .en(ref2_en),
     .we(ref2_we),
     .addr(ref2_addr),
@@ -528,7 +528,7 @@ module met_core #(
   );
 
   sram_1p_256x16 u_ref3 (
-    .clk(bank_clk),
+    .clk(bank_clk[3]),
     .en(ref3_en),
     .we(ref3_we),
     .addr(ref3_addr),
@@ -538,7 +538,7 @@ module met_core #(
 
   // Residual bank
   sram_1p_256x32 u_resid (
-    .clk(bank_clk),
+    .clk(bank_clk[7]),
     .en(resid_en),
     .we(resid_we),
     .addr(resid_addr),
@@ -555,7 +555,7 @@ module met_core #(
     .est_busy(est_busy),
     .dump_busy(dump_busy_l1),
     .host_busy(host_busy),
-    .bank_clk(bank_clk),
+    .port_clk(bank_clk),
     .lane_addr(lane_addr),
     .lane_bank(lane_bank),
     .lane_valid(lane_valid),

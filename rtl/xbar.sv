@@ -9,7 +9,7 @@ module xbar (
   input  logic        est_busy,
   input  logic        dump_busy,
   output logic        host_busy,
-  output logic        bank_clk,
+  output logic [7:0]  port_clk,
 
   // Lane and word requests from the estimator
   input  logic [31:0] lane_addr,
@@ -126,6 +126,7 @@ module xbar (
   logic [31:0] word_return;
 
   logic        clock_enable;
+  logic        hub_clk;
 
   // Grant host requests only while the estimator is idle, and shape reads only outside the dump
   assign host_grant = host_state == HOST_IDLE && mem_req && !est_busy && !(mem_addr[10] && dump_busy);
@@ -208,7 +209,7 @@ module xbar (
   assign probe_tag = next_read[probe_bank] && !probe_busy;
 
   // Issue register
-  always_ff @(posedge bank_clk or negedge rst_n) begin
+  always_ff @(posedge hub_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_lane_addr <= 32'd0;
       issue_lane_bank <= 8'd0;
@@ -237,7 +238,7 @@ module xbar (
   assign probe_issue = |issue_probe;
 
   // Track requests in flight so that the bank clock runs until they have returned
-  always_ff @(posedge bank_clk or negedge rst_n) begin
+  always_ff @(posedge hub_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
       lane_bank_delay <= 24'd0;
@@ -249,16 +250,27 @@ module xbar (
 
   assign clock_enable = est_active || host_busy || dump_busy || issue_any || |pending;
 
+  // Gate the hub and every bank port on a branch of its own
+  // One gate for all ports would spread its tree over the whole core and clock the ports late.
   clk_gate u_clk_gate (
     .clk(clk),
     .enable(clock_enable),
     .test_enable(scan_en),
-    .gated_clk(bank_clk)
+    .gated_clk(hub_clk)
   );
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_port_gate
+    clk_gate u_port_gate (
+      .clk(clk),
+      .enable(clock_enable),
+      .test_enable(scan_en),
+      .gated_clk(port_clk[bank])
+    );
+  end
 
   // Bank ports
   bank_port_ref #(.BANK(2'd0)) u_port_ref0 (
-    .clk(bank_clk),
+    .clk(port_clk[0]),
     .rst_n(rst_n),
     .lane_addr(issue_lane_addr),
     .lane_bank(issue_lane_bank),
@@ -280,7 +292,7 @@ module xbar (
   );
 
   bank_port_ref #(.BANK(2'd1)) u_port_ref1 (
-    .clk(bank_clk),
+    .clk(port_clk[1]),
     .rst_n(rst_n),
     .lane_addr(issue_lane_addr),
     .lane_bank(issue_lane_bank),
@@ -302,7 +314,7 @@ module xbar (
   );
 
   bank_port_ref #(.BANK(2'd2)) u_port_ref2 (
-    .clk(bank_clk),
+    .clk(port_clk[2]),
     .rst_n(rst_n),
     .lane_addr(issue_lane_addr),
     .lane_bank(issue_lane_bank),
@@ -324,7 +336,7 @@ module xbar (
   );
 
   bank_port_ref #(.BANK(2'd3)) u_port_ref3 (
-    .clk(bank_clk),
+    .clk(port_clk[3]),
     .rst_n(rst_n),
     .lane_addr(issue_lane_addr),
     .lane_bank(issue_lane_bank),
@@ -347,7 +359,7 @@ module xbar (
 
   // The shape ports never see a write, so their write enables and data are left open
   bank_port_word #(.BANK(3'd4)) u_port_shape_l1 (
-    .clk(bank_clk),
+    .clk(port_clk[4]),
     .rst_n(rst_n),
     .word_valid(issue_word_valid),
     .word_write(1'b0),
@@ -366,7 +378,7 @@ module xbar (
   );
 
   bank_port_word #(.BANK(3'd5)) u_port_shape_l2 (
-    .clk(bank_clk),
+    .clk(port_clk[5]),
     .rst_n(rst_n),
     .word_valid(issue_word_valid),
     .word_write(1'b0),
@@ -385,7 +397,7 @@ module xbar (
   );
 
   bank_port_word #(.BANK(3'd6)) u_port_shape_l5 (
-    .clk(bank_clk),
+    .clk(port_clk[6]),
     .rst_n(rst_n),
     .word_valid(issue_word_valid),
     .word_write(1'b0),
@@ -404,7 +416,7 @@ module xbar (
   );
 
   bank_port_word #(.BANK(3'd7)) u_port_resid (
-    .clk(bank_clk),
+    .clk(port_clk[7]),
     .rst_n(rst_n),
     .word_valid(issue_word_valid),
     .word_write(issue_word_write),
@@ -433,7 +445,7 @@ module xbar (
   end
 
   // Return register
-  always_ff @(posedge bank_clk or negedge rst_n) begin
+  always_ff @(posedge hub_clk or negedge rst_n) begin
     if (!rst_n) begin
       ret_ref_data <= 64'd0;
       ret_ref_valid <= 4'd0;
