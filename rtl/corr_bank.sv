@@ -175,10 +175,12 @@ module corr_bank #(
   logic signed [4:0]      stage1_mix_i;
   logic signed [4:0]      stage1_mix_q;
   logic [1:0]             stage1_sign_mode;
-  logic signed [9:0]      stage1_before_i;
-  logic signed [9:0]      stage1_before_q;
-  logic signed [9:0]      stage1_after_i;
-  logic signed [9:0]      stage1_after_q;
+  logic signed [9:0]      prompt_before_i;
+  logic signed [9:0]      prompt_before_q;
+  logic signed [9:0]      prompt_after_i;
+  logic signed [9:0]      prompt_after_q;
+  logic signed [20:0]     stage1_power_i;
+  logic signed [20:0]     stage1_power_q;
   logic signed [20:0]     prompt_power;
   logic                   stage1_sign;
   logic [NUM_SAT-1:0]     stage2_hit;
@@ -523,11 +525,15 @@ module corr_bank #(
     stage1_mix_i <= mix_i;
     stage1_mix_q <= mix_q;
     stage1_sign_mode <= fit_sign_mode[slot_channel];
-    stage1_before_i <= before_i[slot_channel][prompt_now][15:6];
-    stage1_before_q <= before_q[slot_channel][prompt_now][15:6];
-    stage1_after_i <= after_i[slot_channel][prompt_now][15:6];
-    stage1_after_q <= after_q[slot_channel][prompt_now][15:6];
+    stage1_power_i <= 21'(prompt_before_i * prompt_after_i);
+    stage1_power_q <= 21'(prompt_before_q * prompt_after_q);
   end
+
+  // Multiply the prompt tap's parts in the slot stage, so that only the sum is left for the sign
+  assign prompt_before_i = before_i[slot_channel][prompt_now][15:6];
+  assign prompt_before_q = before_q[slot_channel][prompt_now][15:6];
+  assign prompt_after_i = after_i[slot_channel][prompt_now][15:6];
+  assign prompt_after_q = after_q[slot_channel][prompt_now][15:6];
 
   // Join the NCO byte sums
   assign {carrier_carry, phase_next} = join_bytes(stage1_phase_sum, stage1_phase_ones);
@@ -577,7 +583,7 @@ module corr_bank #(
   assign part_next = stage1_part || (advance && stage1_count_one);
 
   // Decide the sign of the after part from the prompt tap
-  assign prompt_power = 21'(stage1_before_i * stage1_after_i) + 21'(stage1_before_q * stage1_after_q);
+  assign prompt_power = stage1_power_i + stage1_power_q;
   assign stage1_sign = stage1_sign_mode[1] ? prompt_power < 0 : stage1_sign_mode[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
