@@ -40,6 +40,10 @@ set_load 10.0 [all_outputs]
 set sample_inputs [get_ports {smp_data[*] smp_mark}]
 set_input_delay -clock clk_smp -max 8.0 $sample_inputs
 set_input_delay -clock clk_smp -min 1.5 $sample_inputs
+# Drop the paths from smp_data[7:0] into the scan data pins of the chain heads. The flops' Liberty checks
+# their scan data pin whatever scan_en holds, but with scan_en at 0 the pin never reaches a flop's output
+# in this mode. The shift mode times these paths as the scan inputs.
+set_false_path -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
 
 # Record bus
 set record_outputs [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
