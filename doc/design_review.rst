@@ -3,8 +3,9 @@ Design review
 
 The architecture was reviewed before RTL work against concrete cases: ordinary operation, limits and
 errors, mode changes, and the budgets across boundaries and corners. A second review added rows
-23 to 28. Each row gives the failing case, its severity (S is serious), the fix that the
-specification now carries, and the bench run (``+test=NAME``) or flow run that covers it.
+23 to 28, and row 29 comes from the first clock tree run, which changed the clock structure.
+Each row gives the failing case, its severity (S is serious), the fix that the specification now
+carries, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,14 @@ specification now carries, and the bench run (``+test=NAME``) or flow run that c
      - 
      - The record output registers clear only at a launch-phase edge
      - ``resets`` (every record bus change on a falling edge of ``clk_rec``)
+   * - 29
+     - One clock gate for the hub, all eight bank ports and the SRAM clocks spreads its tree over
+       the core, so the ports were clocked about 2 ns after the ungated flops in the first clock
+       tree, and setup and hold failed at every crossbar hop
+     - S
+     - The hub and each bank port with its SRAM have a gate of their own on the same enable, so
+       each gated tree stays beside its macro
+     - ``runs/clock_tree.rst``, and sign-off timing of the crossbar hops
 
 Known weakness
 --------------

@@ -388,8 +388,8 @@ A request is granted through the crossbar only while the estimator is idle, and 
 request also only outside the dump. The estimator is busy from the end of the dump until the
 last enabled channel's fit has been written, at most 16,500 cycles after an accepted mark, so a
 request waits at most 16,600 cycles. ``STATUS.MEM_BUSY`` is set while a request waits. The
-crossbar's bank ports run on a clock branch that the sequencer, the dump and a granted host
-request enable.
+crossbar's hub and each bank port, with its SRAM, run on clock branches of their own, all
+enabled together by the sequencer, the dump and a granted host request.
 
 CORDIC
 ------
