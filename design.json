@@ -81,7 +81,8 @@
       "+test=host +seed=7",
       "+test=settings +seed=8",
       "+test=marks +seed=9",
-      "+test=fit +seed=10"
+      "+test=fit +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

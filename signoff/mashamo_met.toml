@@ -62,6 +62,11 @@ scheme = "qualified"
 from = ["u_core.u_regs.resp_data*"]
 reason = "The response word is held from the response toggle until the SPI slave loads it on the synchronized toggle."
 
+# Kit-cell wrapper whose tie is replaced by the chain end in the layout
+[[mutants.keep]]
+module = "scan_out"
+reason = "It holds only a kit mux and the tie cell that the stitched chain end replaces in the layout. A mutant of the tie's output is the design itself in the RTL, and the proof cannot show that through the cut-out instance."
+
 # Scan stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -30,6 +30,8 @@ module mashamo_met_tb;
 
   localparam logic [31:0] STATUS_MEM_BUSY = 32'h1;
   localparam logic [31:0] STATUS_EST_BUSY = 32'h2;
+  localparam logic [31:0] STATUS_DUMP_BUSY = 32'h4;
+  localparam logic [31:0] STATUS_REC_BUSY = 32'h8;
 
   localparam logic [31:0] FLAG_OVERFLOW = 32'h01;
   localparam logic [31:0] FLAG_UNDERFLOW = 32'h02;
@@ -382,7 +384,8 @@ module mashamo_met_tb;
                    (rx_length[index] >= 4) ? {rx_bytes[rx_offset[index] + 3], rx_bytes[rx_offset[index] + 2]} : 0));
   endfunction
 
-  // Outputs are judged only once a reset has acted
+  // Outputs are judged only once a reset has acted, and never in test mode,
+  // where the layout netlist puts the scan chain ends on rec_data
   always @(negedge rst_n) begin
     pin_checks = 1'b0;
     in_record = 1'b0;
@@ -390,7 +393,7 @@ module mashamo_met_tb;
 
   always @(posedge rst_n) begin
     #20.0;
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       change_pending = 1'b0;
       pin_checks = 1'b1;
     end
@@ -1328,12 +1331,15 @@ module mashamo_met_tb;
   endtask
 
   // Host reads with the estimator idle are the only crossbar reads, so each is measured at most once
-  task automatic expect_host_reads_measured(int reads, string what);
+  task automatic expect_host_reads_measured(int reads, int least, string what);
     logic [31:0] value;
     reg_read(REG_XBAR_LATENCY, value);
     note($sformatf("%s: %0d of %0d reads measured, latency %0d to %0d", what, value[31:16], reads, value[7:0],
                    value[15:8]));
     if (int'(value[31:16]) > reads) fail($sformatf("%s: %0d reads measured after %0d reads", what, value[31:16], reads));
+    if (int'(value[31:16]) < least) begin
+      fail($sformatf("%s: %0d reads measured, expected at least %0d", what, value[31:16], least));
+    end
     if (value[31:16] != 16'd0 && (value[7:0] != 8'd5 || value[15:8] != 8'd5)) begin
       fail($sformatf("%s: crossbar latency %0d to %0d, expected 5", what, value[7:0], value[15:8]));
     end
@@ -1806,9 +1812,21 @@ module mashamo_met_tb;
     regular_mark(10000);
     check_records();
 
+    // Core datapath reset during a fit: the estimator, the formatter and the
+    // epoch counter clear, the settings epoch stays, and the record is not sent
+    note("core datapath reset during a fit");
+    regular_mark(SHORT_EPOCH);
+    model_drop_last();
+    wait_sample(last_mark + 100);
+    reg_write(REG_CTRL, CTRL_CORE_RST | ctrl_fit);
+    model_reset_core();
+    wait_ctrl_clear(CTRL_CORE_RST, "core datapath reset during a fit");
+    reg_expect(REG_STATUS, 32'h0, STATUS_EST_BUSY | STATUS_DUMP_BUSY | STATUS_REC_BUSY,
+               "STATUS after a core datapath reset during a fit");
+    reg_expect(REG_EPOCH, {16'(settings_epoch), 16'hFFFF}, 32'hFFFFFFFF, "EPOCH after a core datapath reset");
+
     // Both reset bits in one write
     note("core and sample resets together");
-    wait_sample(last_mark + 8600);
     reg_write(REG_CTRL, CTRL_CORE_RST | CTRL_SMP_RST | CTRL_COMMIT | ctrl_fit);
     model_commit();
     model_reset_core();
@@ -2214,6 +2232,7 @@ module mashamo_met_tb;
     logic [31:0] in_frame;
     logic [31:0] data;
     int words [0:13];
+    logic [31:0] bank_words [0:7];
     int address;
     int mark;
     int kind;
@@ -2242,18 +2261,22 @@ module mashamo_met_tb;
         mem_expect(bank * 256 + words[i], ref_word(data[15:0]), "reference word read in its own frame");
       end
     end
-    expect_host_reads_measured(4 * 14, "reference reads");
+    expect_host_reads_measured(4 * 14, 0, "reference reads");
     reg_expect(REG_MEM_RDATA, ref_word(data[15:0]), 32'hFFFFFFFF, "MEM_RDATA after a read");
     reg_expect(REG_FLAGS, 32'h0, FLAG_MEM_LATE | FLAG_MEM_OVERRUN, "FLAGS after idle memory reads");
 
-    // Shape and residual banks discard writes
+    // Shape and residual banks discard writes. The latency probe takes the
+    // banks round-robin, so two passes over all eight measure at least eight reads
     reg_write(REG_MONITOR_CLEAR, 32'h1);
-    for (int bank = 4; bank < 8; bank++) begin
-      mem_read(bank * 256 + 5, value);
-      mem_write(bank * 256 + 5, ~value);
-      mem_expect(bank * 256 + 5, value, "write to a bank that discards writes");
+    for (int bank = 0; bank < 8; bank++) begin
+      mem_read(bank * 256 + 5, bank_words[bank]);
+      if (bank >= 4) mem_write(bank * 256 + 5, ~bank_words[bank]);
     end
-    expect_host_reads_measured(2 * 4, "shape and residual reads");
+    for (int bank = 0; bank < 8; bank++) begin
+      mem_expect(bank * 256 + 5, bank_words[bank], (bank >= 4) ? "write to a bank that discards writes"
+                                                                 : "reference word read twice");
+    end
+    expect_host_reads_measured(2 * 8, 8, "reads of every bank in turn");
 
     // Quiet channels with longer searches
     choose_all_quiet();
@@ -2677,6 +2700,75 @@ module mashamo_met_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode with scan_en low: every flop captures on clk_core
+  // ---------------------------------------------------------------------------
+
+  // Two words of reference bank 2 and the word after them
+  localparam int TEST_WORD = 2 * 256 + 64;
+
+  task automatic test_test_mode();
+    logic [31:0] original [0:2];
+    logic [31:0] written [0:1];
+    logic [31:0] value;
+    logic rec_last;
+    int bits;
+
+    boot();
+
+    // Give the words known contents in functional mode
+    for (int i = 0; i < 3; i++) begin
+      value = rand32();
+      original[i] = {16'h0000, value[15:0]};
+      mem_write(TEST_WORD + i, original[i]);
+    end
+    for (int i = 0; i < 2; i++) written[i] = {16'h0000, ~original[i][15:0]};
+
+    // Enter test mode under rst_n
+    note("entering test mode");
+    rst_n = 1'b0;
+    #(50.0);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #(100.0);
+
+    // With spi_cs_n high the SPI logic runs from rst_n on clk_core, one bit a
+    // cycle. Shift in a two-word memory write and cut the third word with rst_n.
+    set_header(8'h12, TEST_WORD);
+    set_word(3, written[0]);
+    set_word(7, written[1]);
+    bits = 88;
+    @(negedge clk_core);
+    spi_mosi = spi_tx[0][7];
+    #(1.0);
+    rst_n = 1'b1;
+    rec_last = clk_rec;
+    for (int i = 0; i < bits + 24; i++) begin
+      @(posedge clk_core);
+      if (spi_miso !== 1'b0) fail($sformatf("test mode: spi_miso is %b at bit %0d of a write frame", spi_miso, i));
+      if (rec_valid !== 1'b0 || rec_epoch_irq !== 1'b0) begin
+        fail($sformatf("test mode: rec_valid %b and rec_epoch_irq %b with no mark and no flag enabled", rec_valid,
+                       rec_epoch_irq));
+      end
+      @(negedge clk_core);
+      if (clk_rec !== !rec_last) fail($sformatf("test mode: clk_rec is %b after core edge %0d", clk_rec, i));
+      rec_last = clk_rec;
+      spi_mosi = (i + 1 < bits) ? spi_tx[(i + 1) / 8][7 - (i + 1) % 8] : 1'b0;
+    end
+    note("test-mode frame shifted");
+
+    // Leave test mode under rst_n and read the words in functional mode
+    rst_n = 1'b0;
+    #(50.0);
+    test_mode = 1'b0;
+    pulse_reset(100.0);
+    wait_core(4);
+    check_reset_values("after test mode");
+    mem_expect(TEST_WORD, ref_word(written[0][15:0]), "first word written in test mode");
+    mem_expect(TEST_WORD + 1, ref_word(written[1][15:0]), "second word written in test mode");
+    mem_expect(TEST_WORD + 2, ref_word(original[2][15:0]), "word cut by rst_n in test mode");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
 
@@ -2732,6 +2824,7 @@ module mashamo_met_tb;
       "settings": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_settings(); end
       "marks": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_marks(); end
       "fit": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_fit(); end
+      "test_mode": begin watchdog_ns = 1.0e6; fork watchdog(); join_none test_test_mode(); end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
