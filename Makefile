@@ -27,16 +27,24 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Judge constraints on the placed database
-early: place
-	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/place.odb --out $(BUILD)/signoff/early
+# Judge constraints on the placed and stitched database
+early: stitch
+	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/stitch.odb --out $(BUILD)/signoff/early
 
 include flow/flow.mk
+include flow/gds.mk
 
 # Everything that CI runs
 ci:
 	bash .ci/run
 
-# Full sign-off from a clean checkout; the flow ends at detailed placement for now
-signoff: detail
-	signoff run $(CONFIG) -j $(THREADS)
+# Full sign-off from a clean checkout: the flow to the sealed GDS, the hand-off views, the sign-off command
+# and the project's own checks, which all run even when one fails
+SIGNOFF_OUT := $(BUILD)/signoff/mashamo_met
+signoff: gds handoff check-final
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_current_density.py $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v || status=1; \
+	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift || status=1; \
+	exit $$status

@@ -16,60 +16,80 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -location [list
     -buffer_name clk_core_root -net_name clk_core_tree
 puts [format "cts: root buffer at (%.1f, %.1f)" $corridor_x $middle_y]
 
-# Launch the record bus and clk_rec from one branch
-# The record data and the forwarded clock leave through pads of equal delay, so only the skew between their
-# launching flops is left against the record bus window.
-set record_pins {}
-foreach pad {rec_parity rec_valid rec_epoch_irq} {
-    lappend record_pins [[[lindex [find_insts u_pad_$pad/u_cell] 0] findITerm c2p] getNet]
-}
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend record_pins [[[lindex [find_insts u_scan_out_$bit/u_cell] 0] findITerm A0] getNet]
-}
-set record_flops [find_insts u_core/u_clk_rst/rec_phase*]
-foreach net $record_pins {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            lappend record_flops [$iterm getInst]
+# Find the flops that launch the record bus and clk_rec, walking back through the buffers that repair put on the way to the pads
+proc record_flops {} {
+    set flops [find_insts u_core/u_clk_rst/rec_phase*]
+    set nets {}
+    foreach pad {rec_parity rec_valid rec_epoch_irq} {
+        lappend nets [[[lindex [find_insts u_pad_$pad/u_cell] 0] findITerm c2p] getNet]
+    }
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend nets [[[lindex [find_insts u_scan_out_$bit/u_cell] 0] findITerm A0] getNet]
+    }
+    foreach net $nets {
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_sdf* $master]} {
+                lappend flops $driver
+                break
+            }
+            if {![string match sg13g2_buf_* $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
     }
+    if {[llength $flops] != 12} {
+        error "cts: found [llength $flops] record and divider flops, expected 12"
+    }
+    return $flops
 }
-if {[llength $record_flops] != 12} {
-    error "cts: found [llength $record_flops] record and divider flops, expected 12"
-}
-set clock_pins {}
-set sum_x 0
-set sum_y 0
-foreach inst $record_flops {
-    lappend clock_pins [plain_name $inst]/CLK
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set branch_x [expr {$sum_x / 12.0 / $dbu}]
-set branch_y [expr {$sum_y / 12.0 / $dbu}]
-insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $clock_pins] -location [list $branch_x $branch_y] \
-    -buffer_name clk_record_branch -net_name clk_record_branch
-puts [format "cts: record branch buffer at (%.1f, %.1f) for 12 flops" $branch_x $branch_y]
 
 # Build the trees at the kit's fanout limit of 8, with the clock wires on Metal4 and Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# The root buffer above is left out of the list, because the tree builder skips a net that already has one of its buffers.
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -apply_ndr none
+    -distance_between_buffers 200 -apply_ndr none
 repair_clock_nets
 
 # Legalize the tree buffers
 detailed_placement
 
-# Time the tree and repair setup, then hold with margin at the fast corner
+# Time the tree and balance its gated branches
 time_clock_tree
+source $::env(FLOW_DIR)/record_paths.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/balance.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Report the branches that launch the record bus and clk_rec
+foreach inst [record_flops] {
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [plain_name [$iterm getInst]] : [continue]} }] 0]
+    puts "cts: record flop [plain_name $inst] on [$leaf getName], driven by $driver"
+}
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Remove the chains of small buffers that setup repair strings on side paths, then repair again without buffering
+remove_buffer_chains
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

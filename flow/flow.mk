@@ -15,7 +15,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute route final
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -25,12 +25,13 @@ place_inputs := $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_SHARED)
 stitch_inputs := $(FLOW_BUILD)/place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_SHARED)
 resize_inputs := $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/resize.tcl $(FLOW_SHARED)
 detail_inputs := $(FLOW_BUILD)/resize.odb $(FLOW_DIR)/detail.tcl $(FLOW_SHARED)
-cts_inputs := $(FLOW_BUILD)/detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_SHARED)
-groute_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_SHARED)
-route_inputs := $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED)
+cts_inputs := $(FLOW_BUILD)/detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/record_paths.tcl $(FLOW_SHARED)
+groute_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/record_paths.tcl $(FLOW_SHARED)
+shift_hold_inputs := $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/shift_hold.tcl $(FLOW_SHARED) constraints/shift.sdc
+route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow check-final check-floorplan-bad flow-image flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -54,7 +55,8 @@ $(FLOW_BUILD)/resize.inputs: $(FLOW_BUILD)/stitch.odb
 $(FLOW_BUILD)/detail.inputs: $(FLOW_BUILD)/resize.odb
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/detail.odb
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb
+$(FLOW_BUILD)/shift_hold.inputs: $(FLOW_BUILD)/groute.odb
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/shift_hold.odb
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb
 
 # Synthesis
@@ -102,6 +104,16 @@ check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
 	else \
 	    echo "flow: the floorplan check rejected the bad report, as it must"; \
 	fi
+
+# Hand-off views: netlist, SDC, abstract LEF, and SPEF and Liberty for each corner
+# Each corner is written in a session of its own, so that no other corner's delays reach its views.
+handoff: $(FLOW_BUILD)/final.odb
+	@for corner in slow fast; do \
+	    echo "flow: handoff $$corner"; \
+	    HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	@ls $(FLOW_BUILD)/handoff
 
 # Layout picture
 # The picture is drawn without a display, on Qt's offscreen platform.

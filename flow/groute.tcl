@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/views.tcl
 open_stage cts {slow fast} 1
 time_clock_tree
+source $::env(FLOW_DIR)/record_paths.tcl
 set block [ord::get_db_block]
 
 # Route signals and clocks on Metal2 to Metal5, since the top metals carry power
@@ -24,6 +25,9 @@ report_worst_slack -min
 report_tns
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_buffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 
 # Legalize the repairs and route their nets again

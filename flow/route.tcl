@@ -1,7 +1,7 @@
 # Detailed routing
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage groute {slow fast} 1
+open_stage shift_hold {slow fast} 1
 time_clock_tree
 set block [ord::get_db_block]
 

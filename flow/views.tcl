@@ -71,3 +71,29 @@ proc find_insts {pattern} {
     }
     return $found
 }
+
+# Remove the chains of small buffers that setup repair strings on side paths
+# Such chains of dozens of buffers end up as the worst paths after the clock tree.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set neighbours 0
+        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst && [string match rebuffer* [[$iterm getInst] getName]]} {
+                    incr neighbours
+                }
+            }
+        }
+        if {$neighbours} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "repair: removing [llength $chained] chained repair buffers"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}
