@@ -496,6 +496,17 @@ scan outputs on ``rec_data[7:0]``, negative-edge flops at the chain heads and lo
 where a chain changes clock branch. ``scan_en`` selects shift. ``test_mode`` may change only while
 ``rst_n`` is low. Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 
+The chains are stitched after global placement. The core is cut into eight bands from south to
+north with equal numbers of flops, and chain k holds band k's flops, ordered west to east by
+clock branch and along short strips inside a branch. Where the chain moves to another branch a
+lockup latch (``sg13g2_dllrq_1``, reset tied high) is clocked by the branch it leaves. The one
+falling-edge flop (``spi_miso``) heads the chain of its band, and every synchronizer's first stage
+is followed directly by its second, so no chain ends on a first stage. In test mode each record
+data pad shows its chain's last flop through a mux (``u_scan_out_k``). To shift, set
+``test_mode`` while ``rst_n`` is low, release ``rst_n``, hold ``scan_en`` high and clock
+``clk_core`` at 40 ns. A chain's length in cycles is its number of flops (1,353 to 1,357 at the
+RTL freeze, given with the chain order in ``scan_chains.json`` of the flow).
+
 Floorplan
 ---------
 
@@ -509,19 +520,19 @@ cells and SRAMs at RTL freeze, and its side is the larger of two figures:
    * - Basis
      - Value
    * - Standard cells after scan replacement, ``NUM_SAT`` = 1
-     - 1,214,868 um2
+     - 1,217,985 um2
    * - SRAMs (three 702.83 x 136.97, four 236.80 x 118.78, one 416.64 x 118.78)
      - 450,797 um2
-   * - Side for 53% utilization, sqrt((1,214,868 + 450,797) / 0.53)
-     - 1,773 um
+   * - Side for 53% utilization, sqrt((1,217,985 + 450,797) / 0.53)
+     - 1,774.4 um
    * - Side for the macro columns: west 702.83 + 4 x 20 = 782.8, east 2 x 236.80 + 4 x 20 + 60 = 613.6
      - 1,396 um
-   * - Core side
-     - 1,773 um
+   * - Core side, on the row grid
+     - 1,775 um
    * - Ring margin: 140 um of seal ring and bond pads, 180 um of pad cells, 30 um of core ring
      - 350 um a side
    * - Die side
-     - 2,473 um
+     - 2,475 um
 
 Sixteen pads with two corners need about 1,640 um a side, so the core sets the die. The pad order
 on each side is in the interface description's port table and in ``rtl/mashamo_met.sv``. Each
@@ -540,6 +551,14 @@ pins. SRAMs keep a halo of 20 um and a channel of 40 um where pins face logic. S
 Metal1 to Metal5 and cross the SRAMs only on Metal5. A core ring on TopMetal1 and TopMetal2 is fed
 from the eight core supply pairs, with straps of both across the core, and Metal5 straps cross
 each SRAM to reach its Metal4 supply pins.
+
+Clock tree
+   ``clk_core`` enters from its north pad and drives a root buffer placed in the east column's
+   corridor at mid height. The tree below it respects the kit's fanout limit of 8, with clusters
+   of at most 8 flops. The tree builder balances each gated branch on its own, so the gates of
+   branches whose mean arrival is more than 0.7 ns after the median are moved onto the root
+   buffer's net. The SRAMs' crossbar-side clocks share their bank port's gated branch, and the
+   shape banks' dump-side clocks arrive from the top of the tree, ahead of the flops.
 
 Timing budget of the crossbar hops
    The long hops are the issue register to the request registers (three 32-bit broadcast buses)
