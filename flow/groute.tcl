@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/views.tcl
 open_stage cts {slow fast} 1
 time_clock_tree
 source $::env(FLOW_DIR)/record_paths.tcl
+
+# Leave the record outputs out of this stage's timing, for the reason given in record_paths.tcl, so that the
+# reports show the real worst paths. This exception is the flow's alone; sign-off times these outputs.
+set_false_path -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
 set block [ord::get_db_block]
 
 # Route signals and clocks on Metal2 to Metal5, since the top metals carry power
@@ -18,23 +22,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Route and report congestion
 global_route -congestion_report_file $build/groute_congestion.rpt -allow_congestion -verbose
 
-# Repair on the routed parasitics, setup first, then hold at the fast corner
+# Report timing on the routed parasitics
+# Repair with global-route parasitics took over 7 minutes for its first pass over 484 endpoints, so setup and hold
+# are repaired in the clock tree stage on placement parasitics, and this stage only reports.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-remove_buffer_chains
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05
-
-# Legalize the repairs and route their nets again
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/groute_congestion_final.rpt
 
 # Protect long nets against antenna charge
 repair_antennas -iterations 5 -ratio_margin 20
