@@ -15,7 +15,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route final
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route antenna final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -29,7 +29,8 @@ cts_inputs := $(FLOW_BUILD)/detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/balance.t
 groute_inputs := $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/record_paths.tcl $(FLOW_SHARED)
 shift_hold_inputs := $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/shift_hold.tcl $(FLOW_SHARED) constraints/shift.sdc
 route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED)
-final_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
+antenna_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
+final_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
 .PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-clean FORCE
 FORCE:
@@ -57,7 +58,8 @@ $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/detail.odb
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/shift_hold.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/shift_hold.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna.odb
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs

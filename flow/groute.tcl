@@ -30,15 +30,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Protect long nets against antenna charge
-repair_antennas -iterations 5 -ratio_margin 20
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Antenna repair is left to the routed database, where the wires are known
+# Its first iteration here ran for over 15 minutes on 81,236 routed nets without finishing.
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > $build/groute_setup.rpt

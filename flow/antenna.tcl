@@ -1,0 +1,22 @@
+# Antenna repair on the routed database
+
+source $::env(FLOW_DIR)/views.tcl
+open_stage route {slow fast} 1
+time_clock_tree
+
+# Find the nets over the technology's antenna ratios, add diodes where needed and route the changed nets again
+set violations [check_antennas -report_file $build/antenna_before.rpt]
+puts "antenna: $violations nets over the ratio after detailed routing"
+if {$violations > 0} {
+    # Take the fill out so that the diodes find room, and put it back before routing again
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $build/antenna_drc.rpt -verbose 1
+}
+set violations [check_antennas -report_file $build/antenna_after.rpt]
+puts "antenna: $violations nets over the ratio after repair"
+
+write_db $build/antenna.odb
