@@ -14,7 +14,7 @@ if {$violations > 0} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $build/antenna_drc.rpt -verbose 1
+    detailed_route -output_drc $build/antenna_drc.rpt -verbose 1
 }
 set violations [check_antennas -report_file $build/antenna_after.rpt]
 puts "antenna: $violations nets over the ratio after repair"

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $build/route_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+detailed_route \
     -output_drc $build/route_drc.rpt -verbose 1
 
 # Check antennas on the real wires
