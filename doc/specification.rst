@@ -323,32 +323,39 @@ Iterations
 
 The window registers are rounded down to a multiple of 4 and clamped in hardware to at least 4
 and at most 128 (``W1_LOS``), 112 (``W1_REFL``) and 16 (``WN``). ``REFL_START`` is at least 1.
-With every window at its largest, a fit takes at most 130 + 12 x 186 + 6 x (128 + 2 x 112 + 9 x
-16) = 5,338 cycles by the budget below, inside the limit of 5,500.
+The phases of a ray step are: form the ray residual (24 words, two reads and one write each),
+search (24 cycles for each group of four candidates), normalize the three amplitudes, and write
+the model and the total residual (24 words, one read and two writes each). Each fit also loads
+the channel's 24 shape words and clears its 72 model words once.
 
-.. list-table:: Cycle budget of a fit
+A fit takes a fixed number of ``clk_core`` cycles. It depends only on the channel's windows after
+rounding and clamping and on R, the number of reflections searched (``REFL_COUNT``, where a stored
+3 counts as 2). The shapes, the reference table, ``LOS_START``, ``REFL_START`` and host requests do
+not change it. A reflection beyond ``REFL_COUNT`` is skipped without taking any cycles, so a fit
+has 4 (1 + R) ray steps. ``FIT_CYCLES`` counts
+
+   152 + 181 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
+
+cycles for every fit.
+
+.. list-table:: Cycles of a fit
    :header-rows: 1
 
-   * - Phase
+   * - Part
      - Cycles
-   * - Load the 24 shape words and clear the 72 model words
-     - 130 at most
-   * - Form the ray residual (24 words, two reads and one write each)
-     - 72 + 6
-   * - Search, 24 cycles for each group of four candidates
-     - 6 W + 6
-   * - Normalize the three amplitudes
-     - 24 at most
-   * - Write the model and the total residual (24 words, one read and two writes each)
-     - 72 + 6
-   * - Ray step
-     - 6 W + 186
+   * - Each fit, besides its ray steps
+     - 152
+   * - Each ray step, besides its candidates
+     - 181
+   * - Each candidate searched
+     - 6
 
-With the planned windows (64 for the line of sight and 96 for each reflection in the first
-iteration, 16 after) a fit is 130 + 570 + 2 x 762 + 9 x 282 = 4,762 cycles. Three channels take
-at most 16,014 cycles after the dump at the largest windows, and a record takes about 450
-cycles, inside the 24,000-cycle deadline. The CORDIC converts one channel's nine amplitudes
-while the next channel is fitted.
+With the planned windows (64, 96 and 16, R = 2) a fit takes 4,724 cycles, and with the largest
+(128, 112 and 16, R = 2) it takes 5,300, inside the limit of 5,500. With the planned windows and
+one reflection it takes 3,136 cycles, and with none 1,548. Three channels take at most 15,900
+cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
+24,000-cycle deadline. The CORDIC converts one channel's nine amplitudes while the next channel
+is fitted.
 
 Results of a fit
    Per band the line-of-sight delay t\ :sub:`b`, the excess delays e\ :sub:`1` and e\ :sub:`2`,

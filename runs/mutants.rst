@@ -2,10 +2,16 @@ Mutants
 =======
 
 ``signoff run signoff/mashamo_met.toml --only lock,design,bench,coverage,mutants`` on the RTL of
-commit 0e89692 with the bench of the commit that adds this record. Bench, coverage (99% of lines
-and of branches) and the control-logic bar pass. The bar over all modules does not::
+commit 10155fa with the bench of the commit that adds this record. Bench, coverage (99.6% of
+lines, 99.2% of branches) and both mutant bars pass::
 
-   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The mutant check as a whole still reports a failure, because the pending row for the mutant
+check no longer covers a miss::
+
+   fail pending/*: nothing fails under the pending row mashamo_met:mutants: remove the row
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +28,56 @@ and of branches) and the control-logic bar pass. The bar over all modules does n
      - 89957a1
      - 23 of 30
      - 16 of 20
-   * - This commit
+   * - Commit 029e52f
      - d649528
      - 24 of 30
      - 16 of 20
-   * - This commit
+   * - Commit 029e52f
      - 0e89692
      - 24 of 30
      - 16 of 20
+   * - This commit
+     - 10155fa
+     - 26 of 30
+     - 17 of 20
 
-Three checks were added.
+Exact fit length
+----------------
+
+Mutants 6 and 97 (``est_seq`` fit end and fit start conditions stuck at 1) only shorten the fit
+that ``FIT_CYCLES`` measures. Mutant 6 takes 5 cycles off every fit and mutant 97 takes 120. The
+bench held that figure to the budget of the specification's section The fit, an upper bound, so
+both survived. The fit length is now given exactly. With R reflections (``REFL_COUNT``, a stored 3
+counted as 2) and the windows after rounding and clamping, a fit takes
+
+   152 + 724 (1 + R) + 6 (``W1_LOS`` + 3 ``WN``) + 6 R (``W1_REFL`` + 3 ``WN``)
+
+cycles. A skipped reflection takes no cycles. The constants come from fit lengths read from
+``FIT_CYCLES`` in a scratch bench, one fit at a time, over 26 window settings. These cover every
+``REFL_COUNT`` from 0 to 3, windows below, between and above the rounding steps and clamps, window
+starts inside and outside the reference table, and random samples with and without the workload
+reference loaded. Every fit matched, as did the workload's three fits, the fits during host memory
+requests (3,956 cycles in the ``host`` run), and every fit read from a build of the RTL with
+``NUM_SAT`` set to 3, whose channels fit back to back. The per-step figure is 181 cycles against
+the 186 of the specification's budget table, and the fixed part 152 against its 130. Only the
+totals can be seen at the ports, so the split between the phases of a ray step was not measured.
+
+The ``workload`` run now expects its longest fit to equal the longest that the formula gives for
+the windows of its set-up and update, and the ``fit`` run does the same after each epoch of fits.
+The ``fit`` run reads ``FIT_CYCLES`` after its first epoch of fits and clears it, and channel 0
+changes to no reflection and unaligned windows for the second, so that the zero, one and two
+reflection cases are each measured once with one satellite. Against the RTL with either mutant put
+in by hand, both runs fail::
+
+   BENCH FAIL at 1383872.562 ns: largest windows: longest fit 5295 cycles, expected exactly 5300 from the windows
+   BENCH FAIL at 6433931.593 ns: longest fit 4604 cycles, expected exactly 4724 from the windows
+
+The first line is mutant 6, the second mutant 97. The mutant check caught both in the ``fit`` run.
+
+Earlier checks
+--------------
+
+Three checks were added before this one.
 
 A new run, ``test_mode``, follows the specification's Test mode section. With ``rst_n`` low it
 raises ``test_mode`` and keeps ``scan_en`` low. With ``spi_cs_n`` held high it then shifts a
@@ -60,7 +106,10 @@ with the settings epoch kept (the specification's Resets table and the interface
 table of requests that meet). It caught no mutant. Written without the reset bit, it fails as it
 should (``STATUS`` 0x1a, ``EPOCH`` 0x00020004).
 
-Survivors, each listed as a miss:
+Survivors
+---------
+
+Each survivor is listed as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +117,6 @@ Survivors, each listed as a miss:
    * - Mutant
      - Change
      - Why the bench does not see it
-   * - 6, 97
-     - ``est_seq`` fit end and fit start conditions stuck at 1
-     - They only shorten the measured fit length. The specification bounds the load and
-       normalization phases from above, so no exact fit length follows from it.
    * - 7
      - ``fifo_overflow_set`` loses its reset
      - It runs on the free-running core clock and its inputs reset with it, so it holds 0 from
@@ -82,19 +127,15 @@ Survivors, each listed as a miss:
      - Its clock is gated off in reset, so a stale 1 returns a false probe in the first crossbar
        cycle after the reset. That only moves the probe on by one bank before any measurement
        runs, and no rule says on which bank the probe starts after a reset.
-   * - 17
+   * - 18
      - A FIFO write-pointer synchronizer's first flop loses its reset
      - It runs on the free-running core clock. Every reset of the read side clears the write
        pointer at once and lasts at least two core cycles, so the flop is 0 before release.
-   * - 20
+   * - 21
      - ``scan_en`` pad stuck at 0
      - In the RTL ``scan_en`` only reaches the clock gates' test enables. With ``scan_en`` high
        the layout netlist shifts its chains, and the same bench must pass there, so no bench
        run can raise it. Only the scan shift simulation can see it.
-   * - 29
-     - A record data pad's scan chain end stuck at 0
-     - In the RTL that input is a tie-low cell, which the layout replaces with the chain end, so
-       the mutant equals the design. The proof cuts out instances and cannot show this.
    * - 90
      - ``reflection`` loses its reset
      - It is written in the set-up cycle of every ray step, before anything reads it.
@@ -107,9 +148,15 @@ Survivors, each listed as a miss:
        most 7 cycles. ``CTRL.CORE_RST`` can be read only microseconds after the write, and no
        rule says by which cycle the first mark after the reset is accepted.
 
-The eleven runs simulate 34.8 ms together, 0.3 ms more than before, of which the ``test_mode``
-run takes 0.24 ms. Their wall time follows the machine's load. It was 87 to 98 s in these runs,
-against 65 s for the ten earlier runs on a quieter machine, and a run of the earlier bench beside
-the new one on the same inputs took the same time. Either figure is over the 40 s that
-``signoff`` advises, which makes the mutant check take about 32 minutes. Gate-level simulation
-was not run, so the ``test_mode`` run is not yet checked on the netlists.
+The draw differs from that of commit 029e52f in one place. Its mutant 29 (a record data pad's scan
+chain end stuck at 0) is no longer drawn, because the sign-off configuration keeps the scan output
+wrapper out of the draw. Its place goes to mutant 16 (``rec_data_core[6]`` stuck at 1 at the
+wrapper's input), which the ``test_mode`` run catches. Every other mutant has the verdict it had
+before, apart from 6 and 97. The mutant check was not run with the earlier bench on this draw, so
+its 25 of 30 and 16 of 20 follow from those verdicts and were not measured.
+
+The eleven runs simulate the same time as before, because the new reads fall inside epochs that the
+runs already wait through. Their wall time follows the machine's load. It was 66 s for the new
+bench and 78 s for the earlier one in two bench-only runs, and 86 s in the mutant check, which took
+30 minutes. Every figure is over the 40 s that ``signoff`` advises. Gate-level simulation was not
+run, so neither the ``test_mode`` run nor the new checks are yet checked on the netlists.

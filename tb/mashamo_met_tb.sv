@@ -53,9 +53,15 @@ module mashamo_met_tb;
   real LATENCY_PIN_MAX = 24011.0;
   localparam int RECORD_DELAY = 24000;
   localparam int HOST_WAIT_MAX = 16600;
+  localparam int EST_BUSY_MAX = 16500;
   localparam int FIT_BUDGET_LARGEST = 5338;
   localparam int FIT_BUDGET_PLANNED = 4762;
   localparam int FIT_LIMIT = 5500;
+
+  // Exact fit length: fixed part, each ray step, and each searched candidate
+  localparam int FIT_FIXED = 152;
+  localparam int FIT_RAY_STEP = 181;
+  localparam int FIT_CANDIDATE = 6;
 
   // Short epochs in samples: a record ends well before the next mark
   localparam int SHORT_EPOCH = 8200;
@@ -723,6 +729,36 @@ module mashamo_met_tb;
     if (w < 4) w = 4;
     if (w > largest) w = largest;
     return w;
+  endfunction
+
+  // Cycles of one channel's fit as FIT_CYCLES counts them. A skipped
+  // reflection takes no cycles, so REFL_COUNT sets the number of ray steps.
+  function automatic int fit_cycles_of(logic [31:0] win_los, logic [31:0] win_refl, logic [31:0] win_track);
+    int reflections;
+    int line_of_sight;
+    int reflection;
+    int track;
+    reflections = (win_track[9:8] == 2'd3) ? 2 : int'(win_track[9:8]);
+    line_of_sight = window_used(win_los[23:16], 128);
+    reflection = window_used(win_refl[23:16], 112);
+    track = window_used(win_track[7:0], 16);
+    return FIT_FIXED + 4 * (1 + reflections) * FIT_RAY_STEP
+           + FIT_CANDIDATE * (line_of_sight + 3 * track + reflections * (reflection + 3 * track));
+  endfunction
+
+  // Longest fit among the channels that fit, from their set-up windows
+  function automatic int fit_cycles_longest(logic [2:0] channels);
+    int longest;
+    int cycles;
+    longest = 0;
+    for (int channel = 0; channel < num_sat; channel++) begin
+      if (channels[channel]) begin
+        cycles = fit_cycles_of({8'b0, cfg_w1_los[channel], 16'b0}, {8'b0, cfg_w1_refl[channel], 16'b0},
+                               {22'b0, cfg_refl_count[channel], cfg_wn[channel]});
+        if (cycles > longest) longest = cycles;
+      end
+    end
+    return longest;
   endfunction
 
   function automatic int los_result(int channel);
@@ -1497,9 +1533,13 @@ module mashamo_met_tb;
     int index;
     int matched;
     int fits;
+    int longest;
+    int base;
     logic [31:0] value;
     logic [31:0] ctrl_written;
     logic [31:0] written [int];
+    logic [31:0] updated [int];
+    logic [31:0] windows [0:2];
     logic [31:0] fit_cycles;
     logic [31:0] latency_min;
     logic [31:0] latency_max;
@@ -1561,6 +1601,7 @@ module mashamo_met_tb;
     end
     for (int i = 0; i < setup_count; i++) case_lines[i] = ordered[i];
     write_lines(setup_count, 8'h02);
+    updated = written;
     note("set-up written");
     ordered.delete();
     for (int i = 0; i < ref_count; i++) ordered.push_back(ref_lines[i]);
@@ -1606,6 +1647,7 @@ module mashamo_met_tb;
         write_lines(update_count, 8'h02);
         for (int i = 0; i < update_count; i++) begin
           if (int'(update_lines[i][47:32]) == REG_CTRL) ctrl_written = update_lines[i][31:0];
+          updated[int'(update_lines[i][47:32])] = update_lines[i][31:0];
         end
         reg_expect(REG_CTRL, CTRL_COMMIT, CTRL_COMMIT, "CTRL after the update commit");
         if (smp_sampled > marks[k + 1] - 1000) fail("test sequence: the update was not written well inside its epoch");
@@ -1674,16 +1716,33 @@ module mashamo_met_tb;
       fail($sformatf("crossbar latency %0d to %0d over %0d reads, expected 5 for every read", xbar[7:0], xbar[15:8],
                      xbar[31:16]));
     end
+    // Fits after the update commit use its windows
     fits = 0;
+    longest = 0;
     position = 0;
     for (int r = 0; r < 3 && position + 8 <= expected_total; r++) begin
       fits = fits + $countones(expected_bytes[position + 6]);
+      for (int channel = 0; channel < 3; channel++) begin
+        if (expected_bytes[position + 6][channel]) begin
+          base = 'h400 + 'h10 * channel;
+          for (int i = 0; i < 3; i++) begin
+            if (r > update_epoch) windows[i] = updated.exists(base + i) ? updated[base + i] : 32'h0;
+            else windows[i] = written.exists(base + i) ? written[base + i] : 32'h0;
+          end
+          if (fit_cycles_of(windows[0], windows[1], windows[2]) > longest) begin
+            longest = fit_cycles_of(windows[0], windows[1], windows[2]);
+          end
+        end
+      end
       position = position + 8 + 72 * $countones(expected_bytes[position + 6]);
     end
     if ((ctrl_written & CTRL_FIT_EN) == 0) fits = 0;
     if (int'(fit_cycles[31:16]) != fits) fail($sformatf("%0d fits measured, expected %0d", fit_cycles[31:16], fits));
     if (fits > 0 && (fit_cycles[15:0] == 16'd0 || fit_cycles[15:0] > 16'(FIT_BUDGET_LARGEST))) begin
       fail($sformatf("longest fit %0d cycles, beyond the budget of %0d", fit_cycles[15:0], FIT_BUDGET_LARGEST));
+    end
+    if (fits > 0 && int'(fit_cycles[15:0]) != longest) begin
+      fail($sformatf("longest fit %0d cycles, expected exactly %0d from the windows", fit_cycles[15:0], longest));
     end
     reg_expect(REG_FLAGS, FLAG_RECORD_DONE, 32'h6F, "FLAGS after the workload");
     reg_expect(REG_STATUS, 32'h0, STATUS_MEM_BUSY | STATUS_EST_BUSY, "STATUS after the workload");
@@ -2596,8 +2655,21 @@ module mashamo_met_tb;
   // Fit corner cases: zero shapes, out-of-table reads, clamped windows, budgets
   // ---------------------------------------------------------------------------
 
-  task automatic test_fit();
+  task automatic check_fit_cycles(int expected, int fits, int budget, string what);
     logic [31:0] value;
+    reg_read(REG_FIT_CYCLES, value);
+    note($sformatf("%s: longest fit %0d cycles over %0d fits, expected %0d", what, value[15:0], value[31:16], expected));
+    if (value[15:0] == 16'd0 || value[15:0] > 16'(budget)) begin
+      fail($sformatf("%s: fit of %0d cycles, budget %0d", what, value[15:0], budget));
+    end
+    if (int'(value[15:0]) != expected) begin
+      fail($sformatf("%s: longest fit %0d cycles, expected exactly %0d from the windows", what, value[15:0], expected));
+    end
+    if (int'(value[31:16]) != fits) fail($sformatf("%s: %0d fits measured, expected %0d", what, value[31:16], fits));
+  endtask
+
+  task automatic test_fit();
+    int expected;
     int big;
     int mark;
     int previous;
@@ -2624,11 +2696,11 @@ module mashamo_met_tb;
     end
     cfg_zero_shape[0] = 1'b1;
     cfg_los_start[0] = 8'hF8;
-    cfg_w1_los[0] = 8'd16;
+    cfg_w1_los[0] = 8'd18;
     cfg_refl_start[0] = 8'd2;
-    cfg_w1_refl[0] = 8'd8;
-    cfg_wn[0] = 8'd8;
-    cfg_refl_count[0] = 2'd2;
+    cfg_w1_refl[0] = 8'd11;
+    cfg_wn[0] = 8'd9;
+    cfg_refl_count[0] = 2'd1;
 
     // Planned windows on channel 1, and the smallest clamps on channel 2
     if (num_sat >= 2) begin
@@ -2650,15 +2722,25 @@ module mashamo_met_tb;
     program_channels(sat_mask(), 1'b1, SHORT_SPACING, LONG_TIMEOUT);
     reg_write(REG_MONITOR_CLEAR, 32'h1);
     first_mark();
+    expected = fit_cycles_longest(sat_mask());
+
+    // Give channel 0 no reflection for the second epoch
+    cfg_w1_los[0] = 8'd21;
+    cfg_w1_refl[0] = 8'd30;
+    cfg_wn[0] = 8'd6;
+    cfg_refl_count[0] = 2'd0;
+    write_windows(0);
+    commit();
+
+    // Read each epoch's fits once the estimator must be idle
     regular_mark(SHORT_EPOCH);
+    wait_sample(last_mark + EST_BUSY_MAX / 3 + 100);
+    check_fit_cycles(expected, num_sat, FIT_BUDGET_PLANNED, "first epoch of fits");
+    reg_write(REG_MONITOR_CLEAR, 32'h1);
+    expected = fit_cycles_longest(sat_mask());
     regular_mark(SHORT_EPOCH);
     check_records();
-    reg_read(REG_FIT_CYCLES, value);
-    note($sformatf("longest fit with the planned windows: %0d cycles over %0d fits", value[15:0], value[31:16]));
-    if (value[15:0] == 16'd0 || value[15:0] > 16'(FIT_BUDGET_PLANNED)) begin
-      fail($sformatf("fit of %0d cycles with the planned windows, budget %0d", value[15:0], FIT_BUDGET_PLANNED));
-    end
-    if (int'(value[31:16]) != 2 * num_sat) fail($sformatf("%0d fits measured, expected %0d", value[31:16], 2 * num_sat));
+    check_fit_cycles(expected, num_sat, FIT_BUDGET_PLANNED, "second epoch of fits");
 
     // The largest windows, written above their clamps; the two table ends that
     // the line-of-sight search can reach are zero
@@ -2691,12 +2773,7 @@ module mashamo_met_tb;
     wait_sample(mark + 4);
     model_mark(mark, 1'b1);
     check_records();
-    reg_read(REG_FIT_CYCLES, value);
-    note($sformatf("longest fit with the largest windows: %0d cycles over %0d fits", value[15:0], value[31:16]));
-    if (value[15:0] == 16'd0 || value[15:0] > 16'(FIT_BUDGET_LARGEST)) begin
-      fail($sformatf("fit of %0d cycles with the largest windows, budget %0d", value[15:0], FIT_BUDGET_LARGEST));
-    end
-    if (int'(value[31:16]) != num_sat) fail($sformatf("%0d fits measured, expected %0d", value[31:16], num_sat));
+    check_fit_cycles(fit_cycles_longest(sat_mask()), num_sat, FIT_BUDGET_LARGEST, "largest windows");
   endtask
 
   // ---------------------------------------------------------------------------
