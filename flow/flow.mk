@@ -32,7 +32,7 @@ route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED
 antenna_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -123,6 +123,11 @@ flow-image: $(FLOW_BUILD)/detail.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	    || { tail -10 $(FLOW_BUILD)/image.log; exit 1; }
 	@grep "^image:" $(FLOW_BUILD)/image.log
+
+flow-image-routed: $(FLOW_BUILD)/final.odb
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image_routed.log 2>&1 \
+	    || { tail -10 $(FLOW_BUILD)/image_routed.log; exit 1; }
+	@grep "^image:" $(FLOW_BUILD)/image_routed.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
