@@ -40,10 +40,13 @@ set_load 10.0 [all_outputs]
 set sample_inputs [get_ports {smp_data[*] smp_mark}]
 set_input_delay -clock clk_smp -max 8.0 $sample_inputs
 set_input_delay -clock clk_smp -min 1.5 $sample_inputs
-# Drop the paths from smp_data[7:0] into the scan data pins of the chain heads. The flops' Liberty checks
-# their scan data pin whatever scan_en holds, but with scan_en at 0 the pin never reaches a flop's output
-# in this mode. The shift mode times these paths as the scan inputs.
-set_false_path -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
+# Bound the paths from smp_data[7:0] into the scan data pins of the chain heads to one core period after
+# the 8 ns input delay. The flops' Liberty checks their scan data pin whatever scan_en holds, but with
+# scan_en at 0 the pin never reaches a flop's output in this mode, so the bound only keeps the crossing
+# bounded. The shift mode times these paths as the scan inputs.
+set_max_delay 15.405 -ignore_clock_latency -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
+# Drop their hold check, which the bound above replaces.
+set_false_path -hold -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
 
 # Record bus
 set record_outputs [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]

@@ -8,6 +8,11 @@ time_clock_tree
 set violations [check_antennas -report_file $build/antenna_before.rpt]
 puts "antenna: $violations nets over the ratio after detailed routing"
 if {$violations > 0} {
+    # Release the nets that earlier stages kept from repair, since a diode may be needed on any of them
+    foreach net [[ord::get_db_block] getNets] {
+        $net setDoNotTouch 0
+    }
+
     # Take the fill out so that the diodes find room, and put it back before routing again
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
