@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per flow run that decided something. Timing is at the slow corner (1.08 V, 125 C) in
-``func`` with scan flops, 5% OCV, 220 ps setup uncertainty and ideal clocks, from the stage's own
-report. Hold, overflow and DRC are not measured before the clock tree and routing exist.
+``func`` with scan flops, 5% OCV and 220 ps setup uncertainty, from the stage's own report: ideal
+clocks up to detailed placement, propagated clocks from the clock tree on. Hold, overflow and DRC
+are not measured before the clock tree and routing exist. From the clock tree on, the record bus
+outputs are left out of the figures (see ``clock_tree.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +60,33 @@ report. Hold, overflow and DRC are not measured before the clock tree and routin
      - not run
      - 1,738,841 with SRAMs after repair (55%)
      - ``placement.rst``
+   * - Placement 4, stitched scan, squarer and prompt products registered
+     - 10155fa
+     - detailed placement
+     - -0.27
+     - -0.65
+     - not run
+     - not run
+     - not run
+     - 1,741,822 with SRAMs after repair (55%)
+     - ``clock_tree.rst``
+   * - Clock tree 3, one gate per bank port
+     - 0e89692
+     - clock tree
+     - -1.25
+     - not read
+     - -0.81 (record bus only)
+     - not run
+     - not run
+     - 1,860,571 (59%)
+     - ``clock_tree.rst``
+   * - Clock tree 4 and global route, branches lifted
+     - 10155fa
+     - global route
+     - -0.65 after the tree, -1.58 at global route
+     - -174.7 at global route
+     - -0.05 at global route
+     - 0 (22.8% of resource used)
+     - not run
+     - 1,855,562 (59%)
+     - ``clock_tree.rst``, ``routing.rst``

@@ -22,7 +22,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Lockup latches between clock branches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain moves to another clock branch, as the specification's test mode requires. Each is open while the branch it leaves is low and has its reset tied high; in functional mode scan_en holds every flop on its functional input."
+
 # Clock-domain crossings
+# The sample inputs count as asynchronous here only because their paths into the chain heads' scan data pins
+# carry a maximum delay; their functional paths are timed by the input delay against clk_smp.
+[[crossing]]
+scheme = "other"
+from = ["smp_data"]
+to = ["u_core.u_smp_if.data_in"]
+reason = "The sample bus is sampled by the input registers on the forwarded clk_smp and timed by its input delay. Only its paths into the scan data pins of the chain heads carry the maximum delay that makes it look asynchronous."
 # In test mode every asynchronous reset comes straight from the rst_n pad.
 [[crossing]]
 scheme = "other"
