@@ -40,4 +40,11 @@ first iteration. It laid 4,772,814 um of wire and 605,423 vias. The router's own
 found 239 nets over the ratio (271 pins). The antenna stage added 363 diodes and routed the
 changed nets again.
 
-FINAL_PLACEHOLDER
+After the antenna stage 14 nets were still over the ratio. The final stage wrote the database,
+the DEF and the netlist, and its own report on the flow's nominal extraction gave a setup slack
+of -2.48 ns with the record outputs included, a hold slack of -0.24 ns, and a cell area of
+1,893,687 um2 with the SRAMs (60% of the core). Sign-off's figures on its own extraction are in
+``signoff.rst``.
+
+Not done in this pass: a second round of antenna repair, and repair on the routed parasitics.
+Both are left to the ECO on the routed database.

@@ -90,3 +90,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,855,562 (59%)
      - ``clock_tree.rst``, ``routing.rst``
+   * - Full pass 1, routed and judged
+     - 10155fa
+     - GDS, sign-off run 1
+     - -3.87 (sign-off, slow, extracted)
+     - not read
+     - -0.28 at fast (114 endpoints)
+     - 0
+     - 0 router violations; 14 antenna nets
+     - 1,893,687 (60%)
+     - ``routing.rst``, ``signoff.rst``

@@ -1,0 +1,70 @@
+Sign-off
+========
+
+Run 1 judged the first routed database (RTL commit 10155fa, layout from ``make final`` and
+``make gds``, constraints of commit 269b518). It was started as ``signoff run
+signoff/mashamo_met.toml --only`` with every check but ``drc`` and ``lvs`` while the GDS was being
+written (``--out build/signoff/full_a``), and ``drc`` and ``lvs`` were to follow on the GDS in a run
+of their own. After the first results, ``structure`` and ``crossings`` were run again with the
+configuration of commit 075a65e (``--out build/signoff/fix_c``). No single run has given a verdict
+over every check, and no ``make signoff`` from a clean checkout has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, size, bench, placement, equiv, coverage, parasitics, corners, grid,
+       constrained, sdc, exceptions
+     - pass
+     - bench 16 of 16 items; equiv compared with ``scan_en`` and ``test_mode`` at 0
+   * - structure
+     - pass after listing the lockup latches (7 of 7)
+     - run 1 found the 253 ``scan_lockup_*`` latches unlisted
+   * - crossings
+     - pass after listing the sample inputs (12 of 12)
+     - the bound on the scan data paths made ``smp_data`` look asynchronous
+   * - antenna
+     - fail
+     - 14 nets over the ratio, the worst 319.6 against 200 (``net28100`` on Metal3)
+   * - electrical
+     - fail
+     - slow corner: 161 slew pins (worst 5.15 ns against 2.51), 20 capacitance pins (626 fF
+       against 300), 5 fanout pins (an SPI clock buffer with 32 loads, the ``clk_rec`` divider
+       with 24)
+   * - slack
+     - fail
+     - setup ``func`` slow -3.87 ns (1,623 endpoints); hold ``func`` fast -0.28 ns (114
+       endpoints); ``spi_miso`` output setup in ``shift`` -1.41 ns
+   * - clocks
+     - fail
+     - record bus port registers 0.76 ns from the mean arrival (0.5 allowed); 51 clock pins over
+       150 ps of slew at the typical corner
+   * - rebuilt, frozen
+     - not applicable
+     - nothing listed
+
+REMAINING_PLACEHOLDER
+
+Diagnosis
+---------
+
+The worst setup paths run through weak gates that drive long routed nets. For example, in the
+register file's read select::
+
+     8   50.1171    0.6528    0.5911    4.3483 ^ _092585_/Y (sg13g2_nor2_1)
+    10  225.5797    2.8457    2.4151    7.5308 ^ _092623_/Y (sg13g2_nor2_1)
+     4  172.6348    1.5421    2.1738    9.7046 v _092624_/Y (sg13g2_inv_1)
+                                       -3.8722   slack (VIOLATED)
+
+The repair stages sized these nets on placement parasitics, and repair at global route did not
+finish (``routing.rst``). The same nets make up most of the slew and capacitance misses. The next
+step is the ECO on the routed database, ``flow/eco.tcl``, which repairs slew, capacitance, setup
+and hold on sign-off's own parasitics (``parasitics/*.spef``) and routes the changed nets again.
+
+The hold misses come from the estimator's sequencer into its update unit. The clock tree stage
+lifted the update unit's gate onto the root net, and the arrival at its flops then moved relative
+to the sequencer's after routing. The port-skew miss has the same root: the gated branches pull
+the mean arrival of all registers to 3.18 ns, while the record bus registers sit at 2.42 ns on the
+ungated tree.
