@@ -541,6 +541,10 @@ cells and SRAMs at RTL freeze, and its side is the larger of two figures:
    * - Die side
      - 2,475 um
 
+The RTL is frozen at commit 10155fa, and the table gives the floorplan stage's figures at that
+commit: a die of 2,475 x 2,475 um (6,125,625 um2) around a core of 1,775 x 1,775 um. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
+
 Sixteen pads with two corners need about 1,640 um a side, so the core sets the die. The pad order
 on each side is in the interface description's port table and in ``rtl/mashamo_met.sv``. Each
 clock pad sits in the middle of its bus's pads.
