@@ -41,6 +41,12 @@ over every check, and no ``make signoff`` from a clean checkout has run.
      - fail
      - record bus port registers 0.76 ns from the mean arrival (0.5 allowed); 51 clock pins over
        150 ps of slew at the typical corner
+   * - routing
+     - fail, against a locked limit
+     - 34 port nets above Metal5: each port's shape is its bond pad on TopMetal1 and TopMetal2, which
+       bonding needs. The router laid no signal wire above Metal5. The locked ``top_layer`` counts
+       ports too, while the specification keeps only signal routing to Metal1 to Metal5, so the
+       item stays pending
    * - rebuilt, frozen
      - not applicable
      - nothing listed
