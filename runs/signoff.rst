@@ -51,7 +51,11 @@ over every check, and no ``make signoff`` from a clean checkout has run.
      - not applicable
      - nothing listed
 
-REMAINING_PLACEHOLDER
+When this record was written, run 1 had not yet reported ``mutants``, ``gatesim``, ``rtl``,
+``macros``, ``power``, ``ir``, ``levels``, ``goals``, ``faults`` and ``record``, and ``drc`` and
+``lvs`` had not started, because the GDS stage's density check was still running. Those checks
+are not judged here. The current density check needs ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` from the ``ir`` check, so it has not run on this layout either.
 
 Diagnosis
 ---------
