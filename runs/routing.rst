@@ -46,5 +46,17 @@ of -2.48 ns with the record outputs included, a hold slack of -0.24 ns, and a ce
 1,893,687 um2 with the SRAMs (60% of the core). Sign-off's figures on its own extraction are in
 ``signoff.rst``.
 
+The GDS stage streamed the layout, drew the seal ring and the fill in 221 s, and then the kit's
+density deck (1,307 s, 2.0 GB) failed it::
+
+   gds: density Metal2      23.87%  [Min = 35.00%,  Max = 60.00%]
+   gds: density marker M2.j: 1
+   gds: density marker M2Fil.h: 29
+   gds: ERROR 38 density markers
+
+Every other layer is inside its limits (Activ 40.0%, GatPoly 17.0%, Metal1 41.4%, Metal3 39.7%,
+Metal4 42.2%, Metal5 45.7%). The placed trial had Metal2 at 43.4%, so the routed Metal2 wires
+leave gaps narrower than the fill squares with their spacing.
+
 Not done in this pass: a second round of antenna repair, and repair on the routed parasitics.
 Both are left to the ECO on the routed database.
