@@ -51,11 +51,18 @@ over every check, and no ``make signoff`` from a clean checkout has run.
      - not applicable
      - nothing listed
 
-When this record was written, run 1 had not yet reported ``mutants``, ``gatesim``, ``rtl``,
-``macros``, ``power``, ``ir``, ``levels``, ``goals``, ``faults`` and ``record``, and ``drc`` and
-``lvs`` had not started, because the GDS stage's density check was still running. Those checks
-are not judged here. The current density check needs ``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` from the ``ir`` check, so it has not run on this layout either.
+``power`` passed (5 of 5 items, activity from the workload run without cell delays) and ``ir``
+passed with a static drop of 0.18% on VDD and 0.15% on VSS, fed at the eight core supply pads
+(limit 3%). When this record was written, run 1 had not yet reported ``mutants``, ``gatesim``,
+``rtl``, ``macros``, ``levels``, ``goals``, ``faults`` and ``record``. ``drc`` and ``lvs`` have not
+run, since the GDS stage's density check failed (``routing.rst``).
+
+The project's current density check on run 1's ``ir`` files (``scripts/check_current_density.py
+build/signoff/full_a``) fails: 20 VDD segments on Metal3 and Metal4 are over the DC limit, the
+worst 3.92 against 2 mA/um at (309, 1288) um. Every one lies at the inner edge of a pad cell,
+where the check finds no net shape in the DEF and judges the segment at the layer's minimum
+width of 0.2 um. The pad cells' own supply metal is not in the DEF, so the figure may be an
+artefact of the check. Metal1 is at 24.7% of its limit and every via at under 2%.
 
 Diagnosis
 ---------
