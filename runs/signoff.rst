@@ -16,7 +16,7 @@ over every check, and no ``make signoff`` from a clean checkout has run.
      - Result
      - Figure or cause
    * - lock, design, size, bench, placement, equiv, coverage, parasitics, corners, grid,
-       constrained, sdc, exceptions
+       constrained, sdc, exceptions, power, ir, gatesim
      - pass
      - bench 16 of 16 items; equiv compared with ``scan_en`` and ``test_mode`` at 0
    * - structure
@@ -53,8 +53,9 @@ over every check, and no ``make signoff`` from a clean checkout has run.
 
 ``power`` passed (5 of 5 items, activity from the workload run without cell delays) and ``ir``
 passed with a static drop of 0.18% on VDD and 0.15% on VSS, fed at the eight core supply pads
-(limit 3%). When this record was written, run 1 had not yet reported ``mutants``, ``gatesim``,
-``rtl``, ``macros``, ``levels``, ``goals``, ``faults`` and ``record``. ``drc`` and ``lvs`` have not
+(limit 3%). ``gatesim`` passed (22 of 22 items: every bench run on the synthesized and the final netlist,
+the test-mode run included). When this record was written, run 1 had not yet reported
+``mutants``, ``rtl``, ``macros``, ``levels``, ``goals``, ``faults`` and ``record``. ``drc`` and ``lvs`` have not
 run, since the GDS stage's density check failed (``routing.rst``).
 
 The project's current density check on run 1's ``ir`` files (``scripts/check_current_density.py
