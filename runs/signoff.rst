@@ -16,9 +16,22 @@ over every check, and no ``make signoff`` from a clean checkout has run.
      - Result
      - Figure or cause
    * - lock, design, size, bench, placement, equiv, coverage, parasitics, corners, grid,
-       constrained, sdc, exceptions, power, ir, gatesim
+       constrained, sdc, exceptions, power, ir, gatesim, mutants, goals
      - pass
-     - bench 16 of 16 items; equiv compared with ``scan_en`` and ``test_mode`` at 0
+     - bench 16 of 16 items; equiv compared with ``scan_en`` and ``test_mode`` at 0; power
+       33.75 mW; every goal met (fit 4,724 cycles, epoch latency 24,000, crossbar latency 5 with
+       no spread, 3 epochs)
+   * - rtl
+     - fail
+     - 3,794 of 10,983 registers' next states differ in the random comparison, with 244 RTL
+       registers and 64 netlist registers without a partner. The formal equivalence passes, so the
+       register partnering is suspected; not analysed yet
+   * - macros
+     - error
+     - the bond pad macro had no Liberty view and no model; both are now in ``flow/``
+   * - record
+     - error
+     - ``runs/signoff.csv`` needs a run over every check with ``--record``
    * - structure
      - pass after listing the lockup latches (7 of 7)
      - run 1 found the 253 ``scan_lockup_*`` latches unlisted
@@ -54,9 +67,13 @@ over every check, and no ``make signoff`` from a clean checkout has run.
 ``power`` passed (5 of 5 items, activity from the workload run without cell delays) and ``ir``
 passed with a static drop of 0.18% on VDD and 0.15% on VSS, fed at the eight core supply pads
 (limit 3%). ``gatesim`` passed (22 of 22 items: every bench run on the synthesized and the final netlist,
-the test-mode run included). When this record was written, run 1 had not yet reported
-``mutants``, ``rtl``, ``macros``, ``levels``, ``goals``, ``faults`` and ``record``. ``drc`` and ``lvs`` have not
-run, since the GDS stage's density check failed (``routing.rst``).
+the test-mode run included). Run 1 ended with::
+
+   SIGNOFF FAIL mashamo_met (not signed off): 18 passed; failed: rtl, structure, crossings, macros,
+   routing, antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels,
+   faults; not run: drc, lvs
+
+``drc`` and ``lvs`` have not run, since the GDS stage's density check failed (``routing.rst``).
 
 The project's current density check on run 1's ``ir`` files (``scripts/check_current_density.py
 build/signoff/full_a``) fails: 20 VDD segments on Metal3 and Metal4 are over the DC limit, the

@@ -107,6 +107,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "bondpad_70x70"
 lef = "flow/bondpad_70x70.lef"
+lib = "flow/bondpad_70x70.lib"
+model = "flow/bondpad_70x70.v"
 
 # Output pads driving the board
 [[timing.macro_pin]]
