@@ -28,7 +28,8 @@ over every check, and no ``make signoff`` from a clean checkout has run.
        register partnering is suspected; not analysed yet
    * - macros
      - error
-     - the bond pad macro had no Liberty view and no model; both are now in ``flow/``
+     - the bond pad macro had no Liberty view and no model; with both in ``flow/`` the check
+       passes (19 of 19, ``--only macros --out build/signoff/fix_d``)
    * - record
      - error
      - ``runs/signoff.csv`` needs a run over every check with ``--record``
