@@ -15,7 +15,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route antenna final
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route antenna final eco
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -31,6 +31,10 @@ shift_hold_inputs := $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/shift_hold.tcl $(FLOW_
 route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED)
 antenna_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
+# The ECO repairs the final database on the parasitics of a sign-off run over it
+ECO_PARASITICS ?= build/signoff/mashamo_met/parasitics
+export ECO_PARASITICS
+eco_inputs := $(FLOW_BUILD)/final.odb $(FLOW_DIR)/eco.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
 .PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
 FORCE:
@@ -60,6 +64,7 @@ $(FLOW_BUILD)/shift_hold.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/shift_hold.odb
 $(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna.odb
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs

@@ -104,3 +104,38 @@ lifted the update unit's gate onto the root net, and the arrival at its flops th
 to the sequencer's after routing. The port-skew miss has the same root: the gated branches pull
 the mean arrival of all registers to 3.18 ns, while the record bus registers sit at 2.42 ns on the
 ungated tree.
+
+ECO 1
+-----
+
+``flow/eco.tcl`` ran once on the final database of run 1 with run 1's parasitics (4 threads, 43
+minutes, most of it in detailed routing of 5,010 changed nets, which ended with no violation).
+``signoff run --only slack,electrical,antenna`` on its database (``--out
+build/signoff/eco_a``) compares as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - After ECO 1
+   * - Setup slack, ``func``, slow
+     - -3.87 ns, 1,623 endpoints, -1,451 ns in all
+     - -2.84 ns, 490 endpoints, -328 ns in all
+   * - Hold slack, ``func``, fast
+     - -0.28 ns, 114 endpoints
+     - met at every corner
+   * - Hold slack, ``shift``, slow
+     - -0.77 ns, 141 endpoints
+     - -0.27 ns, 3 endpoints (``smp_data[0]`` into a chain head)
+   * - Slew, capacitance, fanout pins over at slow
+     - 161, 20, 5
+     - 75, 7, 5
+   * - Antenna nets over the ratio
+     - 14
+     - 30
+
+The worst setup path is again the estimator update unit's control into the lane accumulators'
+ripple adders (``ctrl_delay[19]`` to ``sum_q[34]``), and the rerouted nets broke the antenna rule
+on 30 nets, so the ECO needs an antenna round after it. The ECO's database has not been taken
+through the final and GDS stages or a full sign-off run, so run 1 stays the judged layout.
