@@ -40,10 +40,12 @@ ci:
 
 # Full sign-off from a clean checkout: the flow to the sealed GDS, the hand-off views, the sign-off command
 # and the project's own checks, which all run even when one fails
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/mashamo_met
+SIGNOFF_ARGS ?=
 signoff: gds handoff check-final
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	python3 scripts/check_current_density.py $(SIGNOFF_OUT) || status=1; \
 	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v || status=1; \
 	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift || status=1; \

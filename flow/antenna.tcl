@@ -1,10 +1,11 @@
 # Antenna repair on the routed database
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage route {slow fast} 1
+open_stage eco {slow fast} 1
 time_clock_tree
 
-# Find the nets over the technology's antenna ratios, add diodes where needed and route the changed nets again
+# Find the nets over the technology's antenna ratios, add diodes and route the changed nets again
+# A round's new wires can break the rule on other nets, so up to three rounds are run.
 set violations [check_antennas -report_file $build/antenna_before.rpt]
 puts "antenna: $violations nets over the ratio after detailed routing"
 if {$violations > 0} {
@@ -12,7 +13,8 @@ if {$violations > 0} {
     foreach net [[ord::get_db_block] getNets] {
         $net setDoNotTouch 0
     }
-
+}
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
     # Take the fill out so that the diodes find room, and put it back before routing again
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -20,8 +22,8 @@ if {$violations > 0} {
     global_connect
     check_placement -verbose
     detailed_route -output_drc $build/antenna_drc.rpt -verbose 1
+    set violations [check_antennas -report_file $build/antenna_round_$round.rpt]
+    puts "antenna: $violations nets over the ratio after round $round"
 }
-set violations [check_antennas -report_file $build/antenna_after.rpt]
-puts "antenna: $violations nets over the ratio after repair"
 
 write_db $build/antenna.odb

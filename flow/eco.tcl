@@ -3,7 +3,7 @@
 # Routed wires are longer than the placement estimates that the repair stages used, so some nets break the slew
 # and capacitance limits at sign-off. Repair them on sign-off's own parasitics, then route the changed nets again.
 source $::env(FLOW_DIR)/views.tcl
-open_stage final {slow fast} 1
+open_stage route {slow fast} 1
 time_clock_tree
 set block [ord::get_db_block]
 set parasitics $::env(ECO_PARASITICS)
@@ -57,10 +57,9 @@ puts "eco: $changed nets changed"
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 
-# Fill the rows again and check antennas
+# Fill the rows again; the antenna stage repairs what the new wires break
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $build/eco_antenna.rpt
 
 write_db $build/eco.odb

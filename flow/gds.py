@@ -45,10 +45,9 @@ DIE_AREA = (189, 4)
 # (AFil.g) and GatPoly past 15% (GFil.g), which the fill cells' thin poly leaves short.
 #
 # Metal(n):filler (section 5.18) takes squares of 1.0 to 5.0 (MFil.a1, MFil.a2) at spaces of
-# 0.42 or more (MFil.b), in two sizes as in the kit's own fill. The global density of Metal1 to
-# Metal5 must lie between 35% and 60% (M1.j, M1.k, Mn.j, Mn.k) and every 800 um window between
-# 25% and 75% (MFil.h, MFil.k). The pad ring brings about 23% on Metal3 to Metal5 and 7% on
-# Metal2, so Metal2 takes the denser squares.
+# 0.42 or more (MFil.b). The global density of Metal1 to Metal5 must lie between 35% and 60%
+# (M1.j, M1.k, Mn.j, Mn.k) and every 800 um window between 25% and 75% (MFil.h, MFil.k). The pad
+# ring brings about 23% on Metal3 to Metal5 and 7% on Metal2.
 #
 # TopMetal1:filler and TopMetal2:filler (sections 5.23 and 5.26) take shapes of 5.0 to 10.0
 # (TMnFil.a, TMnFil.a1) at spaces of 3.0 (TMnFil.b), for a global density of 25% to 70%
@@ -60,9 +59,9 @@ ACTIV_GATPOLY_FILL = [
 SMALL_SQUARES = {"pitch": (1.8, 1.8), "shapes": [(None, (0.0, 0.0, 1.2, 1.2))]}
 METAL_FILL = {
     "Metal1": [{"pitch": (2.8, None), "shapes": [(None, (0.0, 0.0, 2.2, 2.2))]}],
-    "Metal2": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 3.0, 3.0))]}, SMALL_SQUARES],
-    "Metal3": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 2.6, 2.6))]}, SMALL_SQUARES],
-    "Metal4": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 2.6, 2.6))]}, SMALL_SQUARES],
+    "Metal2": [],
+    "Metal3": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 2.6, 2.6))]}],
+    "Metal4": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 2.6, 2.6))]}],
     "Metal5": [{"pitch": (3.6, 3.6), "shapes": [(None, (0.0, 0.0, 2.6, 2.6))]}, SMALL_SQUARES],
     "TopMetal1": [{"pitch": (9.5, 9.5), "shapes": [(None, (0.0, 0.0, 6.0, 6.0))]}],
     "TopMetal2": [{"pitch": (9.5, 9.5), "shapes": [(None, (0.0, 0.0, 6.0, 6.0))]}],
@@ -71,8 +70,18 @@ METAL_FILL = {
 # Space from fill to the drawn shapes of its own layer: MFil.c 0.42 and TMnFil.c 3.0, each with
 # a margin. Activ and GatPoly fill keeps 1.5 from every cell's bounding box, which covers AFil.c
 # 1.1, AFil.c1 0.42, AFil.d 1.0, GFil.d 1.1, GFil.e 1.1 and AFil.i 1.5 for whatever a cell draws.
-METAL_SPACE = 0.5
+METAL_SPACE = 0.45
 TOP_METAL_SPACE = 3.5
+
+# Routed Metal2 to Metal4 leave gaps too narrow for the square grid, and the core then stays
+# below the 25% window density (MFil.h). After the squares, every part of the gaps that holds a
+# 1.0 square (MFil.a1) is filled, cut by lines of 0.6 (the kit's fill space) every 5.5 into pieces
+# within the 5.0 limit (MFil.a2). Metal2 has the least metal of its own and takes this fill
+# alone, which is denser than the squares.
+GAP_FILL_LAYERS = ("Metal2", "Metal3", "Metal4")
+GAP_FILL_WIDTH = 1.0
+GAP_FILL_CUT = 0.6
+GAP_FILL_PERIOD = 5.5
 CELL_SPACE = 1.5
 
 # Fill stays 5.0 inside the seal ring, beyond the 4.9 that Seal.b asks of drawn Activ.
@@ -313,6 +322,41 @@ def place_fill(layout, top, region, passes, layer_name, origin):
     return placed
 
 
+def gap_fill(layout, top, inputs, layer_name, space, origin):
+    """Fill what the square passes left wherever a minimum fill square fits, cut into pieces."""
+    dbu = layout.dbu
+    period = round(GAP_FILL_PERIOD / dbu)
+    cut = round(GAP_FILL_CUT / dbu)
+    half = round(GAP_FILL_WIDTH / dbu) // 2
+    die = inputs["inside"].bbox()
+    lines = db.Region()
+    for x in range(origin.x, die.right + period, period):
+        lines.insert(db.Box(x, die.bottom - period, x + cut, die.top + period))
+    for y in range(origin.y, die.top + period, period):
+        lines.insert(db.Box(die.left - period, y, die.right + period, y + cut))
+
+    # The tiles start on cut lines, so that no piece crosses a tile edge
+    processor = db.TilingProcessor()
+    for name, source in dict(inputs, lines=lines).items():
+        if isinstance(source, db.Region):
+            processor.input(name, source)
+        else:
+            processor.input(name, layout, top.cell_index(), source)
+    pieces = db.Region()
+    processor.output("pieces", pieces)
+    edge = max(1, round(TILE / GAP_FILL_PERIOD)) * GAP_FILL_PERIOD
+    processor.tile_size(edge, edge)
+    processor.tile_origin(origin.x * dbu, origin.y * dbu)
+    processor.tile_border(10.0, 10.0)
+    processor.dbu = dbu
+    processor.threads = THREADS
+    processor.queue(f"_output(pieces, ((inside - (blocked + metal).sized({space}) - fill.sized({cut}) - lines)"
+                    f".sized({-half}).sized({half})) & _tile)")
+    processor.execute("gap fill")
+    top.shapes(layout.layer(LAYERS[layer_name], FILLER)).insert(pieces)
+    return pieces.count()
+
+
 def instance_boxes(layout, top, names):
     """Return the outlines of the top cell's instances of the named cells."""
     boxes = db.Region()
@@ -422,7 +466,7 @@ def stream(arguments):
         with Step(f"fill {name}"):
             space = round((TOP_METAL_SPACE if name.startswith("Top") else METAL_SPACE) / dbu)
             origin = db.Point(die.left, die.bottom)
-            if passes[0]["pitch"][1] is None:
+            if passes and passes[0]["pitch"][1] is None:
                 height = round((passes[0]["shapes"][0][1][3] - passes[0]["shapes"][0][1][1]) / dbu)
                 passes = [dict(passes[0], pitch=(passes[0]["pitch"][0], row_pitch * dbu))]
                 origin = db.Point(die.left, row_y + (row_pitch - height) // 2)
@@ -432,9 +476,14 @@ def stream(arguments):
                     blocked += boxes
             inputs = {"inside": inside, "blocked": blocked, "metal": layout.layer(LAYERS[name], DRAWING),
                       "fill": layout.layer(LAYERS[name], FILLER)}
-            free = free_area(layout, top, inputs, f"inside - (blocked + metal + fill).sized({space})", passes, origin)
-            placed = place_fill(layout, top, free, passes, name, origin)
-            log(f"{name}: {placed} fill shapes")
+            if passes:
+                free = free_area(layout, top, inputs, f"inside - (blocked + metal + fill).sized({space})", passes,
+                                 origin)
+                placed = place_fill(layout, top, free, passes, name, origin)
+                log(f"{name}: {placed} fill shapes")
+            if name in GAP_FILL_LAYERS:
+                pieces = gap_fill(layout, top, inputs, name, space, db.Point(die.left, die.bottom))
+                log(f"{name}: {pieces} gap fill pieces")
 
     # Write the GDS
     with Step("write"):

@@ -4,10 +4,18 @@ include = "signoff/mashamo_met.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout judged; the flow's ECO stage names the routed database here to take its parasitics
+[vars]
+layout = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "$layout"
 gds = "build/flow/final.gds"
+
+# The kit's density rules run on the filled GDS too
+[decks]
+density = true
 
 # Pad views for each corner
 [[corner]]
