@@ -566,10 +566,19 @@ each SRAM to reach its Metal4 supply pins.
 Clock tree
    ``clk_core`` enters from its north pad and drives a root buffer placed in the east column's
    corridor at mid height. The tree below it respects the kit's fanout limit of 8, with clusters
-   of at most 8 flops. The tree builder balances each gated branch on its own, so the gates of
-   branches whose mean arrival is more than 0.7 ns after the median are moved onto the root
-   buffer's net. The SRAMs' crossbar-side clocks share their bank port's gated branch, and the
-   shape banks' dump-side clocks arrive from the top of the tree, ahead of the flops.
+   of at most 8 flops. Before the tree is built, each clock gate is moved to the centre of the
+   cells that it clocks, because its weak output must not drive a long wire, and a gate of more
+   than 400 registers is copied so that each copy clocks about 350. The tree builder balances
+   each gated branch on its own, so the gates of branches whose mean arrival is more than 0.7 ns
+   after the median are moved onto the root buffer's net. The SRAMs' crossbar-side clocks share
+   their bank port's gated branch, and the shape banks' dump-side clocks arrive from the top of
+   the tree, ahead of the flops.
+
+   The record data, parity, valid and interrupt flops and the ``clk_rec`` divider share one
+   branch of their own, two leaf buffers below one head buffer. Buffers are added ahead of the
+   head until the branch arrives within 0.15 ns of the mean arrival of all registers, from which
+   the record bus budgets count. Any clock net left with more than 8 loads, and the divider's
+   output, are split behind buffers of 8 loads each.
 
 Timing budget of the crossbar hops
    The long hops are the issue register to the request registers (three 32-bit broadcast buses)

@@ -54,13 +54,143 @@ proc record_flops {} {
     return $flops
 }
 
+# Share the registers of a large clock gate among copies of it
+# The estimator update unit's gate clocks 1,303 registers, and its one deep tree reached them 1.2 ns after the
+# median branch, even with the gate fed straight from the root buffer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [[$iterm getInst] getLocation] [list $iterm]]
+        }
+    }
+    if {[llength $loads] <= 400} {
+        continue
+    }
+    set copies [expr {int(ceil([llength $loads] / 350.0))}]
+    set columns [expr {int(ceil(sqrt($copies)))}]
+    set rows [expr {int(ceil($copies / double($columns)))}]
+    set groups {}
+    set loads [lsort -integer -index 0 $loads]
+    set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_loads [lsort -integer -index 1 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+        set per_row [expr {int(ceil([llength $column_loads] / double($rows)))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set group [lrange $column_loads [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+            if {[llength $group]} {
+                lappend groups $group
+            }
+        }
+    }
+
+    # The first group stays on the gate; each other group gets a copy with the same inputs
+    set base [string map {/ _ \\ {}} [plain_name $inst]]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set copy [odb::dbInst_create $block [$inst getMaster] ${base}_copy_$index]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block ${base}_copy_net_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach load [lindex $groups $index] {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+    }
+    puts "cts: shared [llength $loads] registers of [plain_name $inst] among [llength $groups] gates"
+}
+
+# Move each clock gate to the centre of the cells that it clocks
+# The placer leaves a gate near its enable logic, up to 760 um from its branch, and the gate's weak output then
+# drove that wire itself: 1.3 ns of delay and 1.5 ns of slew on the estimator update unit's branch.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count} {
+        $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+        incr moved
+    }
+}
+detailed_placement
+puts "cts: moved $moved clock gates to the centres of their branches"
+
 # Build the trees at the kit's fanout limit of 8, with the clock wires on Metal4 and Metal5
-set_wire_rc -clock -layers {Metal4 Metal5}
 # The root buffer above is left out of the list, because the tree builder skips a net that already has one of its buffers.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none
 repair_clock_nets
+
+# Split a net's loads into groups of eight by place, each behind a new buffer at the group's centre
+proc split_loads {net keep prefix} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $keep [plain_name [$iterm getInst]]] < 0} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set group 0
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set members [lrange $loads $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set location [list [expr {$sum_x / double([llength $members]) / $dbu}] [expr {$sum_y / double([llength $members]) / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap member $members { lindex $member 2 }]] \
+            -location $location -buffer_name ${prefix}_$group -net_name ${prefix}_net_$group
+        incr group
+    }
+    puts "cts: split [llength $loads] loads of [$net getName] behind $group buffers"
+}
+
+# Keep every clock net within the fanout limit of 8
+# The tree builder left the first buffer of the SPI clock's small tree with 32 loads.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > 9} {
+        split_loads $net {} split_[$inst getName]
+    }
+}
+
+# Split the loads of the clk_rec divider, whose net the flow keeps from repair, except the clock buffer
+set divider [lindex [find_insts u_core/u_clk_rst/rec_phase*] 0]
+set divider_net [[$divider findITerm Q] getNet]
+$divider_net setDoNotTouch 0
+split_loads $divider_net {u_core/u_clk_rst/u_rec_buf/u_cell} rec_phase_split
+$divider_net setDoNotTouch 1
 
 # Legalize the tree buffers
 detailed_placement
@@ -70,6 +200,7 @@ time_clock_tree
 source $::env(FLOW_DIR)/record_paths.tcl
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/balance.tcl
+source $::env(FLOW_DIR)/record_clock.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -1,7 +1,8 @@
 # Electrical and timing ECO on the routed database
 
 # Routed wires are longer than the placement estimates that the repair stages used, so some nets break the slew
-# and capacitance limits at sign-off. Repair them on sign-off's own parasitics, then route the changed nets again.
+# and capacitance limits at sign-off. Report them on sign-off's own parasitics, repair them on placement estimates
+# with the calibrated wire models, then route the changed nets again.
 source $::env(FLOW_DIR)/views.tcl
 open_stage route {slow fast} 1
 time_clock_tree
@@ -35,6 +36,12 @@ remove_fillers
 set before [net_signatures]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
+
+# Repair on placement estimates, since the resizer keeps no estimate of the nets it changes while sign-off's
+# parasitics are loaded (EST-0027), and so it judged each repaired net as if it had no wire. Global-route
+# estimates stopped repair_timing on a net whose route it could not rebuild (RSZ-0074).
+estimate_parasitics -placement
+report_worst_slack -max
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 5
 repair_timing -hold -hold_margin 0.05

@@ -14,6 +14,12 @@ foreach inst $wrapped {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
+# Remove the chains of small buffers that setup repair strings on side paths, then repair again without buffering
+# With the heavier wire models, one such chain of 40 buffers made the lane accumulators' worst path.
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+
 # Release the wrapper cells, since global_connect skips cells that are marked
 foreach inst $wrapped {
     $inst setDoNotTouch 0

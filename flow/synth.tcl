@@ -36,10 +36,10 @@ select -assert-min 13 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wd
 setattr -set keep 1 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
 synth -top mashamo_met -booth -run coarse:fine
 
-# Build adders with parallel-prefix carries
-# The default ripple carry makes the 35-bit lane accumulators alone about 5 ns deep at the slow corner.
-techmap -map +/techmap.v -map +/choices/han-carlson.v {t:$alu t:$lcu}
-synth -top mashamo_met -run fine:
+# Build adders with parallel-prefix carries, those of multi-operand sums too
+# The default ripple carry makes the 35-bit lane accumulators alone about 5 ns deep at the slow corner. Their
+# three-operand sums reach the adder map only inside synthesis's own technology mapping, so the map goes there.
+synth -top mashamo_met -extra-map +/choices/han-carlson.v -run fine:
 
 # Name registers after the signals they drive
 yosys rename -wire

@@ -12,6 +12,7 @@ proc read_timing_views {{corners {slow fast}}} {
         fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
     }
     define_corners {*}$corners
+    set ::flow_corners $corners
     foreach corner $corners {
         lassign [dict get $views $corner] cells pads memories
         read_liberty -corner $corner $::pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
@@ -19,6 +20,36 @@ proc read_timing_views {{corners {slow fast}}} {
         foreach macro $::env(FLOW_MACROS) {
             read_liberty -corner $corner $::pdk/sg13g2_sram/lib/${macro}_$memories.lib
         }
+    }
+}
+
+# Set the wire resistance and capacitance of each layer, for the estimates of every stage
+# The technology LEF's values give about half the capacitance that sign-off extracts, so the stages repaired
+# against wires too light: on one routed database they showed 19 slew misses and -3.02 ns where sign-off's
+# parasitics showed 195 and -4.11 ns. These are the flow platform's correlated values, raised and lowered by 10%
+# for the slow and fast corners as sign-off's maximum and minimum RC are; they showed 107 and -3.91 ns.
+# Vias take sign-off's 20 ohm a cut.
+proc set_wire_models {} {
+    set layers {
+        Metal1 8.54576e-03 1e-10
+        Metal2 2.53519e-03 1.69121e-04
+        Metal3 1.54329e-03 1.82832e-04
+        Metal4 6.31424e-04 1.66454e-04
+        Metal5 6.84051e-04 8.57431e-05
+    }
+    foreach {corner scale} {slow 1.1 fast 0.9} {
+        if {[lsearch -exact $::flow_corners $corner] < 0} {
+            continue
+        }
+        foreach {layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+        set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 20e-3
     }
 }
 
@@ -30,8 +61,7 @@ proc apply_design_rules {{scan_free 0}} {
         unset_case_analysis [get_ports scan_en]
     }
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_wire_models
 
     # Keep repair off the divider output, which is both the clk_rec_div source and the divider's own data
     # Timing-driven placement and repair crash in OpenSTA when they rebuffer it.
