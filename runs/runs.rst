@@ -100,3 +100,23 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 14 antenna nets
      - 1,893,687 (60%)
      - ``routing.rst``, ``signoff.rst``
+   * - Clean ``make signoff`` 1, from a fresh clone
+     - 065b88a
+     - ECO stage (stopped on RSZ-0074)
+     - -4.11 (flow, sign-off parasitics of the routed database)
+     - not read
+     - -1.28 (same)
+     - 0
+     - not read
+     - not read
+     - ``signoff.rst``, run 2
+   * - Trials with calibrated wire models, copied and centred clock gates
+     - fb369f6 in parts
+     - clock tree
+     - -2.64 at detailed placement, ideal clocks, before the adder and chain fixes
+     - -241.3 (same)
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``wire_models.rst``

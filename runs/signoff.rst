@@ -139,3 +139,20 @@ The worst setup path is again the estimator update unit's control into the lane 
 ripple adders (``ctrl_delay[19]`` to ``sum_q[34]``), and the rerouted nets broke the antenna rule
 on 30 nets, so the ECO needs an antenna round after it. The ECO's database has not been taken
 through the final and GDS stages or a full sign-off run, so run 1 stays the judged layout.
+
+Run 2: first clean make signoff
+-------------------------------
+
+``make THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+065b88a, with the ECO moved between routing and antenna repair. Every stage up to routing gave the
+same figures as run 1 (same inputs, same thread count). The ECO stopped 2.5 minutes in::
+
+   [INFO RSZ-0094] Found 2290 endpoints with setup violations.
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _104573_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_092678_/Y' and net '_039338_'
+   at grid (1299600, 1674000): found route to 1 pins, expected 2
+
+so ``signoff run`` did not start. Its log also showed the repair judging changed nets with no wire
+(``EST-0027``), which ``wire_models.rst`` follows up. The ECO now repairs on placement estimates
+with the calibrated wire models; on this run's routed database it started from -3.93 ns and 106
+slew misses, near sign-off's -4.11 ns and 195 pins.

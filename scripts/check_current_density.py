@@ -11,6 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 TECH_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
+PAD_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 NETS = ["VDD", "VSS"]
 WORST_SHOWN = 3
 BIN_UM = 20.0
@@ -123,6 +124,28 @@ class ShapeIndex:
                 found.append((box, item))
         return found
 
+    def covering(self, start, end):
+        """Rectangles that together cover an axis-aligned segment, such as rails of abutting cells,
+        or nothing when some part of it lies outside them."""
+        vertical = abs(start[0] - end[0]) < 1e-6
+        if not vertical and abs(start[1] - end[1]) > 1e-6:
+            return []
+        along = 1 if vertical else 0
+        low, high = sorted((start[along], end[along]))
+        fixed = start[1 - along]
+        candidates = {}
+        for step in range(math.floor(low / BIN_UM), math.floor(high / BIN_UM) + 1):
+            key = (math.floor(fixed / BIN_UM), step) if vertical else (step, math.floor(fixed / BIN_UM))
+            for box, item in self.bins.get(key, []):
+                if box[1 - along] - 1e-3 <= fixed <= box[3 - along] + 1e-3:
+                    candidates[box] = item
+        reached = low
+        for box in sorted(candidates, key=lambda box: box[along]):
+            if box[along] > reached + 1e-3:
+                break
+            reached = max(reached, box[along + 2])
+        return list(candidates.items()) if reached >= high - 1e-3 else []
+
     def nearest(self, points, reach):
         """The item whose rectangle lies closest to the points, summed over them, within reach."""
         first = points[0]
@@ -135,6 +158,50 @@ class ShapeIndex:
                     if distance <= reach and (best is None or distance < best[0]):
                         best = (distance, item)
         return best[1] if best else None
+
+
+def read_pad_pins(path, nets):
+    """Supply pin rectangles of each pad cell, by macro and net, with the cell's size."""
+    if not path.is_file():
+        raise CheckError(f"pad LEF {path} not found")
+    macros = {}
+    macro = pin = layer = None
+    for raw in path.read_text().splitlines():
+        words = raw.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = {"size": None, "pins": defaultdict(list)}
+            macros[words[1]] = macro
+        elif macro is None:
+            continue
+        elif words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1].upper() if words[1].upper() in nets else None
+        elif words[0] == "LAYER" and pin:
+            layer = words[1]
+        elif words[0] == "RECT" and pin and layer:
+            macro["pins"][pin].append((layer, tuple(float(value) for value in words[1:5])))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = layer = None
+    return {name: macro for name, macro in macros.items() if macro["pins"] and macro["size"]}
+
+
+def place_box(box, origin, orientation, size):
+    """A cell's rectangle in the layout, for a DEF orientation and the cell's placed corner."""
+    width, height = size
+    transforms = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (width - x, height - y),
+        "FN": lambda x, y: (width - x, y), "FS": lambda x, y: (x, height - y),
+        "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
+        "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x),
+    }
+    if orientation not in transforms:
+        raise CheckError(f"orientation {orientation} is not read")
+    corners = [transforms[orientation](x, y) for x, y in ((box[0], box[1]), (box[2], box[3]))]
+    return (origin[0] + min(corners[0][0], corners[1][0]), origin[1] + min(corners[0][1], corners[1][1]),
+            origin[0] + max(corners[0][0], corners[1][0]), origin[1] + max(corners[0][1], corners[1][1]))
 
 
 def def_statements(text, section):
@@ -265,6 +332,26 @@ def read_def(path, nets, lef_vias, layers):
     for net, grid in found.items():
         if grid["wire_count"] == 0:
             raise CheckError(f"{path}: no wiring for {net} in SPECIALNETS")
+
+    # Add the supply rails that run through the pad cells, which the DEF does not draw
+    pads = read_pad_pins(PAD_LEF, nets)
+    placed_pads = 0
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 3 or words[2] not in pads:
+            continue
+        where = re.search(r"\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        if not where:
+            raise CheckError(f"{path}: pad {words[1]} is not placed")
+        origin = (float(where.group(1)) / scale, float(where.group(2)) / scale)
+        macro = pads[words[2]]
+        for net, shapes in macro["pins"].items():
+            for layer, box in shapes:
+                placed = place_box(box, origin, where.group(3), macro["size"])
+                found[net]["wires"][layer].add(placed, placed)
+        placed_pads += 1
+    for grid in found.values():
+        grid["pad_count"] = placed_pads
     return found
 
 
@@ -309,13 +396,16 @@ def check_net(net, path, grid, layers, stack):
             horizontal = abs(y0 - y1) < 1e-6
             vertical = abs(x0 - x1) < 1e-6
             widths = []
-            for box, _ in grid["wires"][layer0].containing((x0, y0), (x1, y1)):
+            shapes = grid["wires"][layer0].containing((x0, y0), (x1, y1))
+            if not shapes:
+                shapes = grid["wires"][layer0].covering((x0, y0), (x1, y1))
+            for box, _ in shapes:
                 across_y, across_x = box[3] - box[1], box[2] - box[0]
                 widths.append(across_y if horizontal else across_x if vertical else min(across_x, across_y))
             if widths:
                 width = min(widths)
             else:
-                # A segment into a cell, macro or pad pin has no shape of the net: judge it at the minimum width.
+                # A segment into a cell or macro pin has no shape of the net: judge it at the minimum width.
                 width = layers[layer0]["width"]
                 if width is None:
                     raise CheckError(f"the technology LEF gives {layer0} no width")
@@ -378,7 +468,8 @@ def main():
         for net in NETS:
             grid = grids[net]
             path = folder / "ir" / f"{net}.current.csv"
-            say(f"{net}: {grid['wire_count']} wire shapes and {grid['via_count']} vias, reading {path}")
+            say(f"{net}: {grid['wire_count']} wire shapes, {grid['via_count']} vias and the rails of "
+                f"{grid['pad_count']} pad cells, reading {path}")
             rows, results, counts, estimated = check_net(net, path, grid, layers, stack)
             say(f"{net}: {rows} current rows")
             print(f"  {'layer':10} {'items':>8} {'worst':>12} {'limit':>8} {'use':>7}  unit")
