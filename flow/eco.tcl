@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/views.tcl
 open_stage route {slow fast} 1
 time_clock_tree
 set block [ord::get_db_block]
+
+# Leave the record outputs out of the repair, as at global route (record_paths.tcl gives the reason); in the first
+# ECO runs they stood as the worst endpoint in every pass. Sign-off times them.
+set_false_path -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
 set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
