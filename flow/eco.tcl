@@ -42,12 +42,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
 # Repair on placement estimates, since the resizer keeps no estimate of the nets it changes while sign-off's
-# parasitics are loaded (EST-0027), and so it judged each repaired net as if it had no wire. Global-route
-# estimates stopped repair_timing on a net whose route it could not rebuild (RSZ-0074).
+# parasitics are loaded (EST-0027), and so it judged each repaired net as if it had no wire
 estimate_parasitics -placement
 report_worst_slack -max
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 5
+
+# Repair setup by sizing and pin swaps only
+# Rebuffering in incremental global routing rebuilds each net's tree from its routes, and stopped the stage on a
+# net whose route reached one of its two pins (RSZ-0074), on two routed databases out of three.
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
