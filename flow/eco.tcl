@@ -35,25 +35,22 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Repair on the routed parasitics with room made by taking the fill out
+# Repair with room made by taking the fill out, on placement estimates
+# The resizer keeps no estimate of the nets it changes while sign-off's parasitics are loaded (EST-0027), so it
+# judged each repaired net as if it had no wire. Inside incremental global routing it rebuilds nets from their
+# routes, and stopped the stage on a net whose route reached one of its two pins (RSZ-0074), with or without
+# rebuffering. The repair therefore runs before incremental routing starts.
 remove_fillers
 set before [net_signatures]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -start_incremental
-
-# Repair on placement estimates, since the resizer keeps no estimate of the nets it changes while sign-off's
-# parasitics are loaded (EST-0027), and so it judged each repaired net as if it had no wire
 estimate_parasitics -placement
 report_worst_slack -max
 repair_design -slew_margin 10 -cap_margin 10
-
-# Repair setup by sizing and pin swaps only
-# Rebuffering in incremental global routing rebuilds each net's tree from its routes, and stopped the stage on a
-# net whose route reached one of its two pins (RSZ-0074), on two routed databases out of three.
-repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -max_passes 5
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
 
 # Drop the wires of the nets whose pins changed or moved, so that the router lays them again
 set after [net_signatures]

@@ -120,3 +120,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - not read
      - ``wire_models.rst``
+   * - Clean ``make signoff`` 2, from a fresh clone
+     - fb369f6
+     - detailed routing, judged there; ECO stopped on RSZ-0074
+     - -0.94 (sign-off, slow, extracted, routed database before ECO), -2.58 at global route
+     - -46.1 (sign-off), -601.5 at global route
+     - -0.18 at slow, -0.09 at fast (sign-off)
+     - 0 (23.7% of resource used)
+     - 0 router violations; 194 antenna nets before repair
+     - 1,926,519 at global route (61%)
+     - ``signoff.rst``, run 3

@@ -156,3 +156,59 @@ so ``signoff run`` did not start. Its log also showed the repair judging changed
 (``EST-0027``), which ``wire_models.rst`` follows up. The ECO now repairs on placement estimates
 with the calibrated wire models; on this run's routed database it started from -3.93 ns and 106
 slew misses, near sign-off's -4.11 ns and 195 pins.
+
+Run 3: second clean make signoff, and the routed database judged
+-----------------------------------------------------------------
+
+``make THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+fb369f6 (calibrated wire models, prefix adders for the three-operand sums, copied and centred
+clock gates, the record bus branch). It reached detailed routing in 95 minutes with no router
+violation and no global-route overflow, and stopped in the ECO on the same error as run 2, now on
+a record data flop::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_core\/u_rec_fmt\/rec_data\[1\]$_DFFE_PN0P_/Q' and net 'net25879'
+
+With commit 4504b91 (record outputs out of the ECO's repair) the ECO was started again on the
+same routed database and stopped on RSZ-0074 at another net (``_049457_``). Commit 9951c76
+repaired setup by sizing and pin swaps alone, and stopped on RSZ-0074 too (``net28594``), so
+the error does not come from rebuffering alone but from any repair inside incremental global
+routing. The ECO now repairs before incremental routing starts, and marks the changed nets
+after. That fourth start was still running when this record was written; the GDS, ``drc``,
+``lvs`` and a full ``signoff run`` have not been made from this clone.
+
+The routed database before the ECO was judged by ``signoff run -D
+layout=build/flow/route.odb --only slack,electrical,clocks,antenna,routing`` (``--out
+build/signoff/route_judged`` in the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1 (final database)
+     - Run 3 (routed database, before ECO and antenna repair)
+   * - Setup slack, ``func``, slow
+     - -3.87 ns, 1,623 endpoints
+     - -0.94 ns, 141 endpoints, -46.1 ns in all
+   * - Hold slack, ``func``
+     - -0.28 ns at fast, 114 endpoints
+     - -0.18 ns at slow (2 endpoints), -0.09 ns at fast (15), shape bank port A addresses
+   * - ``spi_miso`` output in ``shift``
+     - -1.41 ns
+     - -0.21 ns
+   * - Slew, capacitance, fanout pins over at slow
+     - 161, 20, 5
+     - 28, 4, 0
+   * - Record bus port registers against the mean arrival
+     - 0.76 ns (0.5 allowed)
+     - within the limit (item passes)
+   * - Clock pins over 150 ps at typical
+     - 51
+     - 20 (worst 297 ps, a synchronizer of the sample-domain reset)
+   * - Antenna nets
+     - 14 after one round of diodes
+     - 194 before any diode
+
+The worst setup path now runs in the L2 correlator, from the fit registers' prompt tap into
+the power squarer (``fit_prompt[2]`` to ``stage1_power_q[18]``); the lane accumulators no longer
+appear among the worst. The ECO and the antenna stage, which follow, had not run on this database.
