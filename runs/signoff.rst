@@ -173,9 +173,18 @@ With commit 4504b91 (record outputs out of the ECO's repair) the ECO was started
 same routed database and stopped on RSZ-0074 at another net (``_049457_``). Commit 9951c76
 repaired setup by sizing and pin swaps alone, and stopped on RSZ-0074 too (``net28594``), so
 the error does not come from rebuffering alone but from any repair inside incremental global
-routing. The ECO now repairs before incremental routing starts, and marks the changed nets
-after. That fourth start was still running when this record was written; the GDS, ``drc``,
-``lvs`` and a full ``signoff run`` have not been made from this clone.
+routing. The ECO then repaired before incremental routing started (commit f965821). That fourth start
+crashed 2.3 minutes in, in setup repair's pin swap, which notifies a global router that has not
+been set up::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+Next: repair before incremental routing with ``-skip_pin_swap``, or keep incremental routing and
+catch RSZ-0074 per pass. The GDS, ``drc``, ``lvs`` and a full ``signoff run`` have not been made
+from this clone.
 
 The routed database before the ECO was judged by ``signoff run -D
 layout=build/flow/route.odb --only slack,electrical,clocks,antenna,routing`` (``--out
