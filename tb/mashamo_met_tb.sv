@@ -1366,10 +1366,13 @@ module mashamo_met_tb;
     end
   endtask
 
+  int reads_measured = 0;
+
   // Host reads with the estimator idle are the only crossbar reads, so each is measured at most once
   task automatic expect_host_reads_measured(int reads, int least, string what);
     logic [31:0] value;
     reg_read(REG_XBAR_LATENCY, value);
+    reads_measured = int'(value[31:16]);
     note($sformatf("%s: %0d of %0d reads measured, latency %0d to %0d", what, value[31:16], reads, value[7:0],
                    value[15:8]));
     if (int'(value[31:16]) > reads) fail($sformatf("%s: %0d reads measured after %0d reads", what, value[31:16], reads));
@@ -1378,6 +1381,47 @@ module mashamo_met_tb;
     end
     if (value[31:16] != 16'd0 && (value[7:0] != 8'd5 || value[15:8] != 8'd5)) begin
       fail($sformatf("%s: crossbar latency %0d to %0d, expected 5", what, value[7:0], value[15:8]));
+    end
+  endtask
+
+  // Post a memory read in a frame that ends with its address
+  task automatic post_read(int address, real start);
+    set_header(8'h13, address);
+    spi_frame(3, start);
+  endtask
+
+  // Read banks 0 to 2 as the first crossbar accesses after a reset, and count those measured
+  task automatic read_first_banks(string what, output int measured);
+    for (int bank = 0; bank < 3; bank++) post_read(bank * 256 + 5, -1.0);
+    expect_host_reads_measured(3, 0, what);
+    measured = reads_measured;
+  endtask
+
+  // Assert rst_n in each core cycle of a read of bank 3, which is done within 12 cycles of its
+  // last address bit. The caller has just read banks 0 to 2, which leaves the probe on bank 3
+  // when it starts on bank 0.
+  task automatic sweep_reset_over_read(int expected);
+    real start;
+    real pulse_at;
+    int measured;
+    for (int step = 0; step < 13; step++) begin
+      start = spi_cs_rise + spi_gap;
+      if (spi_ready > start) start = spi_ready;
+      if ($realtime + 10.0 > start) start = $realtime + 10.0;
+      pulse_at = start + frame_length(24) + real'(step) * core_period;
+      fork
+        begin
+          wait_until(pulse_at);
+          pulse_reset(100.0);
+        end
+      join_none
+      post_read(3 * 256 + 5, start);
+      wait_until(pulse_at + 101.0);
+      read_first_banks($sformatf("banks 0 to 2 after rst_n in cycle %0d of a read", step), measured);
+      if (measured != expected) begin
+        fail($sformatf("banks 0 to 2 after rst_n in cycle %0d of a read: %0d reads measured, expected %0d", step,
+                       measured, expected));
+      end
     end
   endtask
 
@@ -2300,9 +2344,31 @@ module mashamo_met_tb;
     real post;
     real mark_edge;
     logic done;
+    int power_up_measured;
+    int reset_measured;
 
     boot();
     smp_source = 1;
+
+    // Read every bank in turn as the first crossbar accesses after power-up.
+    // The probe's bank after a reset is not given, but once a read is measured
+    // the probe moves on to the bank that is read next.
+    note("first crossbar reads after power-up");
+    read_first_banks("banks 0 to 2 after power-up", power_up_measured);
+    for (int bank = 3; bank < 8; bank++) post_read(bank * 256 + 5, -1.0);
+    expect_host_reads_measured(8, (power_up_measured > 0) ? power_up_measured + 5 : 1, "every bank after power-up");
+
+    // Repeat the first reads after rst_n, which must leave the probe as power-up does
+    pulse_reset(100.0);
+    read_first_banks("banks 0 to 2 after rst_n", reset_measured);
+    if (reset_measured != power_up_measured) begin
+      fail($sformatf("banks 0 to 2 after rst_n: %0d reads measured, expected %0d as after power-up", reset_measured,
+                     power_up_measured));
+    end
+
+    // Assert rst_n across the crossbar transfer of a read
+    note("rst_n across the transfer of a read");
+    sweep_reset_over_read(reset_measured);
 
     // Reference banks at the grid edges of every band, read at 10 MHz
     note("reference bank addresses");
