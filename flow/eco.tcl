@@ -1,8 +1,8 @@
 # Electrical and timing ECO on the routed database
 
 # Routed wires are longer than the placement estimates that the repair stages used, so some nets break the slew
-# and capacitance limits at sign-off. Report them on sign-off's own parasitics, repair them on placement estimates
-# with the calibrated wire models, then route the changed nets again.
+# and capacitance limits at sign-off. Repair them on sign-off's own parasitics by sizing, then route the changed
+# nets again.
 source $::env(FLOW_DIR)/views.tcl
 open_stage route {slow fast} 1
 time_clock_tree
@@ -18,7 +18,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
 
-# Record every net's pins and their places, to find the nets that the repair changes
+# Record every net's pins, their places and their cells, to find the nets that the repair changes
+# The cell name is part of the record, since a resized cell keeps its place but not its pin shapes.
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
@@ -27,30 +28,107 @@ proc net_signatures {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$box xMin],[$box yMin]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
 }
 
-# Repair with room made by taking the fill out, on placement estimates
-# The resizer keeps no estimate of the nets it changes while sign-off's parasitics are loaded (EST-0027), so it
-# judged each repaired net as if it had no wire. Inside incremental global routing it rebuilds nets from their
-# routes, and stopped the stage on a net whose route reached one of its two pins (RSZ-0074), with or without
-# rebuffering. The repair therefore runs before incremental routing starts.
+# Size up the drivers of the nets over the slew or capacitance limit by one drive step, or buffer them
+# Sizing keeps every net, so sign-off's parasitics stay valid for the repaired nets.
+proc size_up_drivers {round} {
+    set report $::build/eco_limits_$round.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $inst] $inst
+        }
+    }
+    set repaired 0
+    dict for {name inst} $drivers {
+        set cell [get_property $inst ref_name]
+        set db_inst [[ord::get_db_block] findInst $name]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family drive]} {
+            continue
+        }
+        set db_net [[$db_inst getFirstOutput] getNet]
+        if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set stronger {}
+        foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+            set candidate [get_name $lib_cell]
+            if {[regexp "^${family}_(\\d+)\$" $candidate -> other] && $other > $drive && ![get_property $lib_cell dont_use]} {
+                lappend stronger [list $other $lib_cell]
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell $inst [lindex [lsort -integer -index 0 $stronger] 0 1]
+            incr repaired
+            continue
+        }
+
+        # Buffer the output of a cell that has no stronger size, once, beside the cell
+        # The driver keeps the net that sign-off's parasitics describe, so the session sees no gain.
+        if {[dict exists $::eco_buffered $name]} {
+            continue
+        }
+        dict set ::eco_buffered $name 1
+        set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+        set box [$db_inst getBBox]
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net [get_nets -of_objects $output] \
+            -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
+            -buffer_name eco_limit_buf -net_name eco_limit_net
+        incr repaired
+    }
+    return $repaired
+}
+
+# Repair the slew and capacitance limits in rounds, until no driver is left to repair
+proc repair_limits {stage} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set repaired [size_up_drivers $stage$round]
+        puts "eco: repaired $repaired slew or capacitance drivers in $stage round $round"
+        if {$repaired == 0} {
+            break
+        }
+    }
+}
+
+# Repair inside incremental global routing, with fill out of the way
+# Only sizing and pin swaps repair setup. The resizer rebuilds a net's buffer tree from its global route, and
+# stopped on nets whose loaded route reached only one of two pins (RSZ-0074), with sign-off's parasitics and
+# with placement estimates alike. Sizing keeps the nets whose parasitics sign-off extracted.
 remove_fillers
 set before [net_signatures]
-estimate_parasitics -placement
-report_worst_slack -max
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 5
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
+set eco_buffered {}
+repair_limits setup
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+repair_limits hold
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_after.rpt
 
 # Drop the wires of the nets whose pins changed or moved, so that the router lays them again
 set after [net_signatures]
