@@ -13,7 +13,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 write_spef $out/mashamo_met_$corner.spef
 
 # Write the timing model in a session of this corner alone, so that no other corner's delays leak into it
-write_timing_model -corner $corner $out/mashamo_met_$corner.lib
+write_timing_model -library_name mashamo_met_$corner $out/mashamo_met_$corner.lib
 
 # Write the corner-free views once, with the slow corner
 if {$corner eq "slow"} {
