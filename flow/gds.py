@@ -200,6 +200,11 @@ def make_bond_pad(work, lef_macro):
     if uncovered:
         fail(f"bond pad layout draws {sorted(uncovered)}, which its LEF neither pins nor obstructs")
     log(f"bond pad is {size[0]:.1f} x {size[1]:.1f} um with pins on {sorted(lef_macro['pins'])}, as its LEF says")
+
+    # Write the pad as the chip holds it, since sign-off compares each own macro with its own layout
+    options = db.SaveLayoutOptions()
+    options.select_cell(cell.cell_index())
+    layout.write(os.path.join(work, "bondpad_70x70_placed.gds"), options)
     return layout
 
 

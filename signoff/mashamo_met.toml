@@ -117,6 +117,8 @@ name = "bondpad_70x70"
 lef = "flow/bondpad_70x70.lef"
 lib = "flow/bondpad_70x70.lib"
 model = "flow/bondpad_70x70.v"
+gds = "build/flow/gds/bondpad_70x70_placed.gds"
+netlist = "flow/bondpad_70x70.cdl"
 
 # Output pads driving the board
 [[timing.macro_pin]]
