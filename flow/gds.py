@@ -25,6 +25,7 @@ LAYERS = {
     "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
 }
 DRAWING = 0
+TEXT = 25
 FILLER = 22
 EDGE_SEAL = (39, 0)
 DIE_AREA = (189, 4)
@@ -200,6 +201,10 @@ def make_bond_pad(work, lef_macro):
     if uncovered:
         fail(f"bond pad layout draws {sorted(uncovered)}, which its LEF neither pins nor obstructs")
     log(f"bond pad is {size[0]:.1f} x {size[1]:.1f} um with pins on {sorted(lef_macro['pins'])}, as its LEF says")
+
+    # Label the pad's terminal on TopMetal2, as the top cell labels its ports
+    label = layout.layer(LAYERS["TopMetal2"], TEXT)
+    cell.shapes(label).insert(db.Text("pad", db.Trans(box.center().x, box.center().y)))
 
     # Write the pad as the chip holds it, since sign-off compares each own macro with its own layout
     options = db.SaveLayoutOptions()
