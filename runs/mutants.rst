@@ -1,6 +1,36 @@
 Mutants
 =======
 
+The mutant check of the installed ``signoff`` (1.6d) drew, on the unchanged RTL, a different set
+from the one recorded below. On the bench of commit fe291d3 it caught 25 of 30 over all modules (83.3%, 26 needed), and CI failed on
+it. The new survivors were mutant 10 (a reference bank port's ``read_probe`` loses its reset) and
+mutant 17 (the crossbar's ``pending[1]`` inverted, which only keeps the bank clocks running).
+
+The ``host`` run now checks the crossbar latency probe across resets (commit e68742c). It reads
+all eight banks as the first crossbar accesses after power-up, gives ``rst_n`` a 100 ns pulse and
+reads banks 0 to 2 again, and the number of reads measured must equal that after power-up. It
+then asserts ``rst_n`` in each of the 13 core cycles after the last address bit of a read of bank
+3, and after each pulse the reads of banks 0 to 2 must again be measured as after a plain reset,
+each with the specification's latency of 5 cycles. The run grows by 266 us of simulated time. On
+a copy of the RTL in which bank 3's ``read_probe`` keeps its value through reset, both checks
+fail::
+
+   BENCH FAIL at 152700.000 ns: banks 0 to 2 after rst_n: 3 reads measured, expected 2 as after power-up
+   BENCH FAIL at 303461.075 ns: banks 0 to 2 after rst_n in cycle 8 of a read: 2 reads measured, expected 3
+
+``signoff run signoff/mashamo_met.toml -j 6 --only lock,design,bench,coverage,mutants`` on commit
+4904571 then passed::
+
+   PASS  mutants      3 of 3 items passed, 1191 s
+
+with 27 of 30 caught over all modules and 17 of 20 in control logic. Mutant 10 is caught in the
+``host`` run. Mutant 17 is now set aside by the tool, as a change seen only in scan mode or at a
+RAM's idle pins, and redrawn. The survivors are 7, 18 and 21 over all modules, and 90, 102 and
+110 in control logic, each explained in the table below.
+
+Earlier draw
+------------
+
 ``signoff run signoff/mashamo_met.toml --only lock,design,bench,coverage,mutants`` on the RTL of
 commit 10155fa with the bench of the commit that adds this record. Bench, coverage (99.6% of
 lines, 99.2% of branches) and both mutant bars pass::

@@ -130,3 +130,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 194 antenna nets before repair
      - 1,926,519 at global route (61%)
      - ``signoff.rst``, run 3
+   * - Clean ``make signoff`` 3, from a fresh clone
+     - fe291d3, with 26d0dc3's ECO and 4904571's hand-off and GDS
+     - sealed, filled GDS; sign-off run without a verdict when recorded
+     - -1.04 (sign-off, slow, extracted, final database)
+     - -58.7 (sign-off)
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations; 1 antenna net
+     - not read
+     - ``signoff.rst``, run 4; ``eco.rst``

@@ -221,3 +221,83 @@ build/signoff/route_judged`` in the clone):
 The worst setup path now runs in the L2 correlator, from the fit registers' prompt tap into
 the power squarer (``fit_prompt[2]`` to ``stage1_power_q[18]``); the lane accumulators no longer
 appear among the worst. The ECO and the antenna stage, which follow, had not run on this database.
+
+Run 4: third clean make signoff, through the ECO
+------------------------------------------------
+
+``make THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+fe291d3. Before its ECO stage started, the clone was brought to commit 26d0dc3, whose only flow
+change is the ECO script (``eco.rst``), and before its hand-off stage to commit 4904571 (hand-off
+timing model, bond pad layout for sign-off). Every database up to routing had the same SHA-256 as
+that of clean run 3, and the ECO, antenna and final databases the same as those of run 3's clone
+carried on with the same commits at 7 threads, so the figures below stand for both. That
+clone's sign-off run was stopped by hand after its first lvs result, to free the cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - ECO
+     - 129 cells sized up, 445 pin swaps, 250 hold buffers, 9 slew drivers repaired; 2,686 nets
+       routed again with no router violation; 24 minutes
+   * - Antenna
+     - 195 nets over the ratio, then 17, 1 and 1 after three rounds of diodes; 51 minutes
+   * - Final routing
+     - 4,952,852 um of wire, 638,956 vias, no router violation
+   * - GDS
+     - stream-out, seal ring and fill in 200 s
+
+``signoff run signoff/mashamo_met.toml -j 8 --record`` on this layout had reported the checks
+below when this record was written (about 70 minutes in). ``drc``, ``gatesim``, ``rtl``,
+``macros``, ``goals``, ``levels``, ``faults`` and ``record`` had not reported, so the run has no
+verdict yet and ``runs/signoff.csv`` was not written. ``lock`` was not applicable in the clone,
+which has no locked limits beside it; in the project's own checkout the lock passes (CI).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, bench, crossings, placement, coverage, grid, parasitics,
+       corners, constrained, sdc, exceptions, power, ir
+     - pass
+     - IR drop 0.17% on VDD and 0.15% on VSS (limit 3%)
+   * - slack
+     - open
+     - setup -1.04 ns in ``func`` at slow, 191 of 22,338 endpoints, -58.7 ns in all (run 3:
+       -0.94 ns, 141 endpoints); ``spi_miso`` in ``shift`` -0.17 ns; hold met in every mode and
+       corner (run 3: -0.18 ns)
+   * - electrical
+     - open
+     - 1 slew pin, ``u_shape_l2`` ``A_ADDR[7]`` at 0.614 ns against 0.595 ns; no capacitance or
+       fanout miss (run 3: 28 slew and 4 capacitance pins)
+   * - antenna
+     - open
+     - 1 net, ``net5007`` on Metal4 at a scan data pin of ``u_xbar``, ratio 543 against 200
+   * - clocks
+     - open
+     - 21 clock pins over 150 ps at typical, worst 297 ps; record bus port skew passes
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before; no opens, shorts or router markers
+   * - equiv
+     - fail
+     - the 64 bond pads are macros only in the final netlist; every other item passes
+   * - lvs
+     - fail
+     - the bond pad's port has no label in the pad's own layout (the macro item that failed in
+       the first attempt, a pad without a layout file to compare with, passes with commit 4904571)
+
+The ECO cleared hold and all but one electrical miss, but setup is 0.1 ns worse than on the
+routed database before it. The ECO repaired setup only by sizing and pin swaps on the flow's own
+timing with sign-off's parasitics, which read -1.18 ns where sign-off read -0.94 ns, and the 250
+hold buffers and the rerouted nets then cost more than the sizing gained. The worst paths are
+those of run 3, the correlators' prompt select into the prompt power and the estimator's lane
+outputs into the crossbar write data, where the gated launch branches arrive 0.2 to 0.6 ns after
+the ungated capture registers (``eco.rst``).
+
+The project's current density check on this run's ``ir`` files passes (worst Metal4 segment at
+32.7% of its limit). Commit 1715016 labels the bond pad's terminal in its layout for the lvs
+item; it had not been judged by ``lvs`` when this record was written.

@@ -1,0 +1,110 @@
+ECO on the routed database
+=========================
+
+The ECO stage (``flow/eco.tcl``) repairs the routed database on sign-off's own parasitics of it
+and routes the changed nets again. Its first form stopped in both clean runs (``signoff.rst``,
+runs 2 and 3). Seven trials on the routed database of clean run 3 (commit fb369f6, 4 threads,
+sign-off's parasitics from ``signoff run --only parasitics``) found an order that runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Parasitics
+     - Repair
+     - Incremental global routing
+     - Result
+   * - 1
+     - sign-off's, then placement estimates
+     - ``repair_design``, ``repair_timing`` without pin swaps
+     - started after the repair
+     - crash in ``makeBufferedNetGroute`` at the first rebuffering
+   * - 2
+     - placement estimates
+     - ``repair_design``, ``repair_timing``
+     - started after the repair
+     - crash in ``GlobalRouter::addDirtyNet`` at the first pin swap
+   * - 3
+     - placement estimates
+     - ``repair_design``, ``repair_timing``
+     - started before the repair
+     - ``RSZ-0074``
+   * - 4
+     - placement estimates
+     - ``repair_timing`` without buffering or cloning
+     - started before the repair
+     - ``RSZ-0074``
+   * - 5
+     - sign-off's
+     - ``repair_timing`` by sizing and pin swaps, then hold
+     - started before the repair
+     - repair ran; stopped by hand in routing to change the net record
+   * - 6
+     - sign-off's
+     - as 5, with drivers sized up for slew and capacitance
+     - started before the repair
+     - repair ran; stopped by hand in detailed routing to free the cores for a clean run
+   * - 7
+     - sign-off's
+     - as 6, with a buffer where no stronger size exists
+     - started before the repair
+     - repair ran; ended before routing, as written
+
+The two crashes end with::
+
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+and the errors read::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place28594/X' and net
+    'net28594' at grid (2113200, 1148400): found route to 1 pins, expected 2
+
+On a routed database the resizer builds every buffer tree from the global router's routes, even
+after ``estimate_parasitics -placement``, and the router must be running for any change of a
+connection. Inside incremental global routing the routes loaded for some nets miss one of their
+pins. Rebuffering is therefore left out of the ECO. Setup is repaired by sizing and pin swaps,
+hold by ``repair_timing -hold``, and each slew or capacitance miss by sizing its driver up one
+step or, for a cell that has no stronger size (``o21ai_1``, ``xnor2_1``), by one ``buf_4``
+beside it. Sizing keeps every net, so sign-off's parasitics stay valid for it.
+
+In trials 1 to 5 the list of changed nets left out resized cells, whose place stays the same
+while their pin shapes change. The net record now includes each pin's cell, so that these
+nets are routed again.
+
+In trial 7 (flow timing with sign-off's parasitics, record outputs left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the repair, before routing
+   * - Setup WNS, slow
+     - -1.18 ns, 288 endpoints
+     - -0.86 ns
+   * - Hold WNS
+     - -0.21 ns (shape bank port A address)
+     - +0.05 ns, 250 hold buffers
+   * - Cells resized, pins swapped
+     -
+     - 129, 445
+   * - Slew and capacitance drivers repaired (pads aside)
+     -
+     - 9, and one delay cell left at 0.37 ns against 0.30
+
+The after figures are the flow's own and optimistic for the five buffered nets, whose new
+output nets carry no parasitics in that session. The routed result is judged by sign-off in the
+clean runs of ``signoff.rst``.
+
+Sizing alone does not reach the worst paths. The 141 setup misses of clean run 3 cluster in a few
+register groups, among them the correlators' prompt select into the prompt power
+(``fit_prompt`` to ``stage1_power_*``, up to -0.94 ns) and the estimator lane outputs into the
+crossbar write data. In those groups the launching registers sit behind clock gates and arrive
+0.2 to 0.5 ns later than the ungated capture registers (sign-off's clock arrivals at the slow
+corner), so clock skew takes a large part of each miss. The tree's balance between gated and
+ungated branches is the next change, and needs a new clock tree stage.
