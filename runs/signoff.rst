@@ -249,8 +249,8 @@ clone's sign-off run was stopped by hand after its first lvs result, to free the
      - stream-out, seal ring and fill in 200 s
 
 ``signoff run signoff/mashamo_met.toml -j 8 --record`` on this layout had reported the checks
-below when this record was written (about 70 minutes in). ``drc``, ``gatesim``, ``rtl``,
-``macros``, ``goals``, ``levels``, ``faults`` and ``record`` had not reported, so the run has no
+below when this record was written (about 100 minutes in). ``drc``, ``goals``, ``levels``,
+``faults`` and ``record`` had not reported, so the run has no
 verdict yet and ``runs/signoff.csv`` was not written. ``lock`` was not applicable in the clone,
 which has no locked limits beside it; in the project's own checkout the lock passes (CI).
 
@@ -261,9 +261,10 @@ which has no locked limits beside it; in the project's own checkout the lock pas
      - Result
      - Figure or cause
    * - design, size, structure, bench, crossings, placement, coverage, grid, parasitics,
-       corners, constrained, sdc, exceptions, power, ir
+       corners, constrained, sdc, exceptions, power, ir, macros, gatesim
      - pass
-     - IR drop 0.17% on VDD and 0.15% on VSS (limit 3%)
+     - IR drop 0.17% on VDD and 0.15% on VSS (limit 3%); gatesim 22 of 22 items, every run on the
+       synthesized and the final netlist
    * - slack
      - open
      - setup -1.04 ns in ``func`` at slow, 191 of 22,338 endpoints, -58.7 ns in all (run 3:
@@ -285,6 +286,10 @@ which has no locked limits beside it; in the project's own checkout the lock pas
    * - equiv
      - fail
      - the 64 bond pads are macros only in the final netlist; every other item passes
+   * - rtl
+     - open
+     - 3,794 of 10,983 registers differ in the random comparison, as in run 1, and the bond pads
+       are macros only in the final netlist
    * - lvs
      - fail
      - the bond pad's port has no label in the pad's own layout (the macro item that failed in
