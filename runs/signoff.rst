@@ -304,5 +304,9 @@ outputs into the crossbar write data, where the gated launch branches arrive 0.2
 the ungated capture registers (``eco.rst``).
 
 The project's current density check on this run's ``ir`` files passes (worst Metal4 segment at
-32.7% of its limit). Commit 1715016 labels the bond pad's terminal in its layout for the lvs
-item; it had not been judged by ``lvs`` when this record was written.
+32.7% of its limit). Commit 1715016 labels the bond pad's terminal in its layout. The GDS stage was run again with it on
+the same final database in run 3's clone, and ``signoff run --only lvs,macros --out
+build/signoff/lvs_check`` then passed::
+
+   PASS  macros       19 of 19 items passed, 208 s
+   PASS  lvs          24 of 24 items passed, 2085 s
