@@ -17,7 +17,7 @@ cases:
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINMISSING \
-	  --timescale 1ns/1ps --top-module met_core $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v \
+	  --timescale 1ns/1ps --top-module met_core $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v flow/bondpad_70x70.v \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Run the bench on the RTL, with mutants once the bench passes

@@ -90,7 +90,8 @@
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "bondpad_70x70"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

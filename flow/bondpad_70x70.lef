@@ -9,7 +9,7 @@ MACRO bondpad_70x70
   SIZE 70.0 BY 70.0 ;
   SYMMETRY X Y R90 ;
   PIN pad
-    DIRECTION INOUT ;
+    DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER TopMetal2 ;

@@ -15,7 +15,7 @@ library (bondpad_70x70) {
     dont_use : true;
     dont_touch : true;
     pin (pad) {
-      direction : inout;
+      direction : input;
       capacitance : 0.0;
     }
   }

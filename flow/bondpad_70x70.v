@@ -1,7 +1,7 @@
 // Bond pad
 
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 
 endmodule

@@ -128,6 +128,37 @@ connect_by_abutment
 
 # Put a bond pad on every pad cell
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*/u_cell
+
+# Move each wrapper's own bond pad to the place that place_bondpad found, on the same net
+# place_bondpad only creates new instances, and the netlist must keep the wrappers' bond pads to match the RTL.
+set bond_pads 0
+foreach placed [$block getInsts] {
+    if {![string match IO_BOND_* [$placed getName]]} {
+        continue
+    }
+    set cell_name [string range [$placed getName] [string length IO_BOND_] end]
+    set own [$block findInst [string map {/u_cell /u_bond} $cell_name]]
+    if {$own eq "NULL"} {
+        error "floorplan: no wrapper bond pad for $cell_name"
+    }
+    set net [[$placed findITerm pad] getNet]
+    set own_pin [$own findITerm pad]
+    set own_net [$own_pin getNet]
+    if {$own_net eq "NULL"} {
+        $own_pin connect $net
+    } elseif {$own_net ne $net} {
+        error "floorplan: [$own getName] is on [$own_net getName], its pad cell on [$net getName]"
+    }
+    $own setOrient [$placed getOrient]
+    $own setLocation {*}[$placed getLocation]
+    $own setPlacementStatus [$placed getPlacementStatus]
+    odb::dbInst_destroy $placed
+    incr bond_pads
+}
+puts "floorplan: $bond_pads bond pads placed"
+if {$bond_pads != 64} {
+    error "floorplan: 64 bond pads expected"
+}
 remove_io_rows
 
 write_db $build/floorplan.odb

@@ -16,7 +16,7 @@ FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
 FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco antenna final
-synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/bondpad_70x70.lib
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
 macros_inputs := $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/macros.tcl $(FLOW_SHARED)

@@ -15,6 +15,7 @@ set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
 # Read the kit cells as black boxes
 read_liberty -lib $stdcell_lib
 read_liberty -lib $pad_lib
+read_liberty -lib $::env(FLOW_DIR)/bondpad_70x70.lib
 foreach lib $macro_libs {
     read_liberty -lib $lib
 }
@@ -42,7 +43,10 @@ synth -top mashamo_met -booth -run coarse:fine
 synth -top mashamo_met -extra-map +/choices/han-carlson.v -run fine:
 
 # Name registers after the signals they drive
-yosys rename -wire
+# Split buses first, so that each flop takes the name of its own bit and not that of a wider net that joins
+# it to another register.
+splitnets
+yosys rename -wire t:*DFF*
 opt -purge
 
 # Map flops and logic

@@ -1,7 +1,7 @@
 // Input pad
 
 module pad_in (
-  input  logic pad,
+  input  wire  pad,
   output logic core
 );
 
@@ -9,6 +9,11 @@ module pad_in (
   sg13g2_IOPadIn u_cell (
     .pad(pad),
     .p2c(core)
+  );
+
+  (* keep *)
+  bondpad_70x70 u_bond (
+    .pad(pad)
   );
 
 endmodule

@@ -2,12 +2,17 @@
 
 module pad_out (
   input  logic core,
-  output logic pad
+  output wire  pad
 );
 
   (* keep *)
   sg13g2_IOPadOut16mA u_cell (
     .c2p(core),
+    .pad(pad)
+  );
+
+  (* keep *)
+  bondpad_70x70 u_bond (
     .pad(pad)
   );
 
