@@ -39,7 +39,7 @@ epoch on the east pads.
    * - Pad ring
      - ``mashamo_met``
      -
-     - 64 pads behind wrappers, the core instance ``u_core``
+     - 64 pads behind wrappers, each with its pad cell and its 70 um bond pad, the core instance ``u_core``
    * - Clocks and resets
      - ``clk_rst``
      - all

@@ -28,6 +28,11 @@ with 27 of 30 caught over all modules and 17 of 20 in control logic. Mutant 10 i
 RAM's idle pins, and redrawn. The survivors are 7, 18 and 21 over all modules, and 90, 102 and
 110 in control logic, each explained in the table below.
 
+Commit 2aa56e6 adds a bond pad to each pad wrapper and changes no logic. The same command at
+``-j 4`` drew the same survivors and passed (27 of 30 and 17 of 20)::
+
+   PASS  mutants      3 of 3 items passed, 1060 s
+
 Earlier draw
 ------------
 
