@@ -92,6 +92,15 @@ proc pad_cells {pads} {
     return [lmap pad $pads { string cat u_pad_ $pad {\/u_cell} }]
 }
 
+# Take the wrappers' bond pads off their nets until the pad cells are placed
+# place_pads orders a side by the bond pads that it finds on the pads' nets, and these have no place yet.
+foreach inst [find_insts u_pad_*/u_bond] {
+    set pin [$inst findITerm pad]
+    if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+    }
+}
+
 # Make the pad rows
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite -offset $io_offset
 
@@ -142,13 +151,7 @@ foreach placed [$block getInsts] {
         error "floorplan: no wrapper bond pad for $cell_name"
     }
     set net [[$placed findITerm pad] getNet]
-    set own_pin [$own findITerm pad]
-    set own_net [$own_pin getNet]
-    if {$own_net eq "NULL"} {
-        $own_pin connect $net
-    } elseif {$own_net ne $net} {
-        error "floorplan: [$own getName] is on [$own_net getName], its pad cell on [$net getName]"
-    }
+    [$own findITerm pad] connect $net
     $own setOrient [$placed getOrient]
     $own setLocation {*}[$placed getLocation]
     $own setPlacementStatus [$placed getPlacementStatus]
