@@ -23,9 +23,9 @@ module est_lane #(
 
   // Multiply and accumulate
   input  logic [31:0]        word,
-  input  logic               acc_enable,
-  input  logic               acc_first,
-  input  logic               acc_last,
+  input  logic               acc_enable_early,
+  input  logic               acc_first_early,
+  input  logic               acc_last_early,
   output logic signed [15:0] operand,
   output logic signed [31:0] product_i,
   output logic signed [31:0] product_q,
@@ -47,6 +47,9 @@ module est_lane #(
   logic signed [24:0] low_i;
   logic signed [24:0] low_q;
   logic               hold_load;
+  logic               acc_enable;
+  logic               acc_first;
+  logic               acc_last;
 
   clk_gate u_clk_gate (
     .clk(clk),
@@ -97,6 +100,19 @@ module est_lane #(
 
   assign product_i = 32'({high_i, 8'd0}) + 32'(low_i);
   assign product_q = 32'({high_q, 8'd0}) + 32'(low_q);
+
+  // Take the sum control into the lane, so that its fanout of 70 flops stays local
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_enable <= 1'b0;
+      acc_first <= 1'b0;
+      acc_last <= 1'b0;
+    end else begin
+      acc_enable <= acc_enable_early;
+      acc_first <= acc_first_early;
+      acc_last <= acc_last_early;
+    end
+  end
 
   // Sums over the taps of a band
   assign next_i = (acc_first ? 35'sd0 : sum_i) + 35'($signed({high_i, 8'd0})) + 35'(low_i);

@@ -22,9 +22,9 @@ module est_update (
 
   // Lanes
   output logic [31:0]        lane_word,
-  output logic               acc_enable,
-  output logic               acc_first,
-  output logic               acc_last,
+  output logic               acc_enable_early,
+  output logic               acc_first_early,
+  output logic               acc_last_early,
   input  logic signed [15:0] lane0_operand,
   input  logic signed [31:0] lane0_product_i,
   input  logic signed [31:0] lane0_product_q,
@@ -55,7 +55,7 @@ module est_update (
   logic [5:0]         ctrl_delay [10];
   logic [1:0]         op5;
   logic [1:0]         band5;
-  logic [1:0]         op7;
+  logic [1:0]         op6;
   logic [1:0]         op8;
   logic [1:0]         band8;
   logic               last8;
@@ -152,7 +152,7 @@ module est_update (
 
   assign op5 = ctrl_delay[4][5:4];
   assign band5 = ctrl_delay[4][3:2];
-  assign op7 = ctrl_delay[6][5:4];
+  assign op6 = ctrl_delay[5][5:4];
   assign op8 = ctrl_delay[7][5:4];
   assign band8 = ctrl_delay[7][3:2];
   assign last8 = ctrl_delay[7][0];
@@ -178,9 +178,10 @@ module est_update (
     end
   end
 
-  assign acc_enable = op7 == OP_SCORE || op7 == OP_MEASURE;
-  assign acc_first = ctrl_delay[6][1];
-  assign acc_last = ctrl_delay[6][0];
+  // Send the sum control one stage early, since each lane registers its own copy
+  assign acc_enable_early = op6 == OP_SCORE || op6 == OP_MEASURE;
+  assign acc_first_early = ctrl_delay[5][1];
+  assign acc_last_early = ctrl_delay[5][0];
 
   // Model word, total residual and next ray residual, one cycle apart
   assign model_new = {shift_saturate(lane0_product_i), shift_saturate(lane0_product_q)};

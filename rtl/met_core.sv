@@ -164,9 +164,9 @@ module met_core #(
   logic [31:0]        ret_word;
   logic               ret_word_valid;
   logic [31:0]        lane_word;
-  logic               acc_enable;
-  logic               acc_first;
-  logic               acc_last;
+  logic               acc_enable_early;
+  logic               acc_first_early;
+  logic               acc_last_early;
   logic [127:0]       lane_scores;
   logic signed [15:0] lane0_operand;
   logic signed [31:0] lane0_product_i;
@@ -688,9 +688,9 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[1:0]),
     .word(lane_word),
-    .acc_enable(acc_enable),
-    .acc_first(acc_first),
-    .acc_last(acc_last),
+    .acc_enable_early(acc_enable_early),
+    .acc_first_early(acc_first_early),
+    .acc_last_early(acc_last_early),
     .operand(lane0_operand),
     .product_i(lane0_product_i),
     .product_q(lane0_product_q),
@@ -717,9 +717,9 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[3:2]),
     .word(lane_word),
-    .acc_enable(acc_enable),
-    .acc_first(acc_first),
-    .acc_last(acc_last),
+    .acc_enable_early(acc_enable_early),
+    .acc_first_early(acc_first_early),
+    .acc_last_early(acc_last_early),
     .operand(),
     .product_i(),
     .product_q(),
@@ -746,9 +746,9 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[5:4]),
     .word(lane_word),
-    .acc_enable(acc_enable),
-    .acc_first(acc_first),
-    .acc_last(acc_last),
+    .acc_enable_early(acc_enable_early),
+    .acc_first_early(acc_first_early),
+    .acc_last_early(acc_last_early),
     .operand(),
     .product_i(),
     .product_q(),
@@ -775,9 +775,9 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[7:6]),
     .word(lane_word),
-    .acc_enable(acc_enable),
-    .acc_first(acc_first),
-    .acc_last(acc_last),
+    .acc_enable_early(acc_enable_early),
+    .acc_first_early(acc_first_early),
+    .acc_last_early(acc_last_early),
     .operand(),
     .product_i(),
     .product_q(),
@@ -804,9 +804,9 @@ module met_core #(
     .ret_word(ret_word),
     .ret_word_valid(ret_word_valid),
     .lane_word(lane_word),
-    .acc_enable(acc_enable),
-    .acc_first(acc_first),
-    .acc_last(acc_last),
+    .acc_enable_early(acc_enable_early),
+    .acc_first_early(acc_first_early),
+    .acc_last_early(acc_last_early),
     .lane0_operand(lane0_operand),
     .lane0_product_i(lane0_product_i),
     .lane0_product_q(lane0_product_q),
