@@ -5,7 +5,14 @@ open_stage stitch slow
 estimate_parasitics -placement
 
 # Keep the kit cells that the wrappers place by hand
-set wrapped [find_insts */u_cell]
+# The scan output selects are left free. A chain's last flop also drives functional logic, and repair stops
+# (RSZ-3006) when it may not buffer the other loads of that net apart from the marked select.
+set wrapped {}
+foreach inst [find_insts */u_cell] {
+    if {![string match u_scan_out_* [plain_name $inst]]} {
+        lappend wrapped $inst
+    }
+}
 foreach inst $wrapped {
     $inst setDoNotTouch 1
 }
