@@ -52,6 +52,15 @@ set core_side [expr {max($core_for_area, $core_for_macros)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f um for area, %.1f um for the macro columns" \
     $cell_area $macro_area $core_for_area $core_for_macros]
 
+# Keep the core of the RTL freeze, 1,775 um, which the die and core goals name
+# Later RTL changes move the computed side by well under a row, so the outline stays fixed unless they move it by
+# more than two rows.
+set frozen_core 1775.0
+if {abs($core_side - $frozen_core) > 2 * 3.78} {
+    error [format "floorplan: the core for 53%% utilization is %.1f um, more than two rows from the frozen %.1f um" $core_side $frozen_core]
+}
+set core_side $frozen_core
+
 # Record the sizing for the floorplan check
 set sizing [open $build/floorplan_sizing.json w]
 puts $sizing [format {{"cell_area": %.1f, "macro_area": %.1f, "utilization": %s, "west_column": %.3f, "east_column": %.3f, "core_for_macros": %.3f}} \
