@@ -95,3 +95,35 @@ Two ways of balancing the branches were tried on the database of run 4, before r
 
 The clock tree stage now lifts the gates whose branch is more than 0.7 ns later than the median
 (``flow/balance.tcl``) and does not delay the others.
+
+Lane sum control
+----------------
+
+After the bond pad commit (2aa56e6) the worst paths after the tree ran from the estimator update
+unit's ``ctrl_delay`` register, which holds the lanes' sum control, into the 35-bit lane sums. One
+register drove the first-term select of 280 accumulator bits in four lanes. Commit 1f7f687 sends
+the control one stage earlier and registers a copy inside each lane. Both runs below went through
+the clock tree and global routing at commit 2aa56e6, the second with that change and commit
+3d83378's repair fix. The first two figures were read from ``cts.odb`` with the slow corner alone,
+placement parasitics and ideal clocks, after the stage's repair. The last is the global route
+stage's own report with both corners and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2aa56e6
+     - With the lane change
+   * - Worst path into the lane sums (ns)
+     - -0.64, from ``ctrl_delay``
+     - -0.07, from the lane's own ``acc_first``
+   * - Worst path (ns)
+     - -0.64 (the same)
+     - -0.75, the L2 correlator's prompt select into ``stage1_power_i``
+   * - Global route, worst and total (ns)
+     - -4.15 and -888.5, from ``stage2_negate`` into ``hold_q`` over a 0.36 pF net at 2.25 ns of slew
+     - -3.31 and -703.4, the prompt select into the prompt power
+
+The lane paths are closed by the change. The prompt select and the 10 x 10 prompt multiply in one
+cycle are now the worst path, 7.58 ns of logic against 6.83 ns, and they are the next RTL change.
+The stage's own figure at global route still counts nets that no stage repairs before the ECO.

@@ -33,6 +33,9 @@ Commit 2aa56e6 adds a bond pad to each pad wrapper and changes no logic. The sam
 
    PASS  mutants      3 of 3 items passed, 1060 s
 
+The lane change of commit 1f7f687 also kept the draw and its survivors (``-j 3``, 1149 s, 27 of 30
+and 17 of 20).
+
 Earlier draw
 ------------
 

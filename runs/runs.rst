@@ -140,3 +140,24 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 1 antenna net
      - not read
      - ``signoff.rst``, run 4; ``eco.rst``
+   * - Clean ``make signoff`` 4, from a fresh clone
+     - 2aa56e6
+     - detailed routing, stopped: the floorplan check on its stitched database found the north,
+       west and east pad rows out of order (fixed in 9c2cff2)
+     - -4.15 at global route, both corners (slow alone, ideal clocks, after the tree: -0.64)
+     - -888.5 at global route
+     - -0.25 at global route
+     - 0 (24.9% of resource used)
+     - not run
+     - 1,919,773 at global route (61%)
+     - ``clock_tree.rst``, lane sum control; ``signoff.rst``, run 5
+   * - Lane sum control trial
+     - 2aa56e6 with 1f7f687 and 3d83378
+     - detailed routing, stopped with run 4 above
+     - -3.31 at global route (slow alone, ideal clocks, after the tree: -0.75)
+     - -703.4 at global route
+     - -0.72 at global route
+     - 0 (24.6%)
+     - not run
+     - 1,919,572 at global route (61%)
+     - ``clock_tree.rst``, lane sum control

@@ -310,3 +310,47 @@ build/signoff/lvs_check`` then passed::
 
    PASS  macros       19 of 19 items passed, 208 s
    PASS  lvs          24 of 24 items passed, 2085 s
+
+Run 5: bond pads in the RTL, fourth clean make signoff stopped
+---------------------------------------------------------------
+
+Commit 2aa56e6 instantiates a bond pad in each pad wrapper, moves those instances to the places
+that ``place_bondpad`` finds, and splits nets in synthesis before flops are named after them. Its
+floorplan database was judged with ``signoff run --only equiv,rtl -D
+layout=build/flow/floorplan.odb``, since both checks compare netlists and the floorplan already
+holds the scan flops and the bond pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 4 (final database)
+     - Commit 2aa56e6 (floorplan database)
+   * - equiv
+     - fail: the 64 bond pads are macros only in the final netlist
+     - every item passes
+   * - rtl
+     - 3,794 of 10,983 registers differ in the random comparison
+     - every item passes, 387 of 34,113 compare points resting on 20,000 random cycles (the
+       correlators' prompt power bits), 519 s
+
+Both checks then failed only on their pending rows, which no longer covered a miss, and the rows
+were removed. The bond pad's pin is now an input in its LEF, Liberty and model, because Verilator
+rejects a top-level input that drives a module's inout port (``ASSIGNIN``) and the bench would not
+elaborate. ``design`` and ``bench`` pass with it.
+
+``make THREADS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record signoff`` then ran in a fresh clone of commit
+2aa56e6 and was stopped during detailed routing. The floorplan check, run on a copy of its
+stitched database as CI runs it, failed::
+
+   check_floorplan: FAIL west side holds its 16 pads in order
+   check_floorplan: FAIL east side holds its 16 pads in order
+   check_floorplan: FAIL north side holds its 16 pads in order
+
+``place_pads`` ordered each side by the bond pads it found on the pads' nets, which had no place
+yet, and ``make signoff`` would have stopped at the same check on the final database. Commit
+9c2cff2 keeps the bond pads off their nets until the pad cells are placed. The 128 pad and bond
+pad places then equal those of run 4, and the floorplan check passes. The same run also showed
+that the floorplan had sized the core at 1,775.7 um and the die at 2,476 um, as in run 4, against
+the outline of 2,475 um recorded at the RTL freeze. Commit 39a5e90 holds the frozen core of
+1,775 um. Its global route figures are in ``clock_tree.rst`` (lane sum control).
