@@ -23,7 +23,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ec
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         set pins {}
@@ -100,6 +100,44 @@ proc size_up_drivers {round} {
     return $repaired
 }
 
+# Buffer the weak drivers of long wires on failing paths, beside the driver
+# Placement left single cells of a lane multiplier far from their loads, where an xor2_1 and an o21ai_1 drove
+# 0.11 and 0.13 pF at up to 1.9 ns of slew. That breaks no limit, and neither cell has a stronger size.
+set slow_driver_slew 0.8
+proc buffer_slow_drivers {} {
+    set buffered 0
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {$slew <= $::slow_driver_slew || [dict exists $::eco_buffered $name]} {
+                continue
+            }
+            set db_inst [[ord::get_db_block] findInst $name]
+            if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] || [[$db_inst getMaster] isPad]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+            if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            dict set ::eco_buffered $name 1
+            set box [$db_inst getBBox]
+            insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net $net \
+                -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
+                -buffer_name eco_slow_buf -net_name eco_slow_net
+            incr buffered
+        }
+    }
+    return $buffered
+}
+
 # Repair the slew and capacitance limits in rounds, until no driver is left to repair
 proc repair_limits {stage} {
     for {set round 1} {$round <= 3} {incr round} {
@@ -111,6 +149,46 @@ proc repair_limits {stage} {
     }
 }
 
+# Size up the clock buffers whose sinks see a slow slew
+# Sign-off holds every clock pin to 150 ps at the typical corner. At 0.2 ns here, at the slow corner, the leaves of
+# the sample clock and the long leaves to the shape banks were over it after routing.
+set clock_slew_limit 0.2
+proc size_up_clock_drivers {} {
+    set resized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver NULL
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins -quiet "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+        if {$driver eq "NULL" || $worst <= $::clock_slew_limit || [$driver isDoNotTouch] || [$net isDoNotTouch]} {
+            continue
+        }
+
+        # Keep the record bus leaves, which the clock tree stage balanced against clk_rec
+        if {[string match record_clock_* [plain_name $driver]]} {
+            continue
+        }
+        if {![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive] || $drive >= 16} {
+            continue
+        }
+        set inst [get_cells [plain_name $driver]]
+        replace_cell $inst [lindex [get_lib_cells */sg13g2_buf_[expr {$drive * 2}]] 0]
+        incr resized
+    }
+    return $resized
+}
+
 # Repair inside incremental global routing, with fill out of the way
 # Only sizing and pin swaps repair setup. The resizer rebuilds a net's buffer tree from its global route, and
 # stopped on nets whose loaded route reached only one of two pins (RSZ-0074), with sign-off's parasitics and
@@ -120,7 +198,15 @@ set before [net_signatures]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 set eco_buffered {}
+for {set round 1} {$round <= 3} {incr round} {
+    set resized [size_up_clock_drivers]
+    puts "eco: sized up $resized clock buffers for slew in round $round"
+    if {$resized == 0} {
+        break
+    }
+}
 repair_limits setup
+puts "eco: buffered [buffer_slow_drivers] slow drivers on failing paths"
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 repair_limits hold

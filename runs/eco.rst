@@ -108,3 +108,46 @@ crossbar write data. In those groups the launching registers sit behind clock ga
 0.2 to 0.5 ns later than the ungated capture registers (sign-off's clock arrivals at the slow
 corner), so clock skew takes a large part of each miss. The tree's balance between gated and
 ungated branches is the next change, and needs a new clock tree stage.
+
+Clock slew and slow drivers, on clean run 6
+-------------------------------------------
+
+Clean run 6 (``signoff.rst``) missed setup by -2.66 ns, all of it on one lane multiplier, where
+placement had left an ``xor2_1`` and an ``o21ai_1`` far from their loads. They drove 0.11 and
+0.13 pF at up to 1.9 ns of slew, which breaks no limit, and neither cell has a stronger size, so
+neither placement repair nor the ECO's sizing touched them. The clock check also found 14 clock
+pins over 150 ps at the typical corner.
+
+The ECO now sizes up the clock buffers whose sinks see more than 0.2 ns of slew at the slow
+corner, leaving the record bus leaves alone, and puts a ``sg13g2_buf_8`` beside every driver on a
+failing path whose output slew is over 0.8 ns. Clock nets count among the nets whose wires are
+destroyed after a change. The trial ran ``flow/eco.tcl`` on a copy of clean run 6's routed
+database and sign-off parasitics at 3 threads (23 minutes, 0 router violations), and ``signoff
+run --only parasitics,slack,clocks,electrical`` judged the result before antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 6, final database
+     - Trial, ECO database
+   * - Clock buffers sized up, slow drivers buffered
+     -
+     - 21, 14
+   * - Setup, ``func``, slow
+     - -2.66 ns, 131 endpoints, -73.6 ns in all
+     - -2.04 ns, 123 endpoints, -66.0 ns in all
+   * - Clock pins over 150 ps at typical
+     - 14, worst 400 ps (``scan_lockup_178/GATE_N``)
+     - 13, worst 390 ps (the same pin)
+   * - Hold in ``shift``, slow
+     - -0.057 ns, 3 endpoints
+     - -0.165 ns, 4 endpoints (the FIFO's read pointer into its synchronizer)
+   * - Capacitance pins over
+     - 4
+     - 3
+
+The trial gains 0.6 ns of setup but does not reach the lockup latches' gate pins, whose nets are
+not driven by a clock buffer, and the ECO repairs hold in ``func`` only, where the FIFO pointer
+paths are crossings. Both are left for the next run, together with the placement of the lane
+multiplier.
