@@ -1,5 +1,5 @@
 ECO on the routed database
-=========================
+==========================
 
 The ECO stage (``flow/eco.tcl``) repairs the routed database on sign-off's own parasitics of it
 and routes the changed nets again. Its first form stopped in both clean runs (``signoff.rst``,

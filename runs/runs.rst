@@ -161,3 +161,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,919,572 at global route (61%)
      - ``clock_tree.rst``, lane sum control
+   * - Clean ``make signoff`` 5, from a fresh clone
+     - 39a5e90
+     - sealed, filled GDS and the sign-off run
+     - -2.66 (sign-off, slow, extracted, final database); -3.30 after placement repair
+     - -73.6 (sign-off)
+     - met in ``func``; -0.057 in ``shift`` at slow (sign-off)
+     - 0 (23.6% of resource used)
+     - 0 router violations, 0 antenna nets; sign-off ``drc`` fails on the fill and the bond pads
+     - not read
+     - ``signoff.rst``, run 6; ``eco.rst``

@@ -354,3 +354,100 @@ pad places then equal those of run 4, and the floorplan check passes. The same r
 that the floorplan had sized the core at 1,775.7 um and the die at 2,476 um, as in run 4, against
 the outline of 2,475 um recorded at the RTL freeze. Commit 39a5e90 holds the frozen core of
 1,775 um. Its global route figures are in ``clock_tree.rst`` (lane sum control).
+
+Run 6: fifth clean make signoff, to a sign-off result
+-----------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+39a5e90 (bond pads in the RTL, lane sum control, pad order and frozen outline fixes), with no
+commit pulled in between. The flow took 84 minutes from synthesis to the filled GDS at 12
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Floorplan
+     - die 2,475 um, core 1,775 um, starting utilization 53.2%; 8 chains of 1,353 to 1,358 flops,
+       258 lockup latches; the floorplan check and ``signoff --early`` pass on the stitched
+       database
+   * - Placement repair
+     - -3.30 ns after repair (run 5: -0.53 ns), on one lane multiplier; see below
+   * - Global route
+     - no overflow, 23.6% of the resource used; -3.77 ns with both corners
+   * - ECO
+     - 153 cells sized up, 396 pin swaps, 284 hold buffers, 7 slew drivers; 2,758 nets routed
+       again; -2.63 to -2.29 ns on the flow's timing with sign-off's parasitics; 8 minutes
+   * - Antenna
+     - 197 nets over the ratio, then 14 and 0 after two rounds of diodes; 12 minutes
+   * - Final routing
+     - 4,925,962 um of wire, 633,936 vias, no router violation
+
+The sign-off command's results, from ``make.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, placement, bench, crossings, equiv, coverage, grid, parasitics,
+       corners, sdc, constrained, exceptions, power, macros, ir, lvs, gatesim, mutants, rtl
+     - pass
+     - equiv 6 of 6 and rtl 7 of 7 items (385 of 34,115 points on random cycles); lvs 25 of 25;
+       gatesim 22 of 22; mutants 27 of 30 and 17 of 20, as before
+   * - antenna
+     - fail, on its pending row only
+     - no net over the ratio; the row is removed
+   * - slack
+     - open
+     - setup -2.66 ns in ``func`` at slow, 131 of 22,362 endpoints, -73.6 ns in all, from
+       ``lane_word`` into ``u_est_lane1`` ``high_q``; ``spi_miso`` in ``shift`` -0.19 ns; hold in
+       ``shift`` -0.057 ns at slow on 3 endpoints, the FIFO's read pointer into its synchronizer
+       (-0.049 ns at fast)
+   * - electrical
+     - open
+     - 4 pins over 300 fF at slow, worst ``u_smp_if/frame_start`` at 372 fF and
+       ``u_corr_l2/stage1_dump`` at 368 fF; no slew or fanout miss
+   * - clocks
+     - open
+     - 14 of 11,111 clock pins over 150 ps at typical, worst 400 ps at ``scan_lockup_178/GATE_N``
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before
+   * - drc
+     - fail
+     - see below
+
+The lane multiplier's miss comes from placement. An ``xor2_1`` and an ``o21ai_1`` of
+``u_est_lane1``'s product were placed far from their loads and drove 0.11 and 0.13 pF at up to
+1.9 ns of slew. That breaks no limit, so ``repair_design`` left them, and ``repair_timing`` spent
+over 5,000 iterations on the path without buffering them. The other paths are within -0.83 ns
+after the tree. The ECO trial of ``eco.rst`` buffers such drivers.
+
+DRC, read from the check's own result files while it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Items
+     - Cause
+   * - ``M2Fil.a1``, ``M3Fil.a1``, ``M4Fil.a1`` (fill width 1.0 um)
+     - 2,282, 532, 306
+     - the gap fill's pieces keep narrow necks after its opening by half the width
+   * - ``M2Fil.b``, ``M3Fil.b``, ``M4Fil.b`` (fill space 0.42 um)
+     - 1,266, 723, 593
+     - gap fill pieces, and their notches, closer than the fill space
+   * - ``M2.j`` (Metal2 density)
+     - 1
+     - the gap fill leaves Metal2 at the lower density limit
+   * - ``Pad.fR_M3`` to ``Pad.fR_TM2`` (recommended metal exit length of 7 um at a pad)
+     - 365, 64 bond pads on each of five layers and 109 on TopMetal2
+     - the metals of the pad cells leave the bond pads' openings over less than 7 um
+
+The fill is the project's own (``flow/gds.py``) and had not been judged by ``drc`` before, since
+no earlier run reached it. The gap fill needs a width and space check on its pieces, and Metal2
+more fill of its own. The bond pad's offset from its pad cell is to be set so that each metal
+leaves the opening over 7 um.
