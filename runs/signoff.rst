@@ -418,7 +418,23 @@ The sign-off command's results, from ``make.log``:
      - the 34 port nets at the bond pads, as before
    * - drc
      - fail
-     - see below
+     - 3 of 15 items pass, 8,402 s; see below
+   * - goals
+     - pass
+     - 6 of 6 items
+   * - record
+     - fail, on its pending row only
+     - 21 figures written to ``runs/signoff.csv``; the row is removed
+
+The run ended::
+
+   SIGNOFF FAIL mashamo_met (not signed off): 22 passed; failed: antenna, drc, record; open:
+   routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` was not applicable in the clone, which has no locked limits beside it. ``make signoff``
+then ran the project's own checks, which all passed: current density (worst Metal4 segment at
+33.0% of its limit), the four-state simulation and the scan shift simulation (eight chains,
+918 s).
 
 The lane multiplier's miss comes from placement. An ``xor2_1`` and an ``o21ai_1`` of
 ``u_est_lane1``'s product were placed far from their loads and drove 0.11 and 0.13 pF at up to
@@ -426,7 +442,7 @@ The lane multiplier's miss comes from placement. An ``xor2_1`` and an ``o21ai_1`
 over 5,000 iterations on the path without buffering them. The other paths are within -0.83 ns
 after the tree. The ECO trial of ``eco.rst`` buffers such drivers.
 
-DRC, read from the check's own result files while it ran:
+DRC, the failing rules (the front-end rules pass):
 
 .. list-table::
    :header-rows: 1
