@@ -76,13 +76,17 @@ TOP_METAL_SPACE = 3.5
 
 # Routed Metal2 to Metal4 leave gaps too narrow for the square grid, and the core then stays
 # below the 25% window density (MFil.h). After the squares, every part of the gaps that holds a
-# 1.0 square (MFil.a1) is filled, cut by lines of 0.6 (the kit's fill space) every 5.5 into pieces
-# within the 5.0 limit (MFil.a2). Metal2 has the least metal of its own and takes this fill
-# alone, which is denser than the squares.
+# 1.0 square (MFil.a1) is filled, cut by lines of 0.45 every 5.4 into pieces within the 5.0 limit
+# (MFil.a2). Metal2 has the least metal of its own and takes this fill alone, which is denser than
+# the squares.
+# An opening by a square keeps diagonal necks and narrow notches where two squares overlap at a
+# corner, and the kit's width and space checks are Euclidean. Pieces with such a neck or notch,
+# or that touch another piece at a corner, are dropped, and small squares fill what they leave.
 GAP_FILL_LAYERS = ("Metal2", "Metal3", "Metal4")
 GAP_FILL_WIDTH = 1.0
-GAP_FILL_CUT = 0.6
-GAP_FILL_PERIOD = 5.5
+GAP_FILL_SPACE = 0.42
+GAP_FILL_CUT = 0.45
+GAP_FILL_PERIOD = 5.4
 CELL_SPACE = 1.5
 
 # Fill stays 5.0 inside the seal ring, beyond the 4.9 that Seal.b asks of drawn Activ.
@@ -363,8 +367,19 @@ def gap_fill(layout, top, inputs, layer_name, space, origin):
     processor.queue(f"_output(pieces, ((inside - (blocked + metal).sized({space}) - fill.sized({cut}) - lines)"
                     f".sized({-half}).sized({half})) & _tile)")
     processor.execute("gap fill")
-    top.shapes(layout.layer(LAYERS[layer_name], FILLER)).insert(pieces)
-    return pieces.count()
+
+    # Drop the pieces that hold a neck, a notch or a corner touch
+    pieces.merged_semantics = True
+    pieces.min_coherence = True
+    pieces.merge()
+    width = round(GAP_FILL_WIDTH / dbu)
+    space = round(GAP_FILL_SPACE / dbu)
+    markers = pieces.width_check(width).polygons(1) + pieces.space_check(space).polygons(1)
+    touching = pieces.merged(False, 0).interacting(pieces, 2)
+    bad = pieces.interacting(markers) + pieces.interacting(touching)
+    kept = pieces.not_interacting(markers).not_interacting(touching)
+    top.shapes(layout.layer(LAYERS[layer_name], FILLER)).insert(kept)
+    return kept.count(), bad.count()
 
 
 def instance_boxes(layout, top, names):
@@ -492,8 +507,12 @@ def stream(arguments):
                 placed = place_fill(layout, top, free, passes, name, origin)
                 log(f"{name}: {placed} fill shapes")
             if name in GAP_FILL_LAYERS:
-                pieces = gap_fill(layout, top, inputs, name, space, db.Point(die.left, die.bottom))
-                log(f"{name}: {pieces} gap fill pieces")
+                pieces, dropped = gap_fill(layout, top, inputs, name, space, db.Point(die.left, die.bottom))
+                log(f"{name}: {pieces} gap fill pieces, {dropped} dropped for a neck, notch or touch")
+                free = free_area(layout, top, inputs, f"inside - (blocked + metal + fill).sized({space})",
+                                 [SMALL_SQUARES], origin)
+                placed = place_fill(layout, top, free, [SMALL_SQUARES], name, origin)
+                log(f"{name}: {placed} small squares where pieces were dropped")
 
     # Write the GDS
     with Step("write"):
