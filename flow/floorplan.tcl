@@ -144,8 +144,10 @@ foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
 }
 connect_by_abutment
 
-# Put a bond pad on every pad cell
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*/u_cell
+# Put a bond pad on every pad cell, overlapping the cell's 3 um pad strip
+# The pad cells' metal leaves the strip through a 4 um gap below their I/O rings. A bond pad that ends at the cell
+# edge leaves that strip as a metal exit of 3 um, short of the kit's recommended 7 um (Pad.fR), on every pad.
+place_bondpad -bond bondpad_70x70 -offset {5.0 -67.0} u_pad_*/u_cell
 
 # Move each wrapper's own bond pad to the place that place_bondpad found, on the same net
 # place_bondpad only creates new instances, and the netlist must keep the wrappers' bond pads to match the RTL.
