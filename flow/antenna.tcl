@@ -1,7 +1,7 @@
 # Antenna repair on the routed database
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage eco {slow fast} 1
+open_stage eco_shift {slow fast} 1
 time_clock_tree
 
 # Find the nets over the technology's antenna ratios, add diodes and route the changed nets again

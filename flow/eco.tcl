@@ -18,25 +18,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
 
-# Record every net's pins, their places and their cells, to find the nets that the repair changes
-# The cell name is part of the record, since a resized cell keeps its place but not its pin shapes.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set box [$inst getBBox]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$box xMin],[$box yMin]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
 # Size up the drivers of the nets over the slew or capacitance limit by one drive step, or buffer them
 # Sizing keeps every net, so sign-off's parasitics stay valid for the repaired nets.
 proc size_up_drivers {round} {
@@ -62,7 +43,8 @@ proc size_up_drivers {round} {
     set repaired 0
     dict for {name inst} $drivers {
         set cell [get_property $inst ref_name]
-        set db_inst [[ord::get_db_block] findInst $name]
+        # Map through the timer, since the database keeps the escapes of the hierarchical flop names
+        set db_inst [sta::sta_to_db_inst $inst]
         if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family drive]} {
             continue
         }
@@ -107,7 +89,7 @@ set slow_driver_slew 0.8
 proc buffer_slow_drivers {} {
     set buffered 0
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max 0.0] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} {
                 continue
@@ -118,12 +100,12 @@ proc buffer_slow_drivers {} {
             if {$slew <= $::slow_driver_slew || [dict exists $::eco_buffered $name]} {
                 continue
             }
-            set db_inst [[ord::get_db_block] findInst $name]
+            set db_inst [sta::sta_to_db_inst $inst]
             if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] || [[$db_inst getMaster] isPad]} {
                 continue
             }
             set net [get_nets -of_objects $pin]
-            set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+            set db_net [sta::sta_to_db_net $net]
             if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
                 continue
             }
@@ -150,9 +132,10 @@ proc repair_limits {stage} {
 }
 
 # Size up the clock buffers whose sinks see a slow slew
-# Sign-off holds every clock pin to 150 ps at the typical corner. At 0.2 ns here, at the slow corner, the leaves of
-# the sample clock and the long leaves to the shape banks were over it after routing.
-set clock_slew_limit 0.2
+# Sign-off holds every clock pin to 150 ps at the typical corner. The leaves of the sample clock and the long leaves
+# to the shape banks were over it after routing. A limit of 0.2 ns here, at the slow corner, left one pin at 177 ps
+# at typical.
+set clock_slew_limit 0.16
 proc size_up_clock_drivers {} {
     set resized 0
     foreach net [[ord::get_db_block] getNets] {
@@ -189,6 +172,41 @@ proc size_up_clock_drivers {} {
     return $resized
 }
 
+# Give each clock sink whose slew stays over the limit a buffer of its own, beside it
+# Scan lockup latches lie between two chain segments, up to some hundred um from the leaf buffer that clocks them,
+# and a stronger leaf buffer left 390 ps at their gates at the typical corner.
+proc buffer_far_clock_sinks {} {
+    set buffered 0
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sinks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || !([string match sg13g2_sdf* $master] || [string match sg13g2_dl* $master])} {
+                continue
+            }
+            set pin [get_pins -quiet "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::clock_slew_limit} {
+                continue
+            }
+            lappend sinks [list $pin $inst]
+        }
+    }
+    foreach sink $sinks {
+        lassign $sink pin inst
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_clock_sink_buf -net_name eco_clock_sink_net
+        incr buffered
+    }
+    return $buffered
+}
+
 # Repair inside incremental global routing, with fill out of the way
 # Only sizing and pin swaps repair setup. The resizer rebuilds a net's buffer tree from its global route, and
 # stopped on nets whose loaded route reached only one of two pins (RSZ-0074), with sign-off's parasitics and
@@ -205,6 +223,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+puts "eco: buffered [buffer_far_clock_sinks] clock sinks over the slew limit"
 repair_limits setup
 puts "eco: buffered [buffer_slow_drivers] slow drivers on failing paths"
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -216,19 +235,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_after.rpt
 
-# Drop the wires of the nets whose pins changed or moved, so that the router lays them again
-set after [net_signatures]
-set changed 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
+# List the registers within 1.5 ns of a func setup miss, which the shift-mode hold repair must not delay
+# Its delay cell takes up to 0.75 ns at the slow corner.
+set critical [open $build/eco_critical.txt w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.5] {
+    puts $critical [get_full_name [get_cells -of_objects [$path_end pin]]]
 }
-puts "eco: $changed nets changed"
+close $critical
+
+# Drop the wires of the nets whose pins changed or moved, so that the router lays them again
+puts "eco: [destroy_changed_wires $before] nets changed"
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 

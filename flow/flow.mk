@@ -15,7 +15,7 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco antenna final
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco eco_shift antenna final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/bondpad_70x70.lib
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -34,7 +34,12 @@ ECO_SIGNOFF ?= build/signoff/eco_parasitics
 ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
 export ECO_PARASITICS
 eco_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
-antenna_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
+SHIFT_ECO_SIGNOFF ?= build/signoff/eco_shift_parasitics
+SHIFT_ECO_PARASITICS := $(SHIFT_ECO_SIGNOFF)/parasitics
+export SHIFT_ECO_PARASITICS
+eco_shift_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) constraints/shift.sdc \
+    $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO_PARASITICS)/fast_1p32V_m40C.spef
+antenna_inputs := $(FLOW_BUILD)/eco_shift.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
 .PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
@@ -64,7 +69,8 @@ $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/shift_hold.inputs: $(FLOW_BUILD)/groute.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/shift_hold.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef
-$(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco.odb $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef
+$(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/eco_shift.odb
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna.odb
 
 # Extract the routed database's parasitics as sign-off does, for the ECO
@@ -73,6 +79,13 @@ $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef &:
 	@signoff run signoff/mashamo_met.toml -D layout=$(FLOW_BUILD)/route.odb -j $(FLOW_THREADS) --only parasitics \
 	    --out $(ECO_SIGNOFF) > $(FLOW_BUILD)/eco_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_parasitics.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/eco_parasitics.log
+
+# Extract the functional ECO's database as sign-off does, for the shift-mode ECO
+$(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco.odb
+	@echo "flow: sign-off parasitics of the functional ECO's database"
+	@signoff run signoff/mashamo_met.toml -D layout=$(FLOW_BUILD)/eco.odb -j $(FLOW_THREADS) --only parasitics \
+	    --out $(SHIFT_ECO_SIGNOFF) > $(FLOW_BUILD)/eco_shift_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_shift_parasitics.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/eco_shift_parasitics.log
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs

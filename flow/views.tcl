@@ -127,3 +127,37 @@ proc remove_buffer_chains {} {
         remove_buffers {*}$chained
     }
 }
+
+# Record every net's pins, their places and their cells, to find the nets that the repair changes
+# The cell name is part of the record, since a resized cell keeps its place but not its pin shapes.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$box xMin],[$box yMin]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Drop the wires of the nets whose pins changed or moved since a record, so that the router lays them again
+proc destroy_changed_wires {before} {
+    set changed 0
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [[ord::get_db_block] findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr changed
+        }
+    }
+    return $changed
+}
