@@ -59,3 +59,49 @@ not done, so the placed WNS of -0.65 ns misses the -0.37 ns target of this stage
 Not checked at this stage: hold (needs the clock tree), the fast corner, routing congestion. The
 scan enable net (10,914 loads) is not buffered yet and breaks the slew limit, which the placement
 stage's electrical report shows.
+
+Target density of global placement
+----------------------------------
+
+Clean run 6 reached -3.94 ns after global placement and -3.30 ns after placement repair, nearly
+all on the multiplier of estimator lane 1 (``operand`` and ``lane_word`` into ``high_q``). The
+lane's registers lie at x = 1,650 to 2,100 um, but part of the multiplier's logic, and three of
+its ``high_q`` registers, had been placed near x = 1,060 to 1,200 um, west of the south reference
+banks. Two cells there drove 0.105 and 0.129 pF on single loads::
+
+   1   0.105   1.361   1.175   4.427 ^ _066515_/X (sg13g2_xor2_1)
+   1   0.129   1.925   0.795   6.266 ^ _066545_/Y (sg13g2_o21ai_1)
+
+Global placement ran at a target density of 0.60, about the utilization of the standard cells
+with their padding, so the placer had to spread every region to the same density and a cluster
+that did not fit beside its registers spilled far away. Global placement of the same power grid
+database (clean run 6's ``pdn.odb``, 4 threads) was repeated at two higher targets, and each
+result was routed globally with the flow's layer adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - WNS / TNS (ns), ideal clocks
+     - HPWL (um)
+     - Global route wire (um)
+     - Overflow edges
+   * - 0.60 (clean run 6)
+     - -3.94 / -200.6
+     - 3,288,538
+     - 5,294,426
+     - 102
+   * - 0.70
+     - -1.17 / -80.4
+     - 3,054,164
+     - 4,972,982
+     - 42
+   * - 0.80
+     - -1.04 / -45.5
+     - 2,852,417
+     - 4,717,166
+     - 41
+
+The placer's own routability estimate stayed at about 1.08 to 1.10 in all three. The flow now
+places at 0.80 (commit de3d81c). Not measured in this trial: placement repair, the clock tree
+and detailed routing of the denser placement, which the next clean run shows.
