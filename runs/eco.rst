@@ -151,3 +151,59 @@ The trial gains 0.6 ns of setup but does not reach the lockup latches' gate pins
 not driven by a clock buffer, and the ECO repairs hold in ``func`` only, where the FIFO pointer
 paths are crossings. Both are left for the next run, together with the placement of the lane
 multiplier.
+
+Flop drivers, clock sinks and the shift mode, on clean run 6
+------------------------------------------------------------
+
+The first trial above left three capacitance pins, all on flop outputs. The ECO looked each
+driver up in the database by the timer's name, and the database keeps the escapes of the
+hierarchical flop names (``u_core\/u_smp_if\/frame_start$_DFF_PN0_``), so no flop was ever sized.
+It now maps instances and nets through the timer (``sta::sta_to_db_inst``). The lockup latches'
+gate pins stayed slow with a stronger leaf buffer, because each latch lies some hundred um from
+the leaf that clocks it. Every register or latch clock pin still over 0.16 ns of slew at the slow
+corner now gets a ``sg13g2_buf_4`` of its own beside it. Slow drivers are looked for on up to 20
+paths an endpoint.
+
+The functional ECO cannot see the ``shift`` mode, where the sample FIFO's read pointers reach
+their synchronizers on ``clk_core`` through the test muxes. A new stage, ``eco_shift``, reads
+sign-off's parasitics of the ECO database with the shift constraints and puts a
+``sg13g2_dlygate4sd3_1`` before each register data input that misses hold from another register
+by less than 0.03 ns. It leaves the registers that the functional ECO lists within 1.5 ns of a
+setup miss, and the scan enables and tester inputs, which sign-off times against the clock tree's
+latency. A first version read the flow's own nominal extraction instead, saw 806 inputs within
+0.1 ns of a miss, and its router stopped on diagonal wires (``DRT-1010``); it was not kept.
+
+Both stages ran on a copy of clean run 6's routed database at 3 and 4 threads, and ``signoff run
+--only slack,electrical,clocks`` judged each database before antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 6, final database
+     - ``eco`` (commit 6b3e18f, clock limit 0.2 ns)
+     - then ``eco_shift``
+   * - Setup, ``func``, slow
+     - -2.66 ns, 131 endpoints
+     - -2.04 ns, 120 endpoints
+     - -2.04 ns, 120 endpoints
+   * - Hold, ``shift``, slow
+     - -0.057 ns, 3 endpoints
+     - -0.100 ns, 4 endpoints
+     - met (7 inputs delayed)
+   * - ``spi_miso`` output, ``shift``
+     - -0.19 ns
+     - -0.21 ns
+     - met
+   * - Capacitance pins over
+     - 4
+     - 1 (``place36100/X``, 315 fF)
+     - 1 (the same)
+   * - Clock pins over 150 ps at typical
+     - 14, worst 400 ps
+     - 1, 177 ps (``u_corr_l5/stage2_negate[1]``)
+     - 1, 179 ps (the same pin)
+
+The remaining setup miss is the lane multiplier that placement spread out, which the denser
+placement of ``placement.rst`` addresses. The clock slew limit of the ECO was lowered to 0.16 ns
+after this trial, for the one pin left at 177 ps; that value has not run yet.
