@@ -239,7 +239,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ec
 # Its delay cell takes up to 0.75 ns at the slow corner.
 set critical [open $build/eco_critical.txt w]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.5] {
-    puts $critical [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set pin_name [get_full_name [$path_end pin]]
+    if {[regsub {/[^/]+$} $pin_name {} inst_name]} {
+        puts $critical $inst_name
+    }
 }
 close $critical
 
