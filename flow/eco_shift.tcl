@@ -54,15 +54,17 @@ foreach clock [all_clocks] {
 }
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [$path_end pin]
-    set cell [get_cells -quiet -of_objects $pin]
+    set pin_name [get_full_name $pin]
+
     # A register's path begins at its clock's source, a tester input's at its port
     set start [get_full_name [lindex [[$path_end path] pins] end]]
-    set input [lindex [split [get_full_name $pin] /] end]
-    if {$cell eq "" || $input ni {D SCD} || ![dict exists $clock_sources $start] || [dict exists $critical [get_full_name $cell]]} {
+    set input [lindex [split $pin_name /] end]
+    if {![regsub {/[^/]+$} $pin_name {} inst_name] || $input ni {D SCD} || ![dict exists $clock_sources $start]
+        || [dict exists $critical $inst_name]} {
         incr skipped
         continue
     }
-    set db_inst [sta::sta_to_db_inst $cell]
+    set db_inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$db_inst getMaster] isBlock] || [[$db_inst getMaster] isPad]} {
         incr skipped
         continue
