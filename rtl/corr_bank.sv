@@ -179,6 +179,10 @@ module corr_bank #(
   logic signed [9:0]      prompt_before_q;
   logic signed [9:0]      prompt_after_i;
   logic signed [9:0]      prompt_after_q;
+  logic signed [14:0]     stage1_high_i;
+  logic signed [14:0]     stage1_high_q;
+  logic signed [15:0]     stage1_low_i;
+  logic signed [15:0]     stage1_low_q;
   logic signed [20:0]     stage1_power_i;
   logic signed [20:0]     stage1_power_q;
   logic signed [20:0]     prompt_power;
@@ -525,11 +529,15 @@ module corr_bank #(
     stage1_mix_i <= mix_i;
     stage1_mix_q <= mix_q;
     stage1_sign_mode <= fit_sign_mode[slot_channel];
-    stage1_power_i <= 21'(prompt_before_i * prompt_after_i);
-    stage1_power_q <= 21'(prompt_before_q * prompt_after_q);
+    stage1_high_i <= 15'(prompt_before_i * $signed(prompt_after_i[9:5]));
+    stage1_high_q <= 15'(prompt_before_q * $signed(prompt_after_q[9:5]));
+    stage1_low_i <= 16'(prompt_before_i * $signed({1'b0, prompt_after_i[4:0]}));
+    stage1_low_q <= 16'(prompt_before_q * $signed({1'b0, prompt_after_q[4:0]}));
   end
 
-  // Multiply the prompt tap's parts in the slot stage, so that only the sum is left for the sign
+  // Multiply the prompt tap's parts in the slot stage, by the high and low bits of the after
+  // part, and join the halves in stage 1 with the sum. The select and a full 10 x 10 multiply
+  // missed the slot cycle by up to 1.2 ns after routing.
   assign prompt_before_i = before_i[slot_channel][prompt_now][15:6];
   assign prompt_before_q = before_q[slot_channel][prompt_now][15:6];
   assign prompt_after_i = after_i[slot_channel][prompt_now][15:6];
@@ -583,6 +591,8 @@ module corr_bank #(
   assign part_next = stage1_part || (advance && stage1_count_one);
 
   // Decide the sign of the after part from the prompt tap
+  assign stage1_power_i = (21'(stage1_high_i) <<< 5) + 21'(stage1_low_i);
+  assign stage1_power_q = (21'(stage1_high_q) <<< 5) + 21'(stage1_low_q);
   assign prompt_power = stage1_power_i + stage1_power_q;
   assign stage1_sign = stage1_sign_mode[1] ? prompt_power < 0 : stage1_sign_mode[0];
 

@@ -2,7 +2,6 @@
 """Bad floorplan report for the floorplan check, made from a good one."""
 
 import json
-import shutil
 import sys
 from pathlib import Path
 
@@ -45,7 +44,10 @@ def main(good_report, out_dir):
     meta_chain["length"] = sum(cell["kind"] == "flop" for cell in meta_chain["cells"])
     first[len(first) // 2] = dict(first[len(first) // 2], edge="neg")
     (out / "scan_chains.json").write_text(json.dumps(chains))
-    shutil.copy(Path(good_report).with_name("floorplan_sizing.json"), out / "floorplan_sizing.json")
+    # Claim a frozen core that the placed core does not have
+    sizing = json.loads(Path(good_report).with_name("floorplan_sizing.json").read_text())
+    sizing["frozen_core"] += 30.0
+    (out / "floorplan_sizing.json").write_text(json.dumps(sizing))
     print(f"make_bad_report: wrote {out / 'floorplan_report.json'}")
 
 
