@@ -207,3 +207,41 @@ Both stages ran on a copy of clean run 6's routed database at 3 and 4 threads, a
 The remaining setup miss is the lane multiplier that placement spread out, which the denser
 placement of ``placement.rst`` addresses. The clock slew limit of the ECO was lowered to 0.16 ns
 after this trial, for the one pin left at 177 ps; that value has not run yet.
+
+The ECO's reroute, in clean run 7
+---------------------------------
+
+Clean run 7 (``signoff.rst``) missed setup by 2.01 ns on the register file's read path
+(``reg_addr`` into ``resp_data``), which had 0.48 ns of slack on the routed database before the
+ECO, with sign-off's own parasitics of that database. The ECO's ``detailed_placement`` moved
+the three cells of that path by 2.4 to 7.5 um to make room for new buffers, so their nets were
+rerouted, and sign-off's extraction shows the new wires three to four times heavier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (slow corner, pF)
+     - Routed database
+     - After the ECO
+     - Final database
+   * - ``net33192`` (``place33192``, ``sg13g2_buf_1``)
+     - 0.077
+     - 0.219
+     - 0.226
+   * - ``net33191`` (``place33191``, ``sg13g2_buf_1``)
+     - 0.054
+     - 0.158
+     - 0.155
+   * - ``_042926_`` (``_097483_``, ``sg13g2_nand4_1``)
+     - 0.032
+     - 0.114
+     - 0.111
+
+The register file's write data nets went the same way, ``reg_wdata[8]`` and ``[12]`` from 0.127
+and 0.142 pF to 0.436 and 0.444 pF, so that sign-off finds 10 capacitance pins over the limit
+(worst 505 fF) and 41 slew pins over it at the shadow registers that those nets feed. A second round of ``flow/eco.tcl`` on clean run 7's
+final database and its sign-off parasitics (3 threads, 25 minutes, not kept) made it worse:
+setup -2.60 ns, 23 slew and 4 capacitance pins over, and hold misses of up to -0.27 ns in both
+modes from the clock buffers that it sized. The next change is to hold every unchanged cell in
+place (``LOCKED``) around the ECO's legalization, so that only new and resized cells move and
+fewer nets are routed again, and to find why the incremental router lays the moved nets so long.
