@@ -213,6 +213,10 @@ proc buffer_far_clock_sinks {} {
 # with placement estimates alike. Sizing keeps the nets whose parasitics sign-off extracted.
 remove_fillers
 set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 set eco_buffered {}
@@ -229,7 +233,22 @@ puts "eco: buffered [buffer_slow_drivers] slow drivers on failing paths"
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 repair_limits hold
+# Legalize the new and resized cells only, with every other cell held in place
+# Free neighbours moved by a few um, and the router laid their nets again up to four times heavier.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $held] unchanged cells held in place during legalization"
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -245,3 +245,38 @@ setup -2.60 ns, 23 slew and 4 capacitance pins over, and hold misses of up to -0
 modes from the clock buffers that it sized. The next change is to hold every unchanged cell in
 place (``LOCKED``) around the ECO's legalization, so that only new and resized cells move and
 fewer nets are routed again, and to find why the incremental router lays the moved nets so long.
+
+The ECO now marks every cell that it neither added nor resized ``LOCKED`` around its
+``detailed_placement``, and frees them again after it. On a copy of clean run 7's routed
+database and sign-off parasitics (3 threads, 19 minutes, 0 router violations), judged by
+``signoff run --only slack,electrical,clocks`` before the shift ECO and antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 7, final database
+     - ECO with unchanged cells held
+   * - Nets routed again
+     - 5,556
+     - 1,778
+   * - Setup, ``func``, slow
+     - -2.01 ns, 101 endpoints, -40.4 ns in all
+     - -0.82 ns, 59 endpoints, -25.5 ns in all, led by the prompt power of ``u_corr_l5``
+   * - Slew and capacitance pins over
+     - 41 and 10
+     - none
+   * - Clock pins over 150 ps at typical
+     - none
+     - none
+   * - Hold
+     - -0.018 ns in ``shift`` at fast, 1 endpoint
+     - -0.036 ns in ``func`` at fast on 10 scan data inputs; -0.066 ns in ``shift`` at fast on
+       13 scan enables
+   * - ``spi_miso`` output in ``shift``
+     - met
+     - -0.10 ns (the shift ECO, which sizes this path, had not run)
+
+The held placement keeps the register file's nets as routed. The small hold misses and the
+``spi_miso`` output are left to the shift ECO and to a clean run, which has not been made with
+this change.
