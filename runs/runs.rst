@@ -171,3 +171,14 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations, 0 antenna nets; sign-off ``drc`` fails on the fill and the bond pads
      - not read
      - ``signoff.rst``, run 6; ``eco.rst``
+   * - Clean ``make signoff`` 6, from a fresh clone
+     - d2f3577, continued at 174218f from the ECO stage
+     - sealed, filled GDS and the sign-off run
+     - -2.01 (sign-off, slow, extracted, final database); -0.35 after placement repair, -1.90 at
+       global route with both corners
+     - -40.4 (sign-off)
+     - met in ``func``; -0.018 in ``shift`` at fast on one scan enable (sign-off)
+     - 0 (20.9% of resource used)
+     - 0 router violations, 0 antenna nets after three rounds
+     - 1,788,732 after placement repair (57%)
+     - ``signoff.rst``, run 7; ``placement.rst``; ``eco.rst``

@@ -467,3 +467,126 @@ The fill is the project's own (``flow/gds.py``) and had not been judged by ``drc
 no earlier run reached it. The gap fill needs a width and space check on its pieces, and Metal2
 more fill of its own. The bond pad's offset from its pad cell is to be set so that each metal
 leaves the opening over 7 um.
+
+Run 7: sixth clean make signoff, denser placement and the shift ECO
+-------------------------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+d2f3577 (gap fill with checked pieces, bond pads over their pad strips, global placement at a
+target density of 0.80, the ECO's name lookup, clock sink buffers and the new ``eco_shift``
+stage). The ECO stopped on its list of near-critical registers::
+
+   [ERROR STA-2204] get_property _58f6b68084550000_p_Instance _d0f6b68084550000_p_Instance is not an object.
+
+The fix (fbddc12, and 174218f for the same lookup in ``eco_shift``) was pulled into the clone,
+and ``make`` went on from the ECO stage, since no earlier stage's inputs had changed. The flow
+took about 100 minutes of run time from synthesis to the filled GDS at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Floorplan
+     - die 2,475 um, core 1,775 um, starting utilization 53.2%; 8 chains of 1,353 to 1,357 flops,
+       253 lockup latches
+   * - Global placement
+     - -1.04 ns, -45.5 ns TNS (run 6: -3.94 and -200.6)
+   * - Placement repair
+     - -0.35 ns, -2.2 ns TNS, 7.5 minutes (run 6: -3.30 ns, 22 minutes); -0.48 ns after detailed
+       placement, led by the correlators' prompt select
+   * - Global route
+     - no overflow, 20.9% of the resource used (run 6: 23.6%); -1.90 ns with both corners
+   * - Detailed route
+     - 4,428,182 um of wire, 629,189 vias (run 6: 4,925,962 um)
+   * - ECO
+     - 44 clock buffers sized up, 6 clock sinks buffered, 9 slew or capacitance drivers, 25 slow
+       drivers buffered, 158 cells sized up, 336 pin swaps, 318 hold buffers; 5,556 nets routed
+       again; 11 minutes
+   * - Shift ECO
+     - one register input delayed (hold slack +0.002 ns on sign-off's parasitics); 7 minutes
+   * - Antenna
+     - 165 nets over the ratio, then 11, 1 and 0 after three rounds; 20 minutes
+   * - Final routing
+     - 4,518,117 um of wire, 639,107 vias, no router violation
+
+The sign-off command's results, from ``make.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, bench, antenna, placement, crossings, equiv, coverage,
+       parasitics, corners, constrained, exceptions, sdc, grid, macros, power, lvs, ir, gatesim,
+       mutants, rtl
+     - pass
+     - equiv 6 of 6 and rtl 7 of 7 items (385 of 34,115 points on random cycles); lvs 25 of 25;
+       gatesim 22 of 22; mutants 27 of 30 and 17 of 20, the same six survivors
+   * - clocks
+     - fail, on its pending row only
+     - no clock pin over 150 ps at typical (run 6: 14); the row is removed
+   * - slack
+     - open
+     - setup -2.01 ns in ``func`` at slow, 101 of 22,357 endpoints, -40.4 ns in all, from
+       ``u_regs/reg_addr`` into ``u_regs/resp_data``; hold in ``shift`` -0.018 ns at fast on one
+       scan enable input (``scan_en`` to ``u_est_lane0/sum_q[8]``); ``spi_miso`` and the FIFO's
+       shift hold met
+   * - electrical
+     - open
+     - 41 slew pins over at slow (worst 3.33 ns against 2.51), 10 capacitance pins (worst
+       ``u_regs/reg_wdata[8]`` at 505 fF against 300)
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before
+   * - drc
+     - open
+     - 3 of 4 items pass, 8,193 s: 863 rules and the density deck run, and only ``Pad.fR_M2`` fails, 36 items; fill rules and density pass (Metal2 38.18%)
+   * - goals
+     - pass
+     - 6 of 6 items
+   * - record
+     - not applicable
+     - 21 figures written to ``runs/signoff.csv`` (``--record``)
+
+The run ended::
+
+   SIGNOFF FAIL mashamo_met (not signed off): 23 passed; failed: clocks; open: routing, drc,
+   slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` was not applicable in the clone, which has no locked limits beside it. ``make signoff``
+then ran the project's own checks, which all passed: current density (worst Metal4 segment of VSS
+at 34.7% of its limit), the four-state simulation (no control output unknown in 10,000 cycles)
+and the scan shift simulation (eight chains, 682 s). ``make`` ended with an error only because the
+sign-off command did.
+
+The worst setup paths of run 6 are gone: the lane multiplier's logic now sits beside its
+registers. Setup by register group, at slow in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ns)
+     - Failing
+   * - ``u_regs/resp_data``
+     - -2.01
+     - 20
+   * - ``u_corr_l2`` and ``u_corr_l5`` prompt power
+     - -0.85 and -0.81
+     - 26
+   * - ``u_xbar/issue_word_wdata``
+     - -0.79
+     - 15
+   * - ``u_corr_l1`` prompt power
+     - -0.65
+     - 13
+   * - everything else
+     - -0.51 to -0.03
+     - 27
+
+The register file's read path had 0.48 ns of slack on the routed database before the ECO; the
+ECO's legalization moved its cells, and the router laid the nets again three to four times
+heavier (``eco.rst``, the ECO's reroute). The register file's write data nets are the cause of
+the electrical misses in the same way.
