@@ -8,7 +8,7 @@ export GDS_THREADS
 gds_inputs := $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/bondpad_70x70.lef
 gds_work := $(FLOW_BUILD)/gds
 
-.PHONY: gds gds-density gds-density-bad
+.PHONY: gds gds-density gds-density-bad gds-pad-exit-cases
 
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb
 
@@ -41,3 +41,7 @@ gds-density-bad: $(gds_work)/bondpad_70x70.gds
 	else \
 	    echo "flow: the density check rejected the bond pad alone, as it must"; \
 	fi
+
+# Show that the pad metal exits are drawn on a small ring, and refused beside foreign metal
+gds-pad-exit-cases:
+	$(PYTHON_EXE) tests/cases/pad_exit/check_pad_exit.py $(FLOW_DIR)

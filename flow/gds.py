@@ -26,6 +26,7 @@ LAYERS = {
 }
 DRAWING = 0
 TEXT = 25
+PAD_OPENING = (41, 0)
 FILLER = 22
 EDGE_SEAL = (39, 0)
 DIE_AREA = (189, 4)
@@ -93,6 +94,14 @@ CELL_SPACE = 1.5
 SEAL_SPACE = 5.0
 
 TILE = 150.0
+
+# A pad's metal that leaves the bond pad's opening must run on for 7.0 um beyond it (Pad.fR,
+# section 6.9 of the kit's layout rules, a recommended rule). IOPadIn, IOPadVss and IOPadIOVss
+# draw their Metal2 pad strip 1.09 um wider than the 70 um bond pad on one side, so that strip
+# leaves the opening as a stub of 1.09 um. The stub is drawn on to 7.0 um, on the pad's own net.
+# The added metal keeps at least METAL_SPACE from every other shape of its layer.
+PAD_EXIT = 7.0
+PAD_EXIT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 
 
 def log(message):
@@ -382,6 +391,46 @@ def gap_fill(layout, top, inputs, layer_name, space, origin):
     return kept.count(), bad.count()
 
 
+def ring_shapes(layout, top, index, boxes):
+    """Return the merged shapes of one layer under the given outlines, from every level."""
+    shapes = db.Region()
+    for box in boxes.merged().each():
+        shapes.insert(db.Region(top.begin_shapes_rec_overlapping(index, box.bbox())))
+    return shapes.merged()
+
+
+def extend_pad_exits(layout, top, pad_boxes):
+    """Draw each pad metal that leaves a bond pad's opening on to PAD_EXIT beyond it."""
+    dbu = layout.dbu
+    opening_layer = layout.find_layer(*PAD_OPENING)
+    if opening_layer is None:
+        fail("the layout has no bond pad opening layer")
+    openings = ring_shapes(layout, top, opening_layer, pad_boxes)
+    if openings.count() != 64:
+        fail(f"the pad ring has {openings.count()} bond pad openings, not 64")
+    added = {}
+    for name in PAD_EXIT_LAYERS:
+        index = layout.layer(LAYERS[name], DRAWING)
+        metal = ring_shapes(layout, top, index, pad_boxes)
+        pad_metal = metal.interacting(openings)
+        outside = pad_metal - openings
+        exits = (outside.edges() & openings).extended_in(round(PAD_EXIT / dbu))
+        missing = (exits - outside).merged()
+        if missing.is_empty():
+            continue
+        # Each added piece joins one pad's metal and keeps its space from every other shape
+        for piece in missing.each():
+            owners = pad_metal.interacting(db.Region(piece))
+            if owners.count() != 1:
+                fail(f"{name} exit at {piece.bbox()} touches {owners.count()} pad shapes")
+        clash = missing.sized(round(METAL_SPACE / dbu)) & (metal - pad_metal)
+        if not clash.is_empty():
+            fail(f"{name} exits come within {METAL_SPACE} um of other metal at {clash.bbox()}")
+        top.shapes(index).insert(missing)
+        added[name] = missing.count()
+    return added
+
+
 def instance_boxes(layout, top, names):
     """Return the outlines of the top cell's instances of the named cells."""
     boxes = db.Region()
@@ -475,6 +524,12 @@ def stream(arguments):
     blocks = {name for name in cells if name in lef_macros and lef_macros[name]["class"].startswith("BLOCK")}
     pad_boxes = instance_boxes(layout, top, pads)
     block_boxes = {name: instance_boxes(layout, top, {name}) for name in blocks}
+
+    # Draw the pads' metal exits
+    with Step("pad metal exits"):
+        added = extend_pad_exits(layout, top, pad_boxes)
+        log("pad metal exits drawn on to " + str(PAD_EXIT) + " um: "
+            + (", ".join(f"{count} on {name}" for name, count in added.items()) or "none needed"))
 
     # Fill Activ and GatPoly outside every cell
     with Step("fill Activ and GatPoly"):
