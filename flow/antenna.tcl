@@ -5,7 +5,8 @@ open_stage eco_shift {slow fast} 1
 time_clock_tree
 
 # Find the nets over the technology's antenna ratios, add diodes and route the changed nets again
-# A round's new wires can break the rule on other nets, so up to three rounds are run.
+# A round's new wires can break the rule on other nets, so up to six rounds are run. Clean run 8 stopped after
+# three rounds with one net left at a ratio of 216.7 against 200, which sign-off's antenna check then failed.
 set violations [check_antennas -report_file $build/antenna_before.rpt]
 puts "antenna: $violations nets over the ratio after detailed routing"
 if {$violations > 0} {
@@ -14,7 +15,7 @@ if {$violations > 0} {
         $net setDoNotTouch 0
     }
 }
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+for {set round 1} {$round <= 6 && $violations > 0} {incr round} {
     # Take the fill out so that the diodes find room, and put it back before routing again
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -26,4 +27,7 @@ for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
     puts "antenna: $violations nets over the ratio after round $round"
 }
 
+if {$violations > 0} {
+    puts "antenna: WARNING $violations nets still over the ratio after six rounds, left to sign-off's antenna check"
+}
 write_db $build/antenna.odb

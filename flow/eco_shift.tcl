@@ -39,11 +39,19 @@ global_route -start_incremental
 # Size the shift output path of spi_miso, whose falling-edge flop leaves half a shift period to the tester
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# Put a delay cell in front of each register data input that misses shift hold from another register
-# repair_timing -hold would also delay functional inputs, which the func mode no longer checks here. Paths from
-# the tester's inputs and into the scan enables are left out, since sign-off times the inputs against the clock
-# tree's latency and this session against the ideal edge.
+# Put a delay cell in front of each register data or scan input that misses shift hold from another register or
+# from a tester input, and in front of each scan enable that misses it from the scan_en port
+# repair_timing -hold would also delay functional inputs, which the func mode no longer checks here. The shift SDC
+# times the tester inputs from the ideal edge with a minimum input delay of 0, as sign-off does: clean run 7's
+# sign-off saw -0.018 ns at u_est_lane0 sum_q[8] SCE from scan_en, and clean run 8's -0.035 ns at u_smp_if
+# data_in[0] D from smp_data[0], both of which this session's rule skipped before. Scan data and scan enable
+# inputs are held by case analysis in func, so a delay there costs no functional setup, and only D inputs keep
+# off the registers near a func setup miss.
 set hold_margin 0.03
+proc is_tester_input {name} {
+    set port [get_ports -quiet $name]
+    return [expr {[llength $port] == 1 && [get_property $port direction] eq "input"}]
+}
 set delayed 0
 set skipped 0
 set clock_sources {}
@@ -59,8 +67,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
     # A register's path begins at its clock's source, a tester input's at its port
     set start [get_full_name [lindex [[$path_end path] pins] end]]
     set input [lindex [split $pin_name /] end]
-    if {![regsub {/[^/]+$} $pin_name {} inst_name] || $input ni {D SCD} || ![dict exists $clock_sources $start]
-        || [dict exists $critical $inst_name]} {
+    if {![regsub {/[^/]+$} $pin_name {} inst_name] || $input ni {D SCD SCE}
+        || !($input ne "SCE" && ([dict exists $clock_sources $start] || [is_tester_input $start])
+             || $input eq "SCE" && $start eq "scan_en")
+        || $input eq "D" && [dict exists $critical $inst_name]} {
         incr skipped
         continue
     }
