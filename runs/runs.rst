@@ -182,3 +182,14 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations, 0 antenna nets after three rounds
      - 1,788,732 after placement repair (57%)
      - ``signoff.rst``, run 7; ``placement.rst``; ``eco.rst``
+   * - Clean ``make signoff`` 7, from a fresh clone
+     - ea343d5, with 512965d pulled before the GDS stage
+     - sealed, filled GDS and the sign-off run
+     - -0.37 (sign-off, slow, extracted, final database); -0.26 after placement repair, -1.48 at
+       global route with both corners
+     - -7.5 (sign-off)
+     - met in ``func``; -0.035 in ``shift`` at fast from ``smp_data[0]`` (sign-off)
+     - 0 (21.1% of resource used)
+     - 0 router violations; 1 antenna net left after three rounds; sign-off ``drc`` clean
+     - 1,501,420 (sign-off)
+     - ``signoff.rst``, run 8

@@ -590,3 +590,119 @@ The register file's read path had 0.48 ns of slack on the routed database before
 ECO's legalization moved its cells, and the router laid the nets again three to four times
 heavier (``eco.rst``, the ECO's reroute). The register file's write data nets are the cause of
 the electrical misses in the same way.
+
+Run 8: seventh clean make signoff, with the prompt split and the held ECO
+-------------------------------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+ea343d5 (the correlators' prompt multiply split over two cycles, bd4234e; the ECO holding every
+cell that it does not change, e612234). While the flow ran, commit 512965d (the pads' Metal2
+exits) was pulled into the clone; it changes only the GDS writer, whose stage had not started.
+The flow took about 80 minutes from synthesis to the filled GDS at 12 threads, and the sign-off run
+2 hours 8 minutes, most of it in ``drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Floorplan
+     - die 2,475 um, core 1,775 um, 53.5% starting utilization in the frozen core; 8 chains of
+       1,364 and 1,365 flops, 250 lockup latches
+   * - Global placement
+     - -1.08 ns, -79.0 ns TNS (run 7: -1.04 and -45.5)
+   * - Placement repair
+     - -0.26 ns, -4.1 ns TNS, 5.4 minutes (run 7: -0.35 ns); -0.28 ns after detailed placement
+       (run 7: -0.48, led by the prompt select, which has left the worst list)
+   * - Global route
+     - no overflow, 21.1% of the resource used; -1.48 ns with both corners (run 7: -1.90)
+   * - Detailed route
+     - 4,466,675 um of wire, 638,510 vias, 14 minutes
+   * - ECO
+     - 39 clock buffers sized up, 8 clock sinks buffered, 13 slew or capacitance drivers, 19 slow
+       drivers buffered, 113 cells sized up, 272 pin swaps, 174 hold buffers; 92,034 unchanged
+       cells held in place; 1,304 nets routed again (run 7: 5,556); 7.5 minutes; its own session
+       read -1.03 ns before and -0.71 ns after, on sign-off's parasitics
+   * - Shift ECO
+     - 30 register inputs delayed, 2 paths from ports skipped; 6 minutes
+   * - Antenna
+     - 170 nets over the ratio, then 18, 4 and 1 after three rounds; 17 minutes. The stage ended
+       with the one net left
+   * - Final routing
+     - 4,478,275 um of wire, 641,132 vias, no router violation
+   * - GDS
+     - 36 Metal2 pad exits drawn on to 7 um; 3.4 minutes
+
+The sign-off command's results, from ``make.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, placement, bench, equiv, crossings, coverage, parasitics,
+       corners, grid, sdc, clocks, constrained, exceptions, macros, power, ir, gatesim, mutants,
+       rtl, lvs, goals
+     - pass
+     - equiv 6 of 6 and rtl 7 of 7 items (345 of 34,313 points on random cycles); lvs 25 of 25
+       with the drawn pad exits; gatesim 22 of 22; mutants with the same six survivors; power
+       34.3 mW; goals 6 of 6
+   * - drc
+     - fail, on its pending row only
+     - 3 of 4 items pass, 7,697 s: every rule of the main, extra and density decks passes,
+       ``Pad.fR_M2`` included (run 7: 36 items). The row is removed
+   * - slack
+     - open
+     - setup -0.372 ns in ``func`` at slow, 57 of 22,474 endpoints, -7.54 ns in all (run 7:
+       -2.01, 101, -40.4); hold in ``shift`` -0.035 ns at fast from ``smp_data[0]`` to
+       ``u_smp_if/data_in[0]``; the scan enable of run 7 met
+   * - electrical
+     - open
+     - 2 slew pins at slow, worst ``_089206_/D`` 2.586 ns against 2.507 (run 7: 41 slew and 10
+       capacitance pins); no capacitance pin over
+   * - antenna
+     - fail
+     - 1 net: ``net36541`` on Metal3 at ``u_xbar/u_port_ref3/sram_wdata[2]`` D, cumulative ratio
+       216.68 against 200, the net that the antenna stage's third round left
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before
+   * - record
+     - not applicable
+     - 22 figures written to ``runs/signoff.csv`` (``--record``)
+
+The run ended::
+
+   SIGNOFF FAIL mashamo_met (not signed off): 23 passed; failed: antenna, drc; open: routing,
+   slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``make signoff`` then ran the project's own checks, which all passed: current density (worst
+Metal4 segment at 34.5% of its limit), the four-state simulation (no control output unknown in
+10,000 cycles) and the scan shift simulation (eight chains, 546 s). ``make`` ended with an error
+only because the sign-off command did.
+
+Setup misses at slow in ``func``, from the sign-off report's worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+   * - ``u_regs/reg_addr[1]`` to ``u_regs/resp_data[15]``
+     - -0.372
+   * - ``u_corr_l1`` channel 0 ``fit_prompt[2]`` to ``stage1_high_q[14]``
+     - -0.350
+   * - ``u_est_lane0/high_q[1]`` to ``u_xbar/issue_word_wdata[11]``
+     - -0.227
+   * - ``u_est_update/divisor[0]`` to ``u_divider_i/remainder[11]``
+     - -0.214
+
+Diagnosis: holding the unchanged cells in place kept the register file's nets as routed (1,304
+nets routed again against 5,556), which took setup from -2.01 to -0.37 ns and the electrical
+misses from 51 pins to 2. The rest is what one ECO round leaves: its own session read -0.71 ns
+after the round, on sign-off's parasitics of the routed database, and stopped (RSZ-0062). The
+shift hold miss is a tester input path, which the shift ECO's rule left out; commit f45071e
+takes in paths from the ports and from ``scan_en``. The antenna net is the one that the third
+and last round left; commit f45071e runs up to six rounds. Neither change has been through a
+clean run.
