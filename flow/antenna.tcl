@@ -1,13 +1,18 @@
 # Antenna repair on the routed database
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage eco_shift {slow fast} 1
+# The second round's stages (eco2, eco_shift2, antenna2) set ::eco_suffix to 2 and source this script, which then
+# reads the first round's result and names its files with the suffix
+if {![info exists ::eco_suffix]} {
+    set ::eco_suffix ""
+}
+open_stage eco_shift$::eco_suffix {slow fast} 1
 time_clock_tree
 
 # Find the nets over the technology's antenna ratios, add diodes and route the changed nets again
 # A round's new wires can break the rule on other nets, so up to six rounds are run. Clean run 8 stopped after
 # three rounds with one net left at a ratio of 216.7 against 200, which sign-off's antenna check then failed.
-set violations [check_antennas -report_file $build/antenna_before.rpt]
+set violations [check_antennas -report_file $build/antenna${::eco_suffix}_before.rpt]
 puts "antenna: $violations nets over the ratio after detailed routing"
 if {$violations > 0} {
     # Release the nets that earlier stages kept from repair, since a diode may be needed on any of them
@@ -22,12 +27,12 @@ for {set round 1} {$round <= 6 && $violations > 0} {incr round} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $build/antenna_drc.rpt -verbose 1
-    set violations [check_antennas -report_file $build/antenna_round_$round.rpt]
+    detailed_route -output_drc $build/antenna${::eco_suffix}_drc.rpt -verbose 1
+    set violations [check_antennas -report_file $build/antenna${::eco_suffix}_round_$round.rpt]
     puts "antenna: $violations nets over the ratio after round $round"
 }
 
 if {$violations > 0} {
     puts "antenna: WARNING $violations nets still over the ratio after six rounds, left to sign-off's antenna check"
 }
-write_db $build/antenna.odb
+write_db $build/antenna${::eco_suffix}.odb

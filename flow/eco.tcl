@@ -4,19 +4,25 @@
 # and capacitance limits at sign-off. Repair them on sign-off's own parasitics by sizing, then route the changed
 # nets again.
 source $::env(FLOW_DIR)/views.tcl
-open_stage route {slow fast} 1
+# The second round's stages (eco2, eco_shift2, antenna2) set ::eco_suffix to 2 and source this script, which then
+# reads the first round's result and names its files with the suffix
+if {![info exists ::eco_suffix]} {
+    set ::eco_suffix ""
+}
+# The first round repairs the routed database, the second the first round's antenna-repaired one
+open_stage [expr {$::eco_suffix eq "" ? "route" : "antenna"}] {slow fast} 1
 time_clock_tree
 set block [ord::get_db_block]
 
 # Leave the record outputs out of the repair, as at global route (record_paths.tcl gives the reason); in the first
 # ECO runs they stood as the worst endpoint in every pass. Sign-off times them.
 set_false_path -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
-set parasitics $::env(ECO_PARASITICS)
+set parasitics $::env(ECO${::eco_suffix}_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco${::eco_suffix}_electrical_before.rpt
 
 # Size up the drivers of the nets over the slew or capacitance limit by one drive step, or buffer them
 # Sizing keeps every net, so sign-off's parasitics stay valid for the repaired nets.
@@ -252,11 +258,11 @@ puts "eco: [llength $held] unchanged cells held in place during legalization"
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco${::eco_suffix}_electrical_after.rpt
 
 # List the registers within 1.5 ns of a func setup miss, which the shift-mode hold repair must not delay
 # Its delay cell takes up to 0.75 ns at the slow corner.
-set critical [open $build/eco_critical.txt w]
+set critical [open $build/eco${::eco_suffix}_critical.txt w]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.5] {
     set pin_name [get_full_name [$path_end pin]]
     if {[regsub {/[^/]+$} $pin_name {} inst_name]} {
@@ -268,11 +274,11 @@ close $critical
 # Drop the wires of the nets whose pins changed or moved, so that the router lays them again
 puts "eco: [destroy_changed_wires $before] nets changed"
 global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/eco${::eco_suffix}_drc.rpt -verbose 1
 
 # Fill the rows again; the antenna stage repairs what the new wires break
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $build/eco.odb
+write_db $build/eco${::eco_suffix}.odb

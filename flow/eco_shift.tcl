@@ -3,9 +3,14 @@
 # The functional ECO sees only the func mode. In shift, the sample FIFO's pointers reach their synchronizers on
 # clk_core through the test muxes, and routing took the hold margin that the shift stage left on them.
 source $::env(FLOW_DIR)/views.tcl
+# The second round's stages (eco2, eco_shift2, antenna2) set ::eco_suffix to 2 and source this script, which then
+# reads the first round's result and names its files with the suffix
+if {![info exists ::eco_suffix]} {
+    set ::eco_suffix ""
+}
 set ::env(FLOW_SDC) constraints/shift.sdc
 read_timing_views
-read_db $build/eco.odb
+read_db $build/eco${::eco_suffix}.odb
 set ::clock_tree_built 1
 apply_design_rules
 set_propagated_clock [all_clocks]
@@ -16,14 +21,14 @@ set units [$block getDbUnitsPerMicron]
 # With the flow's nominal extraction in its place, a trial saw 806 register inputs within 0.1 ns of a hold miss
 # where sign-off saw five, and its detailed routing stopped on diagonal wires (DRT-1010). The functional ECO, which
 # reads sign-off's parasitics and runs no extraction, routes clean.
-set parasitics $::env(SHIFT_ECO_PARASITICS)
+set parasitics $::env(SHIFT_ECO${::eco_suffix}_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 report_worst_slack -max
 report_worst_slack -min
 
 # Read the registers that the functional ECO found near a setup miss
-set file [open $build/eco_critical.txt]
+set file [open $build/eco${::eco_suffix}_critical.txt]
 set critical {}
 foreach name [split [string trim [read $file]] \n] {
     dict set critical $name 1
@@ -93,11 +98,11 @@ check_placement -verbose
 # Route the changed nets again
 puts "eco_shift: [destroy_changed_wires $before] nets changed"
 global_route -end_incremental
-detailed_route -output_drc $build/eco_shift_drc.rpt -verbose 1
+detailed_route -output_drc $build/eco_shift${::eco_suffix}_drc.rpt -verbose 1
 
 # Fill the rows again
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $build/eco_shift.odb
+write_db $build/eco_shift${::eco_suffix}.odb

@@ -15,7 +15,8 @@ export FLOW_BUILD FLOW_THREADS FLOW_PERIOD_NS FLOW_RTL FLOW_SDC FLOW_MACROS FLOW
 FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
-FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco eco_shift antenna final
+FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco eco_shift antenna \
+    eco2 eco_shift2 antenna2 final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/bondpad_70x70.lib
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -40,7 +41,19 @@ export SHIFT_ECO_PARASITICS
 eco_shift_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) constraints/shift.sdc \
     $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO_PARASITICS)/fast_1p32V_m40C.spef
 antenna_inputs := $(FLOW_BUILD)/eco_shift.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
-final_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
+# A second round of the three stages, each on sign-off's parasitics of the database before it
+ECO2_SIGNOFF ?= build/signoff/eco2_parasitics
+ECO2_PARASITICS := $(ECO2_SIGNOFF)/parasitics
+export ECO2_PARASITICS
+eco2_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/eco.tcl $(FLOW_SHARED) \
+    $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef
+SHIFT_ECO2_SIGNOFF ?= build/signoff/eco_shift2_parasitics
+SHIFT_ECO2_PARASITICS := $(SHIFT_ECO2_SIGNOFF)/parasitics
+export SHIFT_ECO2_PARASITICS
+eco_shift2_inputs := $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco_shift2.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
+    constraints/shift.sdc $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef
+antenna2_inputs := $(FLOW_BUILD)/eco_shift2.odb $(FLOW_DIR)/antenna2.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
+final_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
 .PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
 FORCE:
@@ -71,21 +84,31 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/shift_hold.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef
 $(FLOW_BUILD)/eco_shift.inputs: $(FLOW_BUILD)/eco.odb $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef
 $(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/eco_shift.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna.odb
+$(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/antenna.odb $(ECO2_PARASITICS)/slow_1p08V_125C.spef
+$(FLOW_BUILD)/eco_shift2.inputs: $(FLOW_BUILD)/eco2.odb $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef
+$(FLOW_BUILD)/antenna2.inputs: $(FLOW_BUILD)/eco_shift2.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna2.odb
 
-# Extract the routed database's parasitics as sign-off does, for the ECO
+# Extract a database's parasitics as sign-off does, for the ECO stage after it
+# $(1): the database's stage, $(2): sign-off's output folder, $(3): the log's name, $(4): what the database is
+define signoff_parasitics
+	@echo "flow: sign-off parasitics of $(4)"
+	@signoff run signoff/mashamo_met.toml -D layout=$(FLOW_BUILD)/$(1).odb -j $(FLOW_THREADS) --only parasitics \
+	    --out $(2) > $(FLOW_BUILD)/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(3).log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/$(3).log
+endef
+
 $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/route.odb
-	@echo "flow: sign-off parasitics of the routed database"
-	@signoff run signoff/mashamo_met.toml -D layout=$(FLOW_BUILD)/route.odb -j $(FLOW_THREADS) --only parasitics \
-	    --out $(ECO_SIGNOFF) > $(FLOW_BUILD)/eco_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_parasitics.log; exit 1; }
-	@tail -1 $(FLOW_BUILD)/eco_parasitics.log
+	$(call signoff_parasitics,route,$(ECO_SIGNOFF),eco_parasitics,the routed database)
 
-# Extract the functional ECO's database as sign-off does, for the shift-mode ECO
 $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco.odb
-	@echo "flow: sign-off parasitics of the functional ECO's database"
-	@signoff run signoff/mashamo_met.toml -D layout=$(FLOW_BUILD)/eco.odb -j $(FLOW_THREADS) --only parasitics \
-	    --out $(SHIFT_ECO_SIGNOFF) > $(FLOW_BUILD)/eco_shift_parasitics.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_shift_parasitics.log; exit 1; }
-	@tail -1 $(FLOW_BUILD)/eco_shift_parasitics.log
+	$(call signoff_parasitics,eco,$(SHIFT_ECO_SIGNOFF),eco_shift_parasitics,the functional ECO's database)
+
+$(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/antenna.odb
+	$(call signoff_parasitics,antenna,$(ECO2_SIGNOFF),eco2_parasitics,the first round's antenna-repaired database)
+
+$(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco2.odb
+	$(call signoff_parasitics,eco2,$(SHIFT_ECO2_SIGNOFF),eco_shift2_parasitics,the second functional ECO's database)
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
@@ -98,7 +121,7 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.inputs
 	@echo "flow: $*"
 	@/usr/bin/time -f "flow: $* took %e s, %M kB" $(OPENROAD) -no_init -exit $(FLOW_DIR)/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/$*.log; rm -f $@; exit 1; }
-	@grep -h "^$*:" $(FLOW_BUILD)/$*.log || true
+	@grep -h "^$(patsubst %2,%,$*):" $(FLOW_BUILD)/$*.log || true
 
 synth: $(FLOW_BUILD)/synth.v
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb

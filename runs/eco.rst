@@ -280,3 +280,48 @@ database and sign-off parasitics (3 threads, 19 minutes, 0 router violations), j
 The held placement keeps the register file's nets as routed. The small hold misses and the
 ``spi_miso`` output are left to the shift ECO and to a clean run, which has not been made with
 this change.
+
+A second round, on clean run 8
+------------------------------
+
+Clean run 8 (``signoff.rst``, run 8) ran the held ECO once and missed setup by 0.37 ns on 57
+endpoints, with 2 slew pins, one shift hold path from ``smp_data[0]`` and one antenna net. The
+ECO's own session had read -0.71 ns after its round, and stopped (RSZ-0062). A second round was
+tried in a scratch copy of that run's build at commit f45071e: clean run 8's ``final.odb`` was
+given to the flow as the routed database, and ``make THREADS=8 FLOW_THREADS=8 gds`` ran the
+sign-off extraction, ``eco``, ``eco_shift``, ``antenna``, ``final`` and the GDS on it. Then
+``signoff run --only antenna,parasitics,slack,electrical,clocks`` judged the result.
+
+- ECO: its session read -0.61 ns before and -0.30 ns after; 3 clock sinks buffered, 1 slew
+  driver, 2 slow drivers buffered, 92 cells sized up, 316 pin swaps, 47 hold buffers; 924 nets
+  routed again.
+- Shift ECO (the new rule): ``u_smp_if/data_in[0]`` D delayed from ``smp_data[0]`` (-0.056 ns in
+  its session), and one chain head's scan input.
+- Antenna: 4 nets over, none after the first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Clean run 8
+     - After a second round
+   * - Setup, ``func``, slow
+     - -0.372 ns, 57 endpoints, -7.54 ns in all
+     - -0.299 ns, 27 endpoints, -2.74 ns in all, led by ``u_corr_l1`` ``fit_prompt[2]`` to
+       ``stage1_high_q[14]``
+   * - Hold, every mode and corner
+     - -0.035 ns in ``shift`` at fast
+     - met, worst +0.060 ns
+   * - Slew and capacitance pins over
+     - 2 and 0
+     - none
+   * - Antenna nets
+     - 1
+     - none
+   * - Clock checks
+     - pass
+     - pass
+
+A second round pays: it closes hold, electrical and antenna, and halves the setup misses. The
+flow gets a second round of stages as a result; it has not been through a clean run. The drc, lvs
+and the other checks were not run on this trial's layout.
