@@ -237,6 +237,8 @@ puts "eco: buffered [buffer_far_clock_sinks] clock sinks over the slew limit"
 repair_limits setup
 puts "eco: buffered [buffer_slow_drivers] slow drivers on failing paths"
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Delay the clocks of the registers that sizing left short of setup, where their other paths allow
+source $::env(FLOW_DIR)/skew.tcl
 repair_timing -hold -hold_margin 0.05
 repair_limits hold
 # Legalize the new and resized cells only, with every other cell held in place

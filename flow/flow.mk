@@ -34,7 +34,7 @@ route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED
 ECO_SIGNOFF ?= build/signoff/eco_parasitics
 ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
 export ECO_PARASITICS
-eco_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+eco_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO_SIGNOFF ?= build/signoff/eco_shift_parasitics
 SHIFT_ECO_PARASITICS := $(SHIFT_ECO_SIGNOFF)/parasitics
 export SHIFT_ECO_PARASITICS
@@ -45,7 +45,7 @@ antenna_inputs := $(FLOW_BUILD)/eco_shift.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHA
 ECO2_SIGNOFF ?= build/signoff/eco2_parasitics
 ECO2_PARASITICS := $(ECO2_SIGNOFF)/parasitics
 export ECO2_PARASITICS
-eco2_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/eco.tcl $(FLOW_SHARED) \
+eco2_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) \
     $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO2_SIGNOFF ?= build/signoff/eco_shift2_parasitics
 SHIFT_ECO2_PARASITICS := $(SHIFT_ECO2_SIGNOFF)/parasitics

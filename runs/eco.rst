@@ -325,3 +325,74 @@ sign-off extraction, ``eco``, ``eco_shift``, ``antenna``, ``final`` and the GDS 
 A second round pays: it closes hold, electrical and antenna, and halves the setup misses. The
 flow gets a second round of stages as a result; it has not been through a clean run. The drc, lvs
 and the other checks were not run on this trial's layout.
+
+Useful skew for the last misses
+-------------------------------
+
+After the second round the misses were registers whose clock comes from the main tree or the
+register tree while their data starts on a gated branch, which the clock tree reaches up to
+0.8 ns later (``balance.tcl``): ``u_corr_l1`` ``fit_prompt[2]`` is clocked at 3.07 ns and
+``stage1_high_q[14]`` at 2.24 ns, at sign-off's slow corner. Sizing had nothing left to give
+on those paths, while the registers' own outgoing paths had 0.6 to 5.9 ns of slack.
+
+``flow/skew.tcl``, sourced by the ECO after its setup repair, takes each register that still
+misses setup in the ECO's session and puts ``sg13g2_buf_2`` cells, up to four, between its leaf
+net and its clock pin, beside the register. Each buffer is judged on the timer before the next:
+the chain stops when the register's setup is met, when its outgoing paths would keep less than
+0.10 ns, or when hold on its functional inputs would keep less than 0.08 ns at either corner. The
+scan data input is left to the ECO's hold repair and to the shift ECO. The registers of the
+record formatter, the clock and reset unit, the sample interface and the SPI slave keep their
+clocks, since sign-off holds the port registers near their branch's mean arrival.
+
+Trial: the ECO stage's second round (``eco2``) at 3 threads on a copy of the second-round
+trial's final database and its sign-off parasitics, judged by
+``signoff run --only parasitics,slack,electrical,clocks`` on the ECO's database.
+
+- A first version judged hold on every input, the scan data input too: it gave 25 of 81
+  registers 31 buffers and stopped the rest at the scan data pin's hold slack. Sign-off setup
+  went from -0.299 to -0.318 ns (43 endpoints): ``stage1_high_q[14]`` was not reached, and the
+  reroute slowed other paths.
+- With hold judged on the functional inputs only, 80 of 81 registers got 115 buffers and met
+  setup in the session (the record formatter's ``rec_parity`` kept its clock). The ECO's hold
+  repair then found the worst hold at +0.019 ns and added nothing. The session read -0.54 ns
+  before and -0.18 ns after; 847 nets were routed again, with 0 router violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Second-round trial
+     - With useful skew
+   * - Setup, ``func``, slow
+     - -0.299 ns, 27 endpoints, -2.74 ns in all
+     - -0.091 ns, 24 endpoints, -0.97 ns in all
+   * - Worst path
+     - ``fit_prompt[2]`` to ``stage1_high_q[14]``
+     - ``u_rec_fmt`` ``stage_b[3]`` to ``rec_parity`` (-0.091 ns), then the update unit's
+       divider (``divisor[0]`` to ``u_divider_i`` ``remainder[12]``, -0.078 ns)
+   * - Hold, worst
+     - +0.060 ns
+     - +0.060 ns
+   * - Clock checks
+     - pass
+     - pass
+
+The divider's paths did not miss before this round. The same path, cell for cell, is 0.20 ns
+slower after it: the delays grow by 5 to 45 ps a stage from ``_102744_`` on, which is the wire
+of nets that the detailed router laid again around the new cells. The round's sizing and skew
+were judged on the parasitics from before that reroute, so a third round, or a margin on the
+skew, is what the remaining misses call for. ``rec_parity`` is a port register and keeps its
+clock.
+
+Two revisions of the standard-cell Liberty
+------------------------------------------
+
+On the same database and the same sign-off parasitics, the ECO's session reads the worst setup
+path at -0.54 ns and sign-off at -0.30 ns. The clock paths agree to a few ps; the data path is
+0.23 ns slower in the session, and its loads are up to 7% heavier (``fit_prompt[2]`` Q: 81 fF
+against 75.5 fF). The flow reads the standard cells' Liberty from the kit
+(``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4), while sign-off's timing scripts read the copy
+in the flow scripts' IHP SG13G2 platform (revision 0.1.3). The two differ in 1,820 table rows
+and in the input pin capacitance ranges that revision 0.1.4 adds. The flow keeps the kit's
+revision, so its stages repair against the slower of the two, and its session lists about five
+times as many failing endpoints as sign-off.

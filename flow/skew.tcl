@@ -1,0 +1,139 @@
+# Useful skew for the registers that still miss setup after sizing
+#
+# Sourced by the ECO stage after its setup repair. The clock tree gives a gated branch's registers up to 0.8 ns
+# more latency than the ungated ones (balance.tcl), and sizing alone left the L1 prompt multiply, a lane's sum and
+# the crossbar's write data from a lane short by up to 0.3 ns at sign-off. Each such register whose own outgoing
+# paths and incoming hold paths have room gets its clock pin delayed by a short chain of buffers beside it. Every
+# step is judged on the timer after the buffer is in, and a step that would eat the margins is not taken.
+#
+# Registers at the chip's ports are left alone, since sign-off holds them near their branch's mean arrival, and
+# so are the clock and reset unit's, the sample interface's and the SPI slave's, which meet other clocks.
+
+set skew_buffer sg13g2_buf_2
+# Each register gets at most this many buffers on its clock pin
+set skew_max_buffers 4
+# Setup slack kept on the register's outgoing paths, in ns
+set skew_out_margin 0.10
+# Hold slack kept on the register's functional inputs at either corner, in ns. The scan data input is left to the
+# hold repair below and to the shift ECO, which delay it without touching the functional path.
+set skew_hold_margin 0.08
+# Registers that keep their clock
+set skew_skipped {u_core/u_rec_fmt/* u_core/u_clk_rst/* u_core/u_smp_if/* u_core/u_spi/*}
+
+proc skew_worst {args} {
+    set worst 1e9
+    foreach path_end [find_timing_paths {*}$args -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+    return $worst
+}
+
+# The latest arrival is the slow corner's, the earliest the fast corner's
+proc skew_clock_arrival {pin {edge max}} {
+    return [get_property $pin arrival_${edge}_rise]
+}
+
+# The register's inputs other than its clock and scan pins
+proc skew_functional_inputs {name} {
+    set pins {}
+    foreach pin [get_pins -quiet $name/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {CLK SCD SCE}} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc delay_capture_clocks {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Collect the failing registers first: the timer frees its path ends at the next search
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+        set inst [get_cells -quiet -of_objects [$path_end pin]]
+        if {$inst eq ""} {
+            continue
+        }
+        set name [get_full_name $inst]
+        if {![dict exists $failing $name]} {
+            dict set failing $name [expr {[$path_end slack] * 1e9}]
+        }
+    }
+
+    set skewed 0
+    set buffers 0
+    set stops {}
+    set kept 0
+    dict for {name slack} $failing {
+        set clock_pin [get_pins -quiet $name/CLK]
+        set inst [get_cells $name]
+        set db_inst [sta::sta_to_db_inst $inst]
+        set skip [expr {$clock_pin eq "" || $db_inst eq "NULL" || [$db_inst isDoNotTouch]}]
+        foreach pattern $::skew_skipped {
+            if {[string match $pattern $name]} {
+                set skip 1
+            }
+        }
+        if {$skip} {
+            incr kept
+            continue
+        }
+        set inputs [skew_functional_inputs $name]
+        set before [skew_clock_arrival $clock_pin]
+        set before_fast [skew_clock_arrival $clock_pin min]
+        set added 0
+        set added_fast 0
+        set step 0.15
+        set step_fast 0.10
+        set count 0
+        set stop "setup met"
+        while {1} {
+            set setup [skew_worst -path_delay max -to $inst]
+            if {$setup >= 0.0} {
+                set stop "setup met"
+                break
+            }
+            if {$count >= $::skew_max_buffers} {
+                set stop "buffer limit"
+                break
+            }
+            # Judge the next step by the last one's delay at each corner
+            set out [skew_worst -path_delay max -from $clock_pin]
+            if {$out - $step < $::skew_out_margin} {
+                set stop "outgoing paths"
+                break
+            }
+            set hold [skew_worst -path_delay min -to $inputs]
+            if {$hold - $step_fast < $::skew_hold_margin} {
+                set stop "hold"
+                break
+            }
+            lassign [$db_inst getLocation] x y
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$::skew_buffer] 0] -load_pins $clock_pin \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name eco_skew_buf -net_name eco_skew_net
+            set new_net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+            $new_net setSigType CLOCK
+            incr count
+            incr buffers
+            set now [skew_clock_arrival $clock_pin]
+            set now_fast [skew_clock_arrival $clock_pin min]
+            set step [expr {max(0.05, $now - $before - $added)}]
+            set step_fast [expr {max(0.03, $now_fast - $before_fast - $added_fast)}]
+            set added [expr {$now - $before}]
+            set added_fast [expr {$now_fast - $before_fast}]
+        }
+        dict incr stops $stop
+        if {$count} {
+            incr skewed
+            puts [format "skew: %s from %.3f ns, clock %.3f ns later by %d buffers, slack now %.3f ns (%s)" $name \
+                $slack $added $count [skew_worst -path_delay max -to $inst] $stop]
+        }
+    }
+    puts "skew: [dict size $failing] registers missed setup; $skewed got $buffers clock buffers, $kept were left alone"
+    dict for {stop count} $stops {
+        puts "skew: $count registers stopped at: $stop"
+    }
+}
+
+delay_capture_clocks
