@@ -12,6 +12,9 @@
 set skew_buffer sg13g2_buf_2
 # Each register gets at most this many buffers on its clock pin
 set skew_max_buffers 4
+# Setup slack sought at the register, in ns: the setup repair's own margin, since the reroute after the ECO
+# slowed some paths by up to 0.2 ns
+set skew_setup_margin 0.05
 # Setup slack kept on the register's outgoing paths, in ns
 set skew_out_margin 0.10
 # Hold slack kept on the register's functional inputs at either corner, in ns. The scan data input is left to the
@@ -89,7 +92,7 @@ proc delay_capture_clocks {} {
         set stop "setup met"
         while {1} {
             set setup [skew_worst -path_delay max -to $inst]
-            if {$setup >= 0.0} {
+            if {$setup >= $::skew_setup_margin} {
                 set stop "setup met"
                 break
             }

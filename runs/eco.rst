@@ -377,12 +377,25 @@ trial's final database and its sign-off parasitics, judged by
      - pass
      - pass
 
+The trial then ran ``eco_shift2``, ``antenna2`` and ``final`` on that database (``eco_shift2``
+on sign-off's parasitics of it), and ``signoff run --only antenna,parasitics,slack,electrical,clocks``
+on the final database: setup the same (-0.091 ns, 24 endpoints), hold met (+0.060 ns), no slew,
+capacitance or antenna misses, the clock checks passing. The shift ECO found no register input
+to delay, so the delayed clocks made no shift hold miss. drc and lvs were not run on this trial.
+
 The divider's paths did not miss before this round. The same path, cell for cell, is 0.20 ns
 slower after it: the delays grow by 5 to 45 ps a stage from ``_102744_`` on, which is the wire
 of nets that the detailed router laid again around the new cells. The round's sizing and skew
-were judged on the parasitics from before that reroute, so a third round, or a margin on the
-skew, is what the remaining misses call for. ``rec_parity`` is a port register and keeps its
-clock.
+were judged on the parasitics from before that reroute. ``rec_parity`` is a port register and
+keeps its clock.
+
+The skew now seeks the setup repair's own margin of 0.05 ns instead of 0. The same trial, from
+the same database, with that margin: 80 registers got 148 buffers (78 reached the margin, one
+the four-buffer limit, one its outgoing paths' margin), the session read -0.18 ns after, 886
+nets were routed again, and sign-off read setup at -0.090 ns on 11 endpoints (-0.44 ns in all):
+``rec_parity`` (-0.090 ns), seven of the divider's registers (-0.063 ns and less) and two of
+``u_corr_l1``'s ``stage1_low_i`` (-0.033 ns and less). Hold stayed at +0.060 ns, with no slew or
+capacitance miss and the clock checks passing. The later stages were not run on this version.
 
 Two revisions of the standard-cell Liberty
 ------------------------------------------
