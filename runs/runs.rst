@@ -193,3 +193,24 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 1 antenna net left after three rounds; sign-off ``drc`` clean
      - 1,501,420 (sign-off)
      - ``signoff.rst``, run 8
+   * - Clean ``make signoff`` 8, from a fresh clone
+     - 30ba126
+     - sealed, filled GDS and the sign-off run
+     - -0.305 (sign-off, slow, extracted, final database); -0.26 after placement repair, -1.48 at
+       global route with both corners
+     - -3.3 (sign-off)
+     - met in every mode and corner, +0.060 (sign-off)
+     - 0 (21.1% of resource used)
+     - 0 router violations; 0 antenna nets after the second round; sign-off ``drc`` clean
+     - 1,502,620 (sign-off)
+     - ``signoff.rst``, run 9
+   * - Useful skew in the ECO, on the second-round trial's database
+     - 279bf00, then 6b2bb8f
+     - second ECO round; at 279bf00 also the shift ECO, antenna and final stages
+     - -0.091 at 279bf00, -0.090 at 6b2bb8f (sign-off, slow, extracted)
+     - -0.97, then -0.44 (sign-off)
+     - +0.060 (sign-off)
+     - not run
+     - 0 router violations; 0 antenna nets at 279bf00
+     - not read
+     - ``eco.rst``, useful skew

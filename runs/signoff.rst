@@ -706,3 +706,127 @@ shift hold miss is a tester input path, which the shift ECO's rule left out; com
 takes in paths from the ports and from ``scan_en``. The antenna net is the one that the third
 and last round left; commit f45071e runs up to six rounds. Neither change has been through a
 clean run.
+
+Run 9: eighth clean make signoff, with the ECO's second round
+-------------------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+30ba126 (the shift ECO's rule for tester inputs and ``scan_en``, up to six antenna rounds,
+f45071e; a second round of the ECO, shift ECO and antenna stages, 30ba126). The flow took 1 hour
+56 minutes from synthesis to the filled GDS at 12 threads, and the sign-off run 2 hours 34
+minutes, most of it in ``drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Floorplan
+     - die 2,475 um, core 1,775 um, 53.5% starting utilization in the frozen core; 8 chains of
+       1,364 and 1,365 flops, 250 lockup latches
+   * - Global placement
+     - -1.08 ns, -79.0 ns TNS (as run 8)
+   * - Placement repair
+     - -0.26 ns, -4.1 ns TNS; -0.28 ns after detailed placement (as run 8)
+   * - Global route
+     - no overflow, 21.1% of the resource used; -1.48 ns with both corners
+   * - Detailed route
+     - 0 router violations
+   * - ECO, first round
+     - 39 clock buffers sized up, 8 clock sinks buffered, 13 slew or capacitance drivers, 19 slow
+       drivers buffered, 113 cells sized up, 272 pin swaps, 174 hold buffers; 1,304 nets routed
+       again; its session read -1.03 ns before and -0.71 ns after (as run 8)
+   * - Shift ECO, first round
+     - 32 register inputs delayed, ``u_smp_if/data_in[0]`` from ``smp_data[0]`` (-0.053 ns in its
+       session) and a lockup latch among them
+   * - Antenna, first round
+     - 169 nets over the ratio, then 15, 3 and 0 after three rounds
+   * - ECO, second round
+     - 3 clock sinks buffered, 1 slew driver, 2 slow drivers buffered, 92 cells sized up, 324
+       pin swaps, 40 hold buffers; 919 nets routed again, 0 router violations; its session read
+       -0.61 ns before and -0.30 ns after
+   * - Shift ECO and antenna, second round
+     - no register input to delay; 3 antenna nets, none after one round
+   * - Final routing
+     - 4,479,582 um of wire, 641,473 vias, no router violation
+   * - GDS
+     - 36 Metal2 pad exits drawn on to 7 um
+
+The sign-off command's results, from ``make.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, placement, bench, equiv, crossings, coverage, parasitics,
+       corners, grid, sdc, clocks, constrained, exceptions, macros, power, ir, gatesim, mutants,
+       lvs, drc, goals
+     - pass
+     - drc 3 of 3 items, 9,263 s, every rule and the density deck; lvs 25 of 25; equiv 6 of 6;
+       gatesim 22 of 22; mutants with the same six survivors; power 34.3 mW; goals 6 of 6
+   * - slack
+     - open
+     - setup -0.305 ns in ``func`` at slow, 28 of 22,474 endpoints, -3.33 ns in all (run 8:
+       -0.372, 57, -7.54); hold met in every mode and corner, worst +0.060 ns (run 8: -0.035 ns
+       in ``shift``)
+   * - electrical
+     - fail, on its pending row only
+     - no slew, capacitance or fanout miss (run 8: 2 slew pins). The row is removed
+   * - antenna
+     - fail, on its pending row only
+     - no net over the ratio (run 8: 1 net). The row is removed
+   * - rtl
+     - fail
+     - 5 of 6 items, 3,615 s: "3909 of 11050 registers' next states differ from the RTL", 248
+       registers of the RTL and 68 of the final netlist without a partner (run 8: 7 of 7 items,
+       3,113 s)
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before
+   * - record
+     - not applicable
+     - 21 figures written to ``runs/signoff.csv`` (``--record``)
+
+The run ended::
+
+   SIGNOFF FAIL mashamo_met (not signed off): 23 passed; failed: rtl, antenna, electrical; open:
+   routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``make signoff`` then ran the project's own checks, which all passed: current density (worst
+Metal4 segment at 34.5% of its limit), the four-state simulation (no control output unknown in
+10,000 cycles) and the scan shift simulation (eight chains, 788 s).
+
+The rtl failure does not follow the layout. ``signoff run --only rtl --out
+build/signoff/rtl_rerun`` in the same clone, on the same netlist and layout, run alone after the
+whole run, passed 7 of 7 items in 492 s (342 of 34,313 compare points on 20,000 random cycles).
+The synthesized netlist is byte for byte that of run 8, whose rtl check passed, and ``equiv``
+proves this run's final netlist equal to it. The same lone run on run 8's layout passed too (7 of
+7, 503 s, 345 points on random cycles). The check's verdict on one layout thus changed between
+the whole run and a run of its own; it stands as a pending row whose reason starts with
+``tool:``, with the lone run, ``equiv`` and ``gatesim`` in its place.
+
+Setup misses at slow in ``func``, from the sign-off timer's facts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+   * - ``u_corr_l1`` channel 0 ``fit_prompt[2]`` to ``stage1_high_q[14]``
+     - -0.305
+   * - ``u_corr_l1`` channel 0 ``fit_prompt[2]`` to ``stage1_high_q[13]``
+     - -0.247
+   * - ``u_est_lane0/low_q[1]`` to ``u_est_lane0/sum_q[34]``
+     - -0.206
+   * - ``u_est_lane0/high_q[1]`` to ``u_xbar/issue_word_wdata[14]``
+     - -0.195
+
+Diagnosis: the second round closed hold, the slew limits and the antenna rule, as the trial on run
+8's database had shown, and setup went from -0.372 to -0.305 ns on half as many endpoints. The
+register file's read path has left the list. What is left is sizing's limit: the prompt
+multiply's launch register is on a gated branch that the clock tree reaches 0.8 ns after the
+capture register (``eco.rst``, useful skew). Commits 279bf00 and 6b2bb8f give the ECO useful
+skew for such registers; a trial of it took a second round's sign-off setup to -0.090 ns on 11
+endpoints. No clean run has built it.
