@@ -409,3 +409,48 @@ in the flow scripts' IHP SG13G2 platform (revision 0.1.3). The two differ in 1,8
 and in the input pin capacitance ranges that revision 0.1.4 adds. The flow keeps the kit's
 revision, so its stages repair against the slower of the two, and its session lists about five
 times as many failing endpoints as sign-off.
+
+Both rounds with useful skew, on clean run 9's routed database
+---------------------------------------------------------------
+
+A scratch clone of commit 6b2bb8f was given clean run 9's build folder (its routed database and
+sign-off parasitics of it), and ``make FLOW_THREADS=3 gds`` ran from the ECO stage on; the stage
+hashes kept every earlier stage. ``signoff run --only parasitics,slack,electrical,clocks`` judged
+the databases after each round.
+
+- First round: after sizing, 52 registers missed setup in the ECO's session; 51 got 120 clock
+  buffers (43 reached the margin, 8 the four-buffer limit; the record formatter's
+  ``rec_parity`` kept its clock). The session read -1.03 ns before and -0.36 ns after; 1,464 nets
+  were routed again. The shift ECO delayed 32 register inputs; antenna repair went from 170 nets
+  to 17, 5, 1 and 0 in four rounds. Sign-off on the antenna-repaired database: setup -0.510 ns
+  on 28 endpoints (-3.55 ns in all), led by the register file's read path (``reg_addr[1]`` to
+  ``resp_data[15]``), which the reroute had slowed; 6 slew pins at slow; hold +0.040 ns.
+- Second round: 9 registers missed setup after sizing; 8 got 9 clock buffers. The session read
+  -0.63 ns before and -0.12 ns after; 813 nets were routed again. Sign-off on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Clean run 9, final database
+     - Both rounds with useful skew, second-round ECO database
+   * - Setup, ``func``, slow
+     - -0.305 ns, 28 endpoints, -3.33 ns in all
+     - -0.112 ns, 2 endpoints, -0.117 ns in all: ``u_rec_fmt`` ``stage_b[3]`` to
+       ``rec_parity`` (-0.112 ns) and ``u_divider_i`` ``remainder[6]`` (-0.005 ns)
+   * - Hold, worst
+     - +0.060 ns
+     - +0.060 ns
+   * - Slew and capacitance pins over
+     - none
+     - none
+   * - Clock checks
+     - pass
+     - pass
+
+The second round's shift ECO, antenna repair, final stage and GDS were still running at 3 threads
+when these records were written, and nothing after the second ECO database is judged here.
+``rec_parity`` is now the one path of weight left: the formatter scales a 16-bit field by ten,
+adds it byte by byte with a carry and takes the parity of the byte in one cycle (6.3 ns of
+logic), and its register drives a port, so it keeps its clock. It needs a change of the RTL,
+which a report now gives the reason for; none has been made.
