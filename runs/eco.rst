@@ -450,7 +450,7 @@ the databases after each round.
 
 The second round's shift ECO, antenna repair, final stage and GDS were still running at 3 threads
 when these records were written, and nothing after the second ECO database is judged here.
-``rec_parity`` is now the one path of weight left: the formatter scales a 16-bit field by ten,
+``rec_parity`` is now the one path of weight left: the formatter scales a 16-bit L5 field by ten,
 adds it byte by byte with a carry and takes the parity of the byte in one cycle (6.3 ns of
 logic), and its register drives a port, so it keeps its clock. It needs a change of the RTL,
 which a report now gives the reason for; none has been made.
