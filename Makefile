@@ -15,9 +15,10 @@ cases:
 
 # Lint the RTL
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x16_c2_bm_bist.v 1P_256x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINMISSING \
-	  --timescale 1ns/1ps --top-module met_core $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v flow/bondpad_70x70.v \
+	  --timescale 1ns/1ps --top-module met_core $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) flow/bondpad_70x70.v \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Run the bench on the RTL, with mutants once the bench passes
