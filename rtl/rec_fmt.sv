@@ -113,18 +113,19 @@ module rec_fmt #(
   logic next_sub;
   logic next_l5;
 
-  // Staging and the byte adder
-  logic stage_valid;
-  logic [7:0] stage_a;
-  logic [15:0] stage_b;
-  logic [1:0] stage_byte;
-  logic stage_sub;
-  logic stage_l5;
-  logic carry;
+  // Correction operand
   logic [19:0] scaled;
   logic [31:0] addend;
   logic [7:0] addend_byte;
-  logic [7:0] operand;
+  logic [7:0] next_operand;
+
+  // Staging and the byte adder
+  logic stage_valid;
+  logic [7:0] stage_a;
+  logic [7:0] stage_operand;
+  logic stage_first;
+  logic stage_sub;
+  logic carry;
   logic carry_in;
   logic [8:0] sum;
   logic [7:0] out_byte;
@@ -440,23 +441,25 @@ module rec_fmt #(
     end
   end
 
+  // Select the correction byte ahead of the stage.
+  // Code subtracts 1024 x delay (10240 x delay for L5), carrier adds the
+  // sign-extended phase. The scaling sits before the stage register so that
+  // the launch cycle holds only the byte add and the parity.
+  assign scaled = next_l5 ? {next_b[15], next_b, 3'd0} + {{3{next_b[15]}}, next_b, 1'd0} : {{4{next_b[15]}}, next_b};
+  assign addend = next_sub ? {{2{scaled[19]}}, scaled, 10'd0} : {{16{next_b[15]}}, next_b};
+  assign addend_byte = addend[8 * next_byte +: 8];
+  assign next_operand = next_sub ? ~addend_byte : addend_byte;
+
   always_ff @(posedge active_clk) begin
     stage_a <= next_a;
-    stage_b <= next_b;
-    stage_byte <= next_byte;
+    stage_operand <= next_operand;
+    stage_first <= next_byte == 2'd0;
     stage_sub <= next_sub;
-    stage_l5 <= next_l5;
   end
 
-  // Add the correction one byte at a time, least significant byte first.
-  // Code subtracts 1024 x delay (10240 x delay for L5), carrier adds the
-  // sign-extended phase.
-  assign scaled = stage_l5 ? {stage_b[15], stage_b, 3'd0} + {{3{stage_b[15]}}, stage_b, 1'd0} : {{4{stage_b[15]}}, stage_b};
-  assign addend = stage_sub ? {{2{scaled[19]}}, scaled, 10'd0} : {{16{stage_b[15]}}, stage_b};
-  assign addend_byte = addend[8 * stage_byte +: 8];
-  assign operand = stage_sub ? ~addend_byte : addend_byte;
-  assign carry_in = (stage_byte == 2'd0) ? stage_sub : carry;
-  assign sum = {1'b0, stage_a} + {1'b0, operand} + {8'd0, carry_in};
+  // Add one byte at a time, least significant byte first
+  assign carry_in = stage_first ? stage_sub : carry;
+  assign sum = {1'b0, stage_a} + {1'b0, stage_operand} + {8'd0, carry_in};
   assign out_byte = stage_valid ? sum[7:0] : 8'd0;
 
   always_ff @(posedge active_clk) begin
