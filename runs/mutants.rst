@@ -34,7 +34,10 @@ Commit 2aa56e6 adds a bond pad to each pad wrapper and changes no logic. The sam
    PASS  mutants      3 of 3 items passed, 1060 s
 
 The lane change of commit 1f7f687 also kept the draw and its survivors (``-j 3``, 1149 s, 27 of 30
-and 17 of 20).
+and 17 of 20). So did the formatter's stage change of commit 1f97b4d (``-j 4``, 1056 s, the same
+six survivors, with bench 16 of 16 and coverage 3 of 3)::
+
+   PASS  mutants      3 of 3 items passed, 1056 s
 
 Earlier draw
 ------------
