@@ -452,5 +452,8 @@ The second round's shift ECO, antenna repair, final stage and GDS were still run
 when these records were written, and nothing after the second ECO database is judged here.
 ``rec_parity`` is now the one path of weight left: the formatter scales a 16-bit L5 field by ten,
 adds it byte by byte with a carry and takes the parity of the byte in one cycle (6.3 ns of
-logic), and its register drives a port, so it keeps its clock. It needs a change of the RTL,
-which a report now gives the reason for; none has been made.
+logic), and its register drives a port, so it keeps its clock. Commit 1f97b4d changes the RTL
+for it: the correction operand (the scaling by ten, the addend, the byte select and the
+inversion) is formed from the stage's inputs before the stage register, so the launch cycle
+keeps only the 8-bit add and the parity. The bench and coverage pass on it, and the mutant draw
+keeps the same six survivors (``mutants.rst``).
