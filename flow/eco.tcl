@@ -4,13 +4,13 @@
 # and capacitance limits at sign-off. Repair them on sign-off's own parasitics by sizing, then route the changed
 # nets again.
 source $::env(FLOW_DIR)/views.tcl
-# The second round's stages (eco2, eco_shift2, antenna2) set ::eco_suffix to 2 and source this script, which then
-# reads the first round's result and names its files with the suffix
+# The later rounds' stages set ::eco_suffix to their round's number and source this script, which then reads
+# the round before's result and names its files with the suffix
 if {![info exists ::eco_suffix]} {
     set ::eco_suffix ""
 }
-# The first round repairs the routed database, the second the first round's antenna-repaired one
-open_stage [expr {$::eco_suffix eq "" ? "route" : "antenna"}] {slow fast} 1
+# The first round repairs the routed database, each later one the antenna-repaired database of the round before
+open_stage [dict get {"" route 2 antenna 3 antenna2} $::eco_suffix] {slow fast} 1
 time_clock_tree
 set block [ord::get_db_block]
 

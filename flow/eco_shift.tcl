@@ -3,8 +3,8 @@
 # The functional ECO sees only the func mode. In shift, the sample FIFO's pointers reach their synchronizers on
 # clk_core through the test muxes, and routing took the hold margin that the shift stage left on them.
 source $::env(FLOW_DIR)/views.tcl
-# The second round's stages (eco2, eco_shift2, antenna2) set ::eco_suffix to 2 and source this script, which then
-# reads the first round's result and names its files with the suffix
+# The later rounds' stages set ::eco_suffix to their round's number and source this script, which then reads
+# the round before's result and names its files with the suffix
 if {![info exists ::eco_suffix]} {
     set ::eco_suffix ""
 }

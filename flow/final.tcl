@@ -1,7 +1,7 @@
 # Final database, netlist and routed timing
 
 source $::env(FLOW_DIR)/views.tcl
-open_stage antenna2 {slow fast} 1
+open_stage antenna3 {slow fast} 1
 time_clock_tree
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches

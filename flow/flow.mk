@@ -16,7 +16,7 @@ FLOW_SHARED := $(FLOW_DIR)/views.tcl $(FLOW_SDC)
 
 # Stages in order, each with the files it reads besides the previous database
 FLOW_STAGES := scan floorplan macros pdn place stitch resize detail cts groute shift_hold route eco eco_shift antenna \
-    eco2 eco_shift2 antenna2 final
+    eco2 eco_shift2 antenna2 eco3 eco_shift3 antenna3 final
 synth_inputs := $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/bondpad_70x70.lib
 scan_inputs := $(FLOW_BUILD)/synth.v $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/bondpad_70x70.lef $(FLOW_SHARED)
 floorplan_inputs := $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED)
@@ -53,7 +53,21 @@ export SHIFT_ECO2_PARASITICS
 eco_shift2_inputs := $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco_shift2.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
     constraints/shift.sdc $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef
 antenna2_inputs := $(FLOW_BUILD)/eco_shift2.odb $(FLOW_DIR)/antenna2.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
-final_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
+# A third round, timed with the standard-cell Liberty that sign-off reads
+SIGNOFF_CELL_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_,slow_1p08V_125C.lib fast_1p32V_m40C.lib)
+ECO3_SIGNOFF ?= build/signoff/eco3_parasitics
+ECO3_PARASITICS := $(ECO3_SIGNOFF)/parasitics
+export ECO3_PARASITICS
+eco3_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/eco3.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) \
+    $(SIGNOFF_CELL_LIBERTY) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef
+SHIFT_ECO3_SIGNOFF ?= build/signoff/eco_shift3_parasitics
+SHIFT_ECO3_PARASITICS := $(SHIFT_ECO3_SIGNOFF)/parasitics
+export SHIFT_ECO3_PARASITICS
+eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
+    $(SIGNOFF_CELL_LIBERTY) constraints/shift.sdc $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef \
+    $(SHIFT_ECO3_PARASITICS)/fast_1p32V_m40C.spef
+antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
+final_inputs := $(FLOW_BUILD)/antenna3.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
 .PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
 FORCE:
@@ -87,7 +101,10 @@ $(FLOW_BUILD)/antenna.inputs: $(FLOW_BUILD)/eco_shift.odb
 $(FLOW_BUILD)/eco2.inputs: $(FLOW_BUILD)/antenna.odb $(ECO2_PARASITICS)/slow_1p08V_125C.spef
 $(FLOW_BUILD)/eco_shift2.inputs: $(FLOW_BUILD)/eco2.odb $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef
 $(FLOW_BUILD)/antenna2.inputs: $(FLOW_BUILD)/eco_shift2.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna2.odb
+$(FLOW_BUILD)/eco3.inputs: $(FLOW_BUILD)/antenna2.odb $(ECO3_PARASITICS)/slow_1p08V_125C.spef
+$(FLOW_BUILD)/eco_shift3.inputs: $(FLOW_BUILD)/eco3.odb $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef
+$(FLOW_BUILD)/antenna3.inputs: $(FLOW_BUILD)/eco_shift3.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/antenna3.odb
 
 # Extract a database's parasitics as sign-off does, for the ECO stage after it
 # $(1): the database's stage, $(2): sign-off's output folder, $(3): the log's name, $(4): what the database is
@@ -110,6 +127,12 @@ $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef 
 $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco2.odb
 	$(call signoff_parasitics,eco2,$(SHIFT_ECO2_SIGNOFF),eco_shift2_parasitics,the second functional ECO's database)
 
+$(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/antenna2.odb
+	$(call signoff_parasitics,antenna2,$(ECO3_SIGNOFF),eco3_parasitics,the second round's antenna-repaired database)
+
+$(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO3_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco3.odb
+	$(call signoff_parasitics,eco3,$(SHIFT_ECO3_SIGNOFF),eco_shift3_parasitics,the third functional ECO's database)
+
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	@echo "flow: synth"
@@ -121,7 +144,7 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.inputs
 	@echo "flow: $*"
 	@/usr/bin/time -f "flow: $* took %e s, %M kB" $(OPENROAD) -no_init -exit $(FLOW_DIR)/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/$*.log; rm -f $@; exit 1; }
-	@grep -h "^$(patsubst %2,%,$*):" $(FLOW_BUILD)/$*.log || true
+	@grep -h "^$(patsubst %3,%,$(patsubst %2,%,$*)):" $(FLOW_BUILD)/$*.log || true
 
 synth: $(FLOW_BUILD)/synth.v
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
