@@ -236,7 +236,14 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: buffered [buffer_far_clock_sinks] clock sinks over the slew limit"
 repair_limits setup
 puts "eco: buffered [buffer_slow_drivers] slow drivers on failing paths"
-repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {![info exists ::eco_pin_swap]} {
+    set ::eco_pin_swap 1
+}
+set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+if {!$::eco_pin_swap} {
+    lappend setup_moves -skip_pin_swap
+}
+repair_timing -setup -setup_margin 0.05 -max_passes 5 {*}$setup_moves
 # Delay the clocks of the registers that sizing left short of setup, where their other paths allow
 source $::env(FLOW_DIR)/skew.tcl
 repair_timing -hold -hold_margin 0.05
