@@ -457,3 +457,48 @@ for it: the correction operand (the scaling by ten, the addend, the byte select 
 inversion) is formed from the stage's inputs before the stage register, so the launch cycle
 keeps only the 8-bit add and the parity. The bench and coverage pass on it, and the mutant draw
 keeps the same six survivors (``mutants.rst``).
+
+A third round
+-------------
+
+Clean run 10 (``signoff.rst``, run 10) built useful skew into both rounds and left setup at
+-0.061 ns on two endpoints, lane 0's ``sum_q[33]`` and ``sum_q[32]``. The second round's session
+had read +0.01 ns, with the kit's Liberty, before its reroute of 648 nets. A third round of the
+ECO, shift ECO and antenna stages (``flow/eco3.tcl``, ``eco_shift3.tcl``, ``antenna3.tcl``)
+runs on the second round's result. Its sessions read the standard-cell Liberty that sign-off
+reads (revision 0.1.3), so the round sees the same misses as sign-off and changes only those.
+
+Trial: a scratch clone of commit 562e524 took clean run 10's build folder, the stage hashes up to
+``antenna2`` were renewed by hand (the change to ``views.tcl`` leaves those stages reading the
+kit's Liberty as before), and ``make FLOW_THREADS=3 final gds handoff check-final`` ran the third
+round. The third round's session read -0.06 ns before any change, as sign-off did.
+
+- With pin swaps, as in the first two rounds: setup repair made six pin swaps on the adder, and
+  the session read +0.051 ns; 12 nets were routed again. Sign-off then read -0.009 ns on
+  ``sum_q[33]``, so the swaps gave 0.05 ns of the 0.11 ns that the session had counted on.
+- Sizing only (commit 3b13164): sizing changed two cells without gain, and useful skew gave
+  ``sum_q[33]`` two clock buffers (0.229 ns later) and ``sum_q[32]`` one (0.128 ns later). The
+  session read +0.03 ns; 10 nets were routed again. The shift ECO found no register input to
+  delay, and antenna repair no net over the ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Clean run 10, final database
+     - Third round, sizing only
+   * - Setup, ``func``, slow
+     - -0.061 ns, 2 endpoints, -0.11 ns in all
+     - +0.017 ns (``u_est_lane0/sum_q[31]``), no endpoint missing
+   * - Hold, worst
+     - +0.060 ns
+     - +0.060 ns
+   * - Slew, capacitance and fanout
+     - none over
+     - none over
+
+These figures come from ``signoff run`` with ``--only`` on the trial's final database:
+``structure``, ``placement``, ``antenna``, ``equiv``, ``parasitics``, ``electrical``, ``slack``
+and ``corners`` passed, apart from the pending slack row, which nothing fails under. A whole
+sign-off run of the trial's database was started after these records were written; no clean run
+has built the third round yet.

@@ -214,3 +214,14 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 0 antenna nets at 279bf00
      - not read
      - ``eco.rst``, useful skew
+   * - Clean ``make signoff`` 9, from a fresh clone
+     - 080bdcc
+     - sealed, filled GDS and the sign-off run
+     - -0.061 (sign-off, slow, extracted, final database); -0.22 after detailed placement, -1.45
+       at global route with both corners
+     - -0.11 (sign-off)
+     - met in every mode and corner, +0.060 (sign-off)
+     - 0 (20.85% of resource used)
+     - 0 router violations; 0 antenna nets after the second round; sign-off ``drc`` clean
+     - 1,504,770 (sign-off)
+     - ``signoff.rst``, run 10

@@ -830,3 +830,91 @@ multiply's launch register is on a gated branch that the clock tree reaches 0.8 
 capture register (``eco.rst``, useful skew). Commits 279bf00 and 6b2bb8f give the ECO useful
 skew for such registers; a trial of it took a second round's sign-off setup to -0.090 ns on 11
 endpoints. No clean run has built it.
+
+Run 10: ninth clean make signoff, with useful skew and the formatter's stage change
+-----------------------------------------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+080bdcc (useful skew in both ECO rounds, 279bf00 and 6b2bb8f; the formatter's correction byte
+formed before its stage register, 1f97b4d). The flow took 1 hour 50 minutes from synthesis to
+the hand-off views at 12 threads, and the sign-off run 2 hours 15 minutes, most of it in ``drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 68,760 cells (run 9: 68,739)
+   * - Floorplan
+     - die 2,475 um, core 1,775 um, 53.5% starting utilization in the frozen core; 8 chains of
+       1,361 to 1,364 flops, 255 lockup latches
+   * - Placement repair and detailed placement
+     - -0.22 ns, -10.96 ns TNS after detailed placement (run 9: -0.28 ns, -15.39 ns)
+   * - Global route
+     - no overflow, 20.85% of the resource used; -1.45 ns with both corners (run 9: -1.48 ns)
+   * - ECO, first round
+     - 23 clock buffers sized up, 17 slew or capacitance drivers, 21 slow drivers buffered; useful
+       skew gave 43 registers 94 clock buffers (6 at the four-buffer limit); its session read
+       -0.80 ns before and -0.07 ns after; 1,652 nets routed again, 0 router violations
+   * - Shift ECO, first round
+     - no register input to delay
+   * - Antenna, first round
+     - 196 nets over the ratio, then 15, 2 and 0 after three rounds
+   * - ECO, second round
+     - 3 slow drivers buffered; useful skew gave 5 registers 6 clock buffers; its session read
+       -0.32 ns before and +0.01 ns after; 648 nets routed again, 0 router violations
+   * - Shift ECO and antenna, second round
+     - no register input to delay; no antenna net
+   * - Final routing
+     - 4,434,767 um of wire, 640,804 vias, no router violation
+
+The sign-off command's results, from ``make.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, bench, placement, antenna, equiv, crossings, parasitics, grid,
+       electrical, corners, coverage, constrained, clocks, exceptions, sdc, power, lvs, macros,
+       ir, gatesim, mutants, rtl, drc, goals
+     - pass
+     - drc 3 of 3 items, 8,055 s; lvs 25 of 25; equiv 6 of 6; gatesim 22 of 22; rtl 7 of 7
+       (3,287 s); mutants with the same six survivors; power 33.96 mW; IR drop 0.17% on VDD and
+       0.14% on VSS; goals 6 of 6
+   * - slack
+     - open
+     - setup -0.061 ns in ``func`` at slow, 2 of 22,459 endpoints, -0.11 ns in all (run 9:
+       -0.305, 28, -3.33); hold met in every mode and corner, worst +0.060 ns
+   * - routing
+     - open, against the locked top layer
+     - the 34 port nets at the bond pads, as before
+   * - record
+     - not applicable
+     - 21 figures written to ``runs/signoff.csv`` (``--record``)
+
+The run ended::
+
+   SIGNOFF OPEN mashamo_met (not signed off): 26 passed; open: routing, slack; not applicable:
+   lock, frozen, rebuilt, levels, faults, record
+
+``make signoff`` then ran the project's own checks, which all passed: current density (worst
+Metal4 segment at 33.3% of its limit), the four-state simulation (no control output unknown in
+10,000 cycles) and the scan shift simulation (eight chains of 1,361 to 1,364 flops shift five
+blocks intact, 867 s).
+
+The ``rtl`` check passed in the whole run this time (343 of 34,283 compare points on 20,000
+random cycles), on a netlist that differs from run 9's by the formatter's change. The command
+noted that nothing fails under the pending row, which has been removed.
+
+The two setup misses are lane 0's sum, from ``u_est_lane0/low_q[2]`` through the 35-bit adder
+(6.3 ns of logic in about 50 cells) to ``sum_q[33]`` (-0.061 ns) and ``sum_q[32]`` (-0.050 ns).
+In run 9 the same adder stood at -0.206 ns (``low_q[1]`` to ``sum_q[34]``). The second ECO
+round's session read +0.01 ns for the whole design, with the kit's slower Liberty, on the
+parasitics from before its reroute of 648 nets, so the reroute gave back at least 0.07 ns on
+this path. The record formatter's
+parity, which stood at -0.112 ns in the trial on run 9's database, is off the list. A third ECO
+round, timed with sign-off's Liberty, was tried on this run's database (``eco.rst``, a third
+round).
