@@ -225,3 +225,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 0 antenna nets after the second round; sign-off ``drc`` clean
      - 1,504,770 (sign-off)
      - ``signoff.rst``, run 10
+   * - Third ECO round, on a copy of clean run 10's build
+     - 562e524, then 3b13164
+     - third ECO, shift ECO and antenna rounds, final database, GDS and hand-off views
+     - -0.009 at 562e524, +0.017 at 3b13164 (sign-off, slow, extracted)
+     - -0.009, then 0 (sign-off)
+     - +0.060 (sign-off)
+     - not run
+     - 0 router violations, 0 antenna nets
+     - not read
+     - ``eco.rst``, a third round
