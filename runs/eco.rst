@@ -500,5 +500,10 @@ round. The third round's session read -0.06 ns before any change, as sign-off di
 These figures come from ``signoff run`` with ``--only`` on the trial's final database:
 ``structure``, ``placement``, ``antenna``, ``equiv``, ``parasitics``, ``electrical``, ``slack``
 and ``corners`` passed, apart from the pending slack row, which nothing fails under. A whole
-sign-off run of the trial's database was started after these records were written; no clean run
-has built the third round yet.
+sign-off run of the same database at 11 threads then passed every check that it finished:
+design, size, structure, placement, bench, antenna, crossings, grid, parasitics, electrical,
+corners, equiv, coverage, constrained, clocks, exceptions, sdc, power, ir (0.17% on VDD, 0.14%
+on VSS), macros, lvs (25 of 25), gatesim (22 of 22), rtl (7 of 7) and mutants; slack failed only
+on its stale pending row, and routing stayed open on the bond pads. Its ``drc`` was still
+running after 65 minutes when the run was stopped, so DRC, ``goals`` and ``record`` were not
+judged on the trial's layout. No clean run has built the third round yet.
