@@ -504,6 +504,6 @@ sign-off run of the same database at 11 threads then passed every check that it 
 design, size, structure, placement, bench, antenna, crossings, grid, parasitics, electrical,
 corners, equiv, coverage, constrained, clocks, exceptions, sdc, power, ir (0.17% on VDD, 0.14%
 on VSS), macros, lvs (25 of 25), gatesim (22 of 22), rtl (7 of 7) and mutants; slack failed only
-on its stale pending row, and routing stayed open on the bond pads. Its ``drc`` was still
-running after 65 minutes when the run was stopped, so DRC, ``goals`` and ``record`` were not
+on its stale pending row, and routing stayed open on the bond pads. The run was stopped 65
+minutes in, while its ``drc`` decks were running, so DRC, ``goals`` and ``record`` were not
 judged on the trial's layout. No clean run has built the third round yet.
