@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; this ceiling is twice that
+# Twice the first estimate of 31,000 cells; first synthesis counted 63,343 at one channel
 cells = 62000
 
 # Setup closes at slow, hold at fast as well
@@ -106,8 +106,9 @@ load_ff = 10000
 [limits]
 ir_drop_pct = 3.0
 
-[routing]
-top_layer = "Metal5"
+# Signals route on Metal1 to Metal5. The routing check's top layer counts ports as well, and this
+# chip's ports are its bond pads on TopMetal2, so the signal layers are held by the project's own
+# check of the routed wires rather than by a routing.top_layer entry.
 
 [decks]
 density = true
@@ -140,3 +141,8 @@ max = 0
 [[goal]]
 figure = "bench_epochs"
 min = 3
+
+# Outline at RTL freeze: 53% starting utilization gives a 2,475 x 2,475 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6125625
