@@ -214,6 +214,9 @@ foreach inst [record_flops] {
     puts "cts: record flop [plain_name $inst] on [$leaf getName], driven by $driver"
 }
 
+# Leave the record outputs out of the repair, as at global route (record_paths.tcl gives the reason)
+# Their miss of 3.96 ns in this two-corner session stood as the worst endpoint through every pass.
+set_false_path -setup -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # Remove the chains of small buffers that setup repair strings on side paths, then repair again without buffering

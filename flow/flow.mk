@@ -53,18 +53,17 @@ export SHIFT_ECO2_PARASITICS
 eco_shift2_inputs := $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco_shift2.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
     constraints/shift.sdc $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef
 antenna2_inputs := $(FLOW_BUILD)/eco_shift2.odb $(FLOW_DIR)/antenna2.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
-# A third round, timed with the standard-cell Liberty that sign-off reads
-SIGNOFF_CELL_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_,slow_1p08V_125C.lib fast_1p32V_m40C.lib)
+# A third round, for the misses that the second round's reroute leaves
 ECO3_SIGNOFF ?= build/signoff/eco3_parasitics
 ECO3_PARASITICS := $(ECO3_SIGNOFF)/parasitics
 export ECO3_PARASITICS
 eco3_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/eco3.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) \
-    $(SIGNOFF_CELL_LIBERTY) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef
+    $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO3_SIGNOFF ?= build/signoff/eco_shift3_parasitics
 SHIFT_ECO3_PARASITICS := $(SHIFT_ECO3_SIGNOFF)/parasitics
 export SHIFT_ECO3_PARASITICS
 eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
-    $(SIGNOFF_CELL_LIBERTY) constraints/shift.sdc $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef \
+    constraints/shift.sdc $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef \
     $(SHIFT_ECO3_PARASITICS)/fast_1p32V_m40C.spef
 antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna3.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)

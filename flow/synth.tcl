@@ -35,6 +35,18 @@ opt_clean
 # Their inputs are equal across the banks, and one merged flop would then drive macros on both sides of the core.
 select -assert-min 13 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
 setattr -set keep 1 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
+
+# Keep each correlator bank's slot control registers apart
+# The three banks step through their slots together, so their control flops are equal. Merged, one bank's
+# dump flag drove the tap registers of all three banks across the west column.
+set bank_control {}
+foreach stage {stage1 stage2} {
+    foreach name {hit channel proc dump mark part start} {
+        lappend bank_control "c:*u_corr_*\$driver\$${stage}_$name"
+    }
+}
+select -assert-min 30 {*}$bank_control
+setattr -set keep 1 {*}$bank_control
 synth -top mashamo_met -booth -run coarse:fine
 
 # Build adders with parallel-prefix carries, those of multi-operand sums too

@@ -4,11 +4,6 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
-# Standard-cell Liberty of the kit, unless a stage names another copy
-if {![info exists ::cell_liberty]} {
-    set ::cell_liberty $pdk/sg13g2_stdcell/lib
-}
-
 # Read the slow and fast corners, or the slow one alone
 # The SRAMs are characterized at -55 C only, the nearest view to the fast corner at -40 C.
 proc read_timing_views {{corners {slow fast}}} {
@@ -20,7 +15,7 @@ proc read_timing_views {{corners {slow fast}}} {
     set ::flow_corners $corners
     foreach corner $corners {
         lassign [dict get $views $corner] cells pads memories
-        read_liberty -corner $corner $::cell_liberty/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $::pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
         read_liberty -corner $corner $::pdk/sg13g2_io/lib/sg13g2_io_$pads.lib
         foreach macro $::env(FLOW_MACROS) {
             read_liberty -corner $corner $::pdk/sg13g2_sram/lib/${macro}_$memories.lib
