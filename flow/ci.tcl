@@ -125,6 +125,123 @@ foreach net {VDD VSS} {
     }
 }
 
+# Check on the routed database that signals and clocks stay on Metal1 to Metal5
+# Sign-off's routing check counts the chip's ports, whose bond pads lie on TopMetal2, so the signal layers are held
+# here on the routed wires and vias. Above Metal5 only the pad ring's pad pins and the ports on the bond pads
+# may carry a signal.
+if {$stage eq "final"} {
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer Metal5] getRoutingLevel]
+    set over_top {}
+    set routed 0
+    set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr routed
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$op == $odb::dbWireDecoder_VIA} {
+                    set layer [[$decoder getVia] getTopLayer]
+                } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                    set layer [[$decoder getTechVia] getTopLayer]
+                } elseif {$op in $path_ops} {
+                    set layer [$decoder getLayer]
+                } else {
+                    continue
+                }
+                if {[$layer getRoutingLevel] > $top_level} {
+                    lappend over_top "[$net getName] on [$layer getName]"
+                    break
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" && [$box isVia]} {
+                    set layer [[$box getTechVia] getTopLayer]
+                }
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                    lappend over_top "[$net getName] special wire on [$layer getName]"
+                    break
+                }
+            }
+        }
+    }
+    if {$routed == 0} {
+        fail "no routed signal net found in $build/$stage.odb"
+    }
+    foreach item [lrange $over_top 0 9] {
+        fail "signal routed above Metal5: $item"
+    }
+    if {[llength $over_top] > 10} {
+        fail "[expr {[llength $over_top] - 10}] more signal nets routed above Metal5"
+    }
+
+    # Ports above Metal5 must lie on a bond pad, and no cell but the pad ring's may have a signal pin there
+    set bond_pads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+            lappend bond_pads [$inst getBBox]
+        }
+    }
+    set top_ports 0
+    set off_pad 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] <= $top_level} {
+                    continue
+                }
+                incr top_ports
+                set on_pad 0
+                foreach pad $bond_pads {
+                    if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] && [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
+                        set on_pad 1
+                    }
+                }
+                if {!$on_pad && [incr off_pad] <= 10} {
+                    fail "port [$bterm getName] has a pin on [$layer getName] outside the bond pads"
+                }
+            }
+        }
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isPad] && [$master getName] ne "bondpad_70x70"} {
+            dict set masters [$master getName] $master
+        }
+    }
+    set top_pins 0
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                        incr top_pins
+                        fail "cell $name has signal pin [$mterm getName] on [$layer getName]"
+                    }
+                }
+            }
+        }
+    }
+    puts "ci: $routed routed signal and clock nets, [llength $over_top] above Metal5; $top_ports signal port pins above Metal5, $off_pad outside the bond pads; [dict size $masters] core masters with $top_pins signal pins above Metal5"
+}
+
 # Write what the floorplan check needs
 proc box_list {box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -68,7 +68,7 @@ eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DI
 antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna3.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-final-bad check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -168,6 +168,22 @@ check-final: $(FLOW_BUILD)/final.odb
 	    || { grep "^ci:" $(FLOW_BUILD)/ci_final.log; exit 1; }
 	@grep "^ci:" $(FLOW_BUILD)/ci_final.log
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report_final.json $(FLOW_DIR)
+
+# Show that the layer check of check-final fails on a bad database made from the final one
+LAYERS_BAD := $(FLOW_BUILD)/layers_bad
+check-final-bad: $(FLOW_BUILD)/final.odb
+	LAYERS_BAD_SOURCE=$< LAYERS_BAD_OUT=$(LAYERS_BAD)/final.odb $(OPENROAD) -no_init -exit tests/cases/layers_bad/make_bad_database.tcl \
+	    > $(FLOW_BUILD)/layers_bad.log 2>&1 || { tail -20 $(FLOW_BUILD)/layers_bad.log; exit 1; }
+	@grep "^layers_bad:" $(FLOW_BUILD)/layers_bad.log
+	@if FLOW_BUILD=$(LAYERS_BAD) FLOW_CHECK_STAGE=final FLOW_SDC=constraints/func.sdc $(OPENROAD) -no_init -exit $(FLOW_DIR)/ci.tcl \
+	        > $(LAYERS_BAD)/ci_final.log 2>&1; then \
+	    echo "flow: check-final passed a bad database"; exit 1; \
+	fi
+	@grep "^ci: FAIL" $(LAYERS_BAD)/ci_final.log
+	@for fault in "TopMetal1" "special wire on TopMetal2" "port rst_n has a pin on TopMetal2"; do \
+	    grep -q "^ci: FAIL.*$$fault" $(LAYERS_BAD)/ci_final.log || { echo "flow: check-final missed the fault '$$fault'"; exit 1; }; \
+	done
+	@echo "flow: check-final rejected the bad database on each of its three faults, as it must"
 
 # Show that the floorplan check fails on a bad report made from the placed one
 check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
