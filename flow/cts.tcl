@@ -217,13 +217,20 @@ foreach inst [record_flops] {
 # Leave the record outputs out of the repair, as at global route (record_paths.tcl gives the reason)
 # Their miss of 3.96 ns in this two-corner session stood as the worst endpoint through every pass.
 set_false_path -setup -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Repair setup to a margin that covers the routed wires
+# On clean run 10's routed database before the ECO, the 190 endpoints that missed setup on sign-off's extracted
+# parasitics read 0.23 ns worse there, on average, than on placement estimates of the same database, while the
+# 3,546 endpoints within 1.5 ns of a miss read 0.10 ns better. The margin is for the paths whose wires the
+# router lengthens.
+set cts_setup_margin 0.2
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 
 # Remove the chains of small buffers that setup repair strings on side paths, then repair again without buffering
 remove_buffer_chains
 estimate_parasitics -placement
 report_worst_slack -max
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
