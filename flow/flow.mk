@@ -194,15 +194,18 @@ check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
 	    echo "flow: the floorplan check rejected the bad report, as it must"; \
 	fi
 
-# Hand-off views: netlist, SDC, abstract LEF, and SPEF and Liberty for each corner
+# Hand-off views: the sealed, filled GDS, netlist, SDC for each mode, abstract LEF, and SPEF and Liberty for each corner
 # Each corner is written in a session of its own, so that no other corner's delays reach its views.
-handoff: $(FLOW_BUILD)/final.odb
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	@for corner in slow fast; do \
 	    echo "flow: handoff $$corner"; \
 	    HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
 	done
-	@ls $(FLOW_BUILD)/handoff
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/handoff/mashamo_met.gds
+	cp constraints/func.sdc $(FLOW_BUILD)/handoff/mashamo_met_func.sdc
+	cp constraints/shift.sdc $(FLOW_BUILD)/handoff/mashamo_met_shift.sdc
+	@ls -l $(FLOW_BUILD)/handoff
 
 # Layout picture
 # The picture is drawn without a display, on Qt's offscreen platform.

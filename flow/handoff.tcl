@@ -19,6 +19,5 @@ write_timing_model -library_name mashamo_met_$corner $out/mashamo_met_$corner.li
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/mashamo_met.lef
     write_verilog $out/mashamo_met.v
-    write_sdc $out/mashamo_met.sdc
 }
 puts "handoff: wrote the $corner views in $out"
