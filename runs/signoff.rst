@@ -918,3 +918,86 @@ this path. The record formatter's
 parity, which stood at -0.112 ns in the trial on run 9's database, is off the list. A third ECO
 round, timed with sign-off's Liberty, was tried on this run's database (``eco.rst``, a third
 round).
+
+Kit Liberty: the last routed databases judged again
+---------------------------------------------------
+
+Sign-off read the standard cells from the flow scripts' platform (revision 0.1.3) up to run 10,
+while the flow timed them on the kit's own Liberty (revision 0.1.4), which is about 0.23 ns
+slower on the worst path (``eco.rst``, two revisions). From commit e136721 each sign-off corner
+takes the kit's standard-cell Liberty of that corner (``lib`` in ``signoff/mashamo_met.toml``),
+and every flow stage reads the same files. Before any rebuild, ``signoff run --only
+parasitics,slack,electrical,clocks`` judged clean run 10's final database and the third ECO
+round's trial database on the kit's Liberty. The timing scripts under the run's output folder
+read ``libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib`` beside the kit's pad and
+SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run 10, final database
+     - Third round's trial database
+   * - Setup, ``func``, slow
+     - -0.302 ns, 127 of 22,459 endpoints, -13.35 ns in all
+     - -0.250 ns, 126 endpoints, -12.71 ns in all
+   * - Worst path
+     - ``u_est_lane0/low_q[2]`` to ``sum_q[33]``
+     - ``u_est_lane3/acc_first`` to ``sum_q[33]``
+   * - Hold, worst
+     - +0.050 ns
+     - +0.050 ns
+   * - Electrical, clocks
+     - pass
+     - pass
+
+The endpoints within 0.1 ns of a miss on clean run 10's database, grouped by start and end
+(from the slow corner's ``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst (ns)
+     - Missing
+   * - Lane sums (``low_q`` or ``acc_first`` to ``sum_q`` or ``sum_i``), lanes 0, 3, 1 and 2
+     - -0.302, -0.250, -0.134, -0.026
+     - 15
+   * - Lane 0's product into the crossbar's write data and the next model word
+     - -0.220, -0.183
+     - 26
+   * - Estimator update: ``word_hold2`` to ``ray_residual``, squares, divider
+     - -0.218, -0.221, -0.085
+     - 41
+   * - Lane multipliers (``operand`` or ``lane_word`` to ``high``/``low``)
+     - -0.182
+     - 14
+   * - Correlators' prompt products (``fit_prompt`` to ``stage1_*``)
+     - -0.138
+     - 29
+   * - Channel enable into the L2 code generator
+     - -0.070
+     - 2
+
+The second ECO round of run 10 is where most of this arises. Its session read +0.01 ns on the
+kit's Liberty, on the extracted parasitics of its input, after sizing 648 nets' drivers and
+receivers. Judged on its output (``eco2.odb``), sign-off reads -0.302 ns, the same as on the final
+database, so the shift ECO and antenna rounds after it change nothing and the loss comes from
+the reroute of those nets. On the worst path the adder's carry chain sits in two groups about
+200 um apart, joined by placement buffers that drive 110 to 150 fF.
+
+The lane adder is a ripple of about 40 ``nand2``/``nand3`` stages after synthesis. ABC maps the
+whole core against one required time, so the adder keeps the depth of the deepest path of the
+core. A trial that mapped the lanes, the update unit, the correlators and the CORDIC in ABC runs
+of their own gave 0.1 to 0.6 ns on three of the four lane sums without wires, for 0.7% more cell
+area, but the adders stayed ripples of similar depth, and the trial was not taken further.
+
+On run 10's routed database before the ECO, the flow's placement estimates and sign-off's
+extraction were compared endpoint by endpoint (slow corner, ``func``). Over the 3,546 endpoints
+within 1.5 ns of a miss, extraction reads 0.10 ns better on average, but the 190 endpoints that
+miss on the extraction read 0.23 ns worse there than on the estimates. Commit c624c45 therefore
+repairs setup at the clock tree stage to a margin of 0.2 ns, and commit 8fbefac leaves the
+record outputs out of that repair, where their 3.96 ns miss, seen only in the stage's two-corner
+session, had stood as the worst endpoint through all 3,800 iterations. The same commit keeps the
+three correlator banks' slot control flops apart, since synthesis had merged them into one set
+that drove all three banks across the west column. Clean run 11 builds these changes.
