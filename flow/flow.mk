@@ -132,6 +132,13 @@ $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef 
 $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO3_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/eco3.odb
 	$(call signoff_parasitics,eco3,$(SHIFT_ECO3_SIGNOFF),eco_shift3_parasitics,the third functional ECO's database)
 
+# The hand-off views take sign-off's parasitics of the final database, one file for each corner
+HANDOFF_SIGNOFF ?= build/signoff/handoff_parasitics
+HANDOFF_PARASITICS := $(HANDOFF_SIGNOFF)/parasitics
+export HANDOFF_PARASITICS
+$(HANDOFF_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW_BUILD)/final.odb
+	$(call signoff_parasitics,final,$(HANDOFF_SIGNOFF),handoff_parasitics,the final database)
+
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	@echo "flow: synth"
@@ -196,7 +203,7 @@ check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
 
 # Hand-off views: the sealed, filled GDS, netlist, SDC for each mode, abstract LEF, and SPEF and Liberty for each corner
 # Each corner is written in a session of its own, so that no other corner's delays reach its views.
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(HANDOFF_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_PARASITICS)/fast_1p32V_m40C.spef
 	@for corner in slow fast; do \
 	    echo "flow: handoff $$corner"; \
 	    HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \

@@ -7,10 +7,11 @@ time_clock_tree
 set out $build/handoff
 file mkdir $out
 
-# Extract with the flow's rules, which hold one nominal model
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/mashamo_met_$corner.spef
+# Read and copy sign-off's parasitics of this corner
+# The flow's own extraction rules hold one nominal model, so they would give the same SPEF at every corner.
+set spef [dict get {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} $corner]
+read_spef -corner $corner $::env(HANDOFF_PARASITICS)/$spef
+file copy -force $::env(HANDOFF_PARASITICS)/$spef $out/mashamo_met_$corner.spef
 
 # Write the timing model in a session of this corner alone, so that no other corner's delays leak into it
 write_timing_model -library_name mashamo_met_$corner $out/mashamo_met_$corner.lib
