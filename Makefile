@@ -51,3 +51,10 @@ signoff: gds handoff check-final
 	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v || status=1; \
 	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift || status=1; \
 	exit $$status
+
+# Pad list and board timing sheet, generated from the final database and the sign-off report
+# RUN and COMMIT name the run and its commit in the sheet, for example RUN="clean run 11" COMMIT=abc1234.
+.PHONY: pad-sheet
+pad-sheet:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "pad-sheet: give RUN and COMMIT"; exit 1; }
+	python3 scripts/pad_sheet.py --odb $(FLOW_BUILD)/final.odb --signoff $(SIGNOFF_OUT) --run "$(RUN)" --commit $(COMMIT)

@@ -53,8 +53,8 @@ Ports
    * - ``rec_epoch_irq``
      - out
      - east
-     - ``clk_core``
-     - Interrupt, high while a flag enabled in ``IRQ_EN`` is set
+     - ``clk_rec``
+     - Interrupt, high while a flag enabled in ``IRQ_EN`` is set. Changes on the falling edge of ``clk_rec``, with the record bus
    * - ``clk_spi``
      - in
      - north

@@ -1,0 +1,290 @@
+Mashamo-MET integration notes
+=============================
+
+Mashamo-MET is a triple-band GPS multipath-estimating tracker in IHP SG13G2. It takes the L1, L2
+and L5 samples of a survey receiver's front end on its west pads, is set up by the host over SPI
+on its north pads, and sends one byte record per millisecond epoch on its east pads. The chip is
+one flat block on a square die of 2,475 um with 64 pads, 16 on each side, and eight SRAM macros.
+Its behaviour is given in the specification, and its pins, registers and records in the
+interface description.
+
+Hand-off views
+--------------
+
+``make gds`` writes the sealed, filled layout. ``make handoff`` writes the other views from the
+final database into ``build/flow/handoff/``, each corner in an OpenROAD session of its own, and
+copies the layout and the constraints beside them. The last column gives the figures of the
+named build, in MB of 10\ :sup:`6` bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - View
+     - File
+     - Written by
+     - Size or count
+   * - Layout with seal ring and fill
+     - ``mashamo_met.gds``, a copy of ``build/flow/final.gds``
+     - ``make gds``, in which ``flow/gds.tcl`` writes the final DEF and ``flow/gds.py`` merges the
+       cell layouts and draws the seal ring and the fill
+     - 221.31 MB (clean run 10)
+   * - Abstract
+     - ``mashamo_met.lef``
+     - ``flow/handoff.tcl``, slow session (``write_abstract_lef``)
+     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 10)
+   * - Netlist
+     - ``mashamo_met.v``
+     - ``flow/handoff.tcl``, slow session (``write_verilog``)
+     - 22.46 MB, 376,774 instances: 93,547 standard cells (324 of them antenna diodes),
+       282,879 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
+       and 64 bond pads (clean run 10)
+   * - Timing model, slow (1.08 V, 125 C)
+     - ``mashamo_met_slow.lib``
+     - ``flow/handoff.tcl`` (``write_timing_model`` on the slow SPEF)
+     - 0.03 MB, 38 pins (clean run 10)
+   * - Timing model, fast (1.32 V, -40 C)
+     - ``mashamo_met_fast.lib``
+     - ``flow/handoff.tcl`` (``write_timing_model`` on the fast SPEF)
+     - 0.03 MB, 38 pins (clean run 10)
+   * - Parasitics, slow
+     - ``mashamo_met_slow.spef``
+     - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
+       ``flow/handoff.tcl``
+     - 95.59 MB, 92,097 nets (clean run 10)
+   * - Parasitics, fast
+     - ``mashamo_met_fast.spef``
+     - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
+       ``flow/handoff.tcl``
+     - 95.59 MB, 92,097 nets (clean run 10)
+   * - Constraints, functional mode
+     - ``mashamo_met_func.sdc``
+     - ``make handoff``, a copy of ``constraints/func.sdc``
+     - not measured (clean run 10 wrote one SDC of 1.81 MB from the database instead)
+   * - Constraints, scan shift mode
+     - ``mashamo_met_shift.sdc``
+     - ``make handoff``, a copy of ``constraints/shift.sdc``
+     - not measured (as above)
+   * - Scan chain order
+     - ``build/flow/scan_chains.json``, outside the hand-off folder
+     - stitch stage (``flow/stitch.tcl``)
+     - 1.07 MB, 8 chains, 10,903 flops, 255 lockup latches (clean run 10)
+
+Each signal pin of the abstract is its 70 x 70 um bond pad on TopMetal2. The bond pads appear in
+the netlist as instances of ``bondpad_70x70``, a cell without function whose Verilog model, LEF
+and Liberty are kept in ``flow/``, and you need them beside the kit's views. The chain order
+changes with every stitch, so take it from the same build as the netlist.
+
+The SPEF files are sign-off's own extraction of the final database. Resistance is the same in
+both, and the capacitance unit is scaled by 1.12 at slow and 0.88 at fast.
+
+Supplies and pads
+-----------------
+
+The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. Sign-off times the core
+supply at 1.08, 1.20 and 1.32 V with the I/O supply at 3.0, 3.3 and 3.6 V, at 125 C, 25 C and
+-40 C in that order. The supply pads come in pairs and are placed by side as follows.
+
+=====  ====================================================  ===============  =================
+Side   Signals                                               Core pairs       I/O pairs
+                                                             (VDD, VSS)       (IOVDD, IOVSS)
+=====  ====================================================  ===============  =================
+West   ``smp_data[11:0]``, ``clk_smp``, ``smp_mark``          1                0
+North  ``clk_spi``, ``spi_cs_n``, ``spi_mosi``,                3                2
+       ``spi_miso``, ``clk_core``, ``rst_n``
+East   ``rec_data[7:0]``, ``rec_parity``, ``rec_valid``,       1                1
+       ``clk_rec``, ``rec_epoch_irq``
+South  ``scan_en``, ``test_mode``                             3                4
+=====  ====================================================  ===============  =================
+
+Every output is timed into a board load of 10 pF, and every input as driven by an
+``sg13g2_buf_4`` cell. The output pads' Liberty allows only 2.1 pF at the slow corner, so
+sign-off holds them to their delay tables, which reach 15 pF. A load above 10 pF is not timed.
+``spi_miso`` is driven at all times, so the chip must be the only device on its SPI bus. Pin
+numbers, the board budgets of each bus and their slacks are in "Mashamo-MET pads and board
+timing".
+
+.. list-table:: Power and static IR drop in the sustained workload
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Value
+     - Source
+   * - Power, whole chip
+     - 33.96 mW (estimate), of which 12.14 mW in the clock network, 8.41 mW in the pad cells
+       and 0.22 mW in the SRAMs
+     - sign-off ``power`` check of clean run 10, typical corner, over the 6.45 ms workload run
+   * - Power by supply
+     - not measured
+     -
+   * - Static IR drop, VDD and VSS
+     - 0.17% (2.0 mV) and 0.14% (1.7 mV), estimates
+     - sign-off ``ir`` check of clean run 10, from the power above
+   * - Static IR drop, IOVDD and IOVSS
+     - not measured
+     -
+   * - DC current density, core grid
+     - worst Metal4 segment at 33.3% of its limit (estimate)
+     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 10
+
+The IR drop is held to the specification's limit of 3% per rail. It covers the grid from the
+supply pads inward, and the drop in your package and board adds to it.
+
+Clocks
+------
+
+============  ==========  =======================  ============================================
+Clock         Pad         Frequency                Source and use
+============  ==========  =======================  ============================================
+``clk_core``  north, in   135.036 MHz (7.405 ns)   Core clock from the board's reference
+``clk_smp``   west, in    45.012 MHz               Forwarded sample clock, a third of
+                                                   ``clk_core`` and locked to it in frequency
+                                                   from the same reference, with any phase
+``clk_spi``   north, in   up to 10 MHz             SPI mode 0, clocked only while ``spi_cs_n``
+                                                   is low
+``clk_rec``   east, out   67.518 MHz               ``clk_core`` / 2, forwarded. The record bus
+                                                   changes on its falling edge, and the host
+                                                   samples on its rising edge
+============  ==========  =======================  ============================================
+
+The chip processes each sample in a frame of three core cycles, so ``clk_smp`` must come from the
+same reference as ``clk_core``. The design review works out that a core clock 20 ppm slow would
+overflow the sample FIFO in about 9 ms, which sets ``FLAGS.FIFO_OVERFLOW``. The timing of a record
+against the time mark is given in the specification's section "Clocks and the synchronized mark".
+
+Power-up and resets
+-------------------
+
+The project specifies no order between the core and I/O supplies and has not analysed one. Once
+both are up, bring the chip out of reset as follows:
+
+1. Hold ``rst_n``, ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
+2. Start ``clk_core`` and ``clk_smp``, and keep ``rst_n`` low for at least 100 ns with both
+   running.
+3. Release ``rst_n``, which is released through a synchronizer in each of the two domains.
+4. Keep ``spi_cs_n`` high for at least 50 ns after the release, because a frame that starts
+   earlier is ignored to its end.
+5. Read ``ID`` (0x4D455431) and ``STATUS.NUM_SAT``, write the channel settings and
+   ``CH_ENABLE``, then write ``CTRL`` with ``FIT_EN`` and ``COMMIT`` set. The settings become
+   active at the next accepted time mark, and the first record after any reset carries the
+   first-epoch flag.
+
+The specification gives each reset's minimum length:
+
+==================  =====================================  ==================================
+Reset               Minimum length                         Clears
+==================  =====================================  ==================================
+``rst_n`` pad       100 ns with ``clk_core`` and            Everything, the ``clk_rec``
+                    ``clk_smp`` running                     divider and the SPI logic included
+``CTRL.CORE_RST``   held by the chip for 8 ``clk_core``     Correlators, crossbar, estimator,
+                    cycles                                  CORDIC, formatter, epoch counter,
+                                                            sample FIFO
+``CTRL.SMP_RST``    until the ``clk_smp`` domain            Sample input registers and the
+                    acknowledges, at least 3 ``clk_smp``    sample FIFO
+                    cycles
+SPI frame           ``spi_cs_n`` high for 50 ns between     SPI shift register and bit counter
+                    frames
+==================  =====================================  ==================================
+
+A reset bit reads 1 until its domain has acknowledged it, so you can poll it.
+
+Test mode
+---------
+
+In test mode every flop runs on ``clk_core``, every asynchronous reset comes straight from the
+``rst_n`` pad, and the reset bits and the ``spi_cs_n`` framing reset are gated off. The clock
+gates take their test enable from ``scan_en``. To shift:
+
+1. With ``rst_n`` low, set ``test_mode`` high. Change ``test_mode`` only while ``rst_n`` is low,
+   because the clock muxes can glitch otherwise.
+2. Release ``rst_n`` and keep ``spi_cs_n`` high.
+3. Set ``scan_en`` high and clock ``clk_core`` at 40 ns (25 MHz).
+4. Drive the scan inputs ``smp_data[7:0]`` shortly after each falling edge of ``clk_core`` and
+   strobe the scan outputs ``rec_data[7:0]`` before the next rising edge. The scan shift
+   simulation drives 5 ns and strobes 15 ns after the falling edge. A bit takes as many cycles
+   as its chain has flops to pass from input to output.
+
+=====  ================  ================  ======  ==============  ===========
+Chain  Scan in           Scan out          Flops   Lockup latches  Run
+=====  ================  ================  ======  ==============  ===========
+0      ``smp_data[0]``   ``rec_data[0]``   1,363   15              clean run 10
+1      ``smp_data[1]``   ``rec_data[1]``   1,363   44              clean run 10
+2      ``smp_data[2]``   ``rec_data[2]``   1,363   44              clean run 10
+3      ``smp_data[3]``   ``rec_data[3]``   1,363   35              clean run 10
+4      ``smp_data[4]``   ``rec_data[4]``   1,363   38              clean run 10
+5      ``smp_data[5]``   ``rec_data[5]``   1,363   24              clean run 10
+6      ``smp_data[6]``   ``rec_data[6]``   1,364   29              clean run 10
+7      ``smp_data[7]``   ``rec_data[7]``   1,361   26              clean run 10
+=====  ================  ================  ======  ==============  ===========
+
+A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain moves to another clock branch and is
+clocked by the branch that the chain leaves. The only falling-edge flop (``spi_miso``) heads
+chain 6. The shift constraints give the tester 10 ns of input and output delay against
+``clk_core``. They leave ``scan_en`` free, so capture is timed at 40 ns as well, and no at-speed
+capture is constrained. The project writes no test patterns and has no fault coverage figure.
+
+What sign-off covers
+--------------------
+
+Sign-off is the installed ``signoff`` command on ``signoff/mashamo_met.toml``. ``make signoff``
+runs it after building the layout and the hand-off views, and then runs the project's own checks.
+
+==========  ===================================================================================
+Area        Checks of the ``signoff`` command
+==========  ===================================================================================
+Function    ``bench`` (eleven runs on the RTL, the sustained workload among them), ``coverage``,
+            ``mutants``, ``gatesim`` (the bench on the netlists), ``rtl`` (the RTL against the
+            final netlist), ``equiv``
+Timing      ``corners``, ``constrained``, ``sdc``, ``exceptions``, ``crossings``, ``clocks``,
+            ``parasitics``, ``slack`` (setup and hold in both modes at slow, typical and fast,
+            with 5% OCV), ``electrical`` (slew, capacitance, fanout)
+Layout      ``design``, ``size``, ``structure``, ``placement``, ``macros``, ``routing``,
+            ``antenna``, ``grid``, ``power``, ``ir``
+Decks       ``drc`` (every rule and the density deck), ``lvs``
+Targets     ``goals`` (fit cycles, epoch and crossbar latencies, workload length, die area)
+==========  ===================================================================================
+
+=======================================  ==========================================================
+Own check                                What it holds
+=======================================  ==========================================================
+``scripts/check_current_density.py``     DC current of every VDD and VSS grid segment against the
+                                         technology LEF's limits
+``scripts/sim_four_state.py``            No control output unknown for 10,000 core cycles after
+                                         reset (Icarus, final netlist)
+``scripts/sim_scan_shift.py``            Every chain shifts exactly its length (final netlist)
+``make check-final``                     Floorplan (pad sides and order, square die, frozen core,
+                                         macros, halos, corridor, bank ports), scan chains, and
+                                         signal wires on Metal1 to Metal5 only
+=======================================  ==========================================================
+
+The following figures are estimates. Power rests on the typical corner alone, with the SRAMs'
+typical Liberty, and the IR drop and current density rest on that power. Fast-corner timing
+through the SRAMs, hold included, uses their fast view, which is characterized at -55 C, the
+nearest to the fast corner at -40 C. The clock pin slew is judged at the typical corner only.
+The timing models are written by the flow's own session on sign-off's parasitics, and sign-off
+does not judge them.
+
+Sign-off does not cover the I/O rails' IR drop, dynamic IR drop, the package and the board
+(outputs see a lumped 10 pF), or ESD and latch-up beyond what the kit's pad cells provide.
+Nothing has been measured on silicon.
+
+Known weaknesses
+----------------
+
+The search score is the scaled power at each candidate and is not normalized by the reference
+energy. Where a ray falls between taps, the score favours delays at which a tap sits on the
+correlation peak, and in the reference model's workload the reflection delays come out a few grid
+steps from the true ones. The specification and the reference model agree on this, so the bench does
+not flag it. Allow for it when you use the reflection delays.
+
+The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
+its planned size (68,760 cells after synthesis in clean run 10, against a plan of 31,000).
+``STATUS.NUM_SAT`` and byte 7 of every record header read 1, and the channel enable bits above bit 0
+read 0. The register map and the record format keep their room for three channels.
+
+Status
+------
+
+The design is not signed off, and the README gives the current verdict with the figures behind
+it.
