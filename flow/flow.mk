@@ -75,9 +75,10 @@ $(FLOW_BUILD):
 	mkdir -p $@
 
 # Record the content of a stage's inputs; the file changes only when a hash does
-# The variables that steer the flow count as inputs too.
+# The variables that steer the flow count as inputs too. A missing input stops the stage.
 $(FLOW_BUILD)/%.inputs: FORCE | $(FLOW_BUILD)
-	@{ sha256sum $($*_inputs); echo "rtl $(FLOW_RTL) sdc $(FLOW_SDC) period $(FLOW_PERIOD_NS) macros $(FLOW_MACROS)"; } > $@.new
+	@{ sha256sum $($*_inputs) && echo "rtl $(FLOW_RTL) sdc $(FLOW_SDC) period $(FLOW_PERIOD_NS) macros $(FLOW_MACROS)"; } > $@.new \
+	    || { rm -f $@.new; echo "flow: $* is missing an input"; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 # Stage prerequisites: the previous result is built first, then hashed
