@@ -215,8 +215,10 @@ foreach inst [record_flops] {
 }
 
 # Leave the record outputs out of the repair, as at global route (record_paths.tcl gives the reason)
-# Their miss of 3.96 ns in this two-corner session stood as the worst endpoint through every pass.
-set_false_path -setup -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
+# Their miss of 3.96 ns in this two-corner session stood as the worst endpoint through every pass. Hold goes
+# too: with setup alone left out, hold repair put three delay cells (3.4 ns) on each record output in clean
+# run 11, which then missed its output budget by 2.0 ns at sign-off.
+set_false_path -to [get_ports {rec_data[*] rec_parity rec_valid rec_epoch_irq}]
 
 # Repair setup to a margin that covers the routed wires
 # On clean run 10's routed database before the ECO, the 190 endpoints that missed setup on sign-off's extracted

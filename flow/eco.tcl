@@ -213,6 +213,54 @@ proc buffer_far_clock_sinks {} {
     return $buffered
 }
 
+# Legalize the new and resized cells only, with every other cell held in place
+# Free neighbours moved by a few um, and the router laid their nets again up to four times heavier.
+proc legalize_changed {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
+            && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $held]
+}
+
+# Undo each setup resize that legalization moved away from its place, and legalize again
+# A larger cell that no longer fits its place goes to the nearest free sites, which were 107 um away for a lane
+# register in clean run 10's second round, while this session still times it on the wires of its old place.
+set resize_shift_limit 10.0
+proc undo_far_resizes {before} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set undone 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        lassign [dict get $::places $name] x y
+        lassign [$inst getLocation] new_x new_y
+        set shift [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $units}]
+        if {$shift <= $::resize_shift_limit} {
+            continue
+        }
+        replace_cell [get_cells [plain_name $inst]] [lindex [get_lib_cells */[dict get $before $name]] 0]
+        $inst setLocation $x $y
+        puts "eco: undid the resize of [plain_name $inst], which legalization moved [format %.1f $shift] um"
+        incr undone
+    }
+    if {$undone} {
+        legalize_changed
+    }
+    return $undone
+}
+
 # Repair inside incremental global routing, with fill out of the way
 # Only sizing and pin swaps repair setup. The resizer rebuilds a net's buffer tree from its global route, and
 # stopped on nets whose loaded route reached only one of two pins (RSZ-0074), with sign-off's parasitics and
@@ -220,9 +268,12 @@ proc buffer_far_clock_sinks {} {
 remove_fillers
 set before [net_signatures]
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
 }
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 set eco_buffered {}
@@ -243,27 +294,22 @@ set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 if {!$::eco_pin_swap} {
     lappend setup_moves -skip_pin_swap
 }
+set sized {}
+foreach inst [$block getInsts] {
+    dict set sized [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -setup -setup_margin 0.05 -max_passes 5 {*}$setup_moves
+legalize_changed
+puts "eco: undid [undo_far_resizes $sized] setup resizes moved over $resize_shift_limit um"
+report_worst_slack -max
+
 # Delay the clocks of the registers that sizing left short of setup, where their other paths allow
 source $::env(FLOW_DIR)/skew.tcl
 repair_timing -hold -hold_margin 0.05
 repair_limits hold
-# Legalize the new and resized cells only, with every other cell held in place
-# Free neighbours moved by a few um, and the router laid their nets again up to four times heavier.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $held] unchanged cells held in place during legalization"
+
+# Legalize the hold buffers and skew buffers
+puts "eco: [legalize_changed] unchanged cells held in place during legalization"
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
