@@ -507,3 +507,33 @@ on VSS), macros, lvs (25 of 25), gatesim (22 of 22), rtl (7 of 7) and mutants; s
 on its stale pending row, and routing stayed open on the bond pads. The run was stopped 65
 minutes in, while its ``drc`` decks were running, so DRC, ``goals`` and ``record`` were not
 judged on the trial's layout. No clean run has built the third round yet.
+
+Resizes that legalization moves far
+-----------------------------------
+
+In clean run 10's second round the session read +0.01 ns on the kit's Liberty, and sign-off on
+the round's output read -0.302 ns. Of the 50 cells that the round resized, 34 kept their place, 11
+moved under 5 um, 3 moved 5 to 20 um, and 2 moved further: ``u_est_lane0/high_q[0]`` (to
+``sdfrbpq_2``) by 107 um and ``place37711`` (to ``buf_16``) by 50 um, both on lane 0's worst
+paths. Legalization held every unchanged cell in place, so a larger cell that no longer fitted
+went to the nearest free sites, while the session still timed it on the wires of its old place.
+
+Commit 6fe5549 legalizes right after setup repair in each round and undoes each setup resize that
+moved over 10 um, then legalizes again before useful skew. Trial: a scratch clone took clean
+run 11's build up to its routed database and sign-off parasitics, and ``make FLOW_THREADS=3 eco``
+ran the first round alone. It undid 6 resizes (12.9 to 44.5 um), and its session read -0.71 ns
+after skew against the clean run's -0.60 ns. ``signoff run --only parasitics,slack`` on both
+results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure after the first round
+     - Clean run 11
+     - Trial with the undo
+   * - Setup, ``func``, slow
+     - -0.675 ns, 163 endpoints, -39.50 ns in all
+     - -0.667 ns, 154 endpoints, -39.07 ns in all
+
+The gain is small in the first round, where the far moves are few, and the session's figure is
+now closer to what sign-off reads. No clean run has built it yet.
