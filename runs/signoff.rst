@@ -1001,3 +1001,47 @@ record outputs out of that repair, where their 3.96 ns miss, seen only in the st
 session, had stood as the worst endpoint through all 3,800 iterations. The same commit keeps the
 three correlator banks' slot control flops apart, since synthesis had merged them into one set
 that drove all three banks across the west column. Clean run 11 builds these changes.
+
+Run 11: tenth clean make signoff, on the kit's Liberty
+-----------------------------------------------------
+
+``make THREADS=12 FLOW_THREADS=12 SIGNOFF_ARGS=--record signoff`` ran in a fresh clone of commit
+c624c45, the first clean run with the kit's standard-cell Liberty in every flow stage and in
+sign-off. Its changes against run 10 are those of the record above: the correlator banks' control
+flops kept apart, the record outputs left out of the tree stage's setup repair, a setup margin of
+0.2 ns there, and the third ECO round on the kit's Liberty. The flow took 2 hours 10 minutes from
+synthesis to the hand-off views at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 68,966 cells (run 10: 68,760)
+   * - Floorplan and scan
+     - die 2,475 um, core 1,775 um, 53.5% starting utilization; 8 chains of 1,365 to 1,366 flops,
+       268 lockup latches
+   * - Placement repair and detailed placement
+     - -0.34 ns, then -0.45 ns (-21.72 ns TNS) after detailed placement
+   * - Clock tree
+     - 492 endpoints within the 0.2 ns margin before repair, worst -0.845 ns; -0.62 ns and
+       -34.00 ns TNS after it, led by the L5 correlator's prompt product and the update unit's
+       divider; 909 hold buffers; 1,902,812 um2 of cells
+   * - Global route
+     - no overflow, 20.90% of the resource used; -1.43 ns, -366 ns TNS with both corners (run 10:
+       -1.45 ns, -555 ns)
+   * - ECO, first round
+     - session -1.01 ns before, -0.60 ns after; useful skew gave 86 of 107 registers 220 clock
+       buffers; 1,800 nets routed again
+   * - ECO, second round
+     - session -0.69 ns before, -0.50 ns after; all 29 registers short of setup stopped at their
+       hold limit; 622 nets routed again
+   * - ECO, third round
+     - session -0.35 ns before and after; useful skew gave 111 of 121 registers 223 clock
+       buffers; 507 nets routed again
+   * - Shift ECO and antenna
+     - 42 register inputs delayed in the first round, none later; antenna nets 181, then 10, 2, 1, 1
+       and 0; 4 after the second round's reroute, then 0; none after the third
+   * - Final routing
+     - 4,427,146 um of wire, 644,017 vias, no wire or via of a signal above Metal5 (``check-final``)
