@@ -235,3 +235,35 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations, 0 antenna nets
      - not read
      - ``eco.rst``, a third round
+   * - Clean ``make signoff`` 10, from a fresh clone, on the kit's Liberty
+     - c624c45
+     - sealed, filled GDS and the sign-off run
+     - -0.374 (sign-off, slow, extracted, final database); record outputs -2.073 against their
+       budget; -0.45 after detailed placement, -0.62 after the clock tree, -1.43 at global route
+       with both corners
+     - -2.44 (sign-off, register endpoints)
+     - met in every mode and corner (sign-off)
+     - 0 (20.90% of resource used)
+     - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
+     - 1,505,820 (sign-off)
+     - ``signoff.rst``, run 11
+   * - Partitioned ABC mapping, trial to the clock tree
+     - 6fe5549 with a changed ``flow/synth.tcl``
+     - placement repair (stopped, RSZ-3006)
+     - not reached
+     -
+     - not run
+     - not run
+     - not run
+     - not reached (70,899 cells after synthesis)
+     - ``signoff.rst``, run 11
+   * - First ECO round with far resizes undone, on a copy of clean run 11's routed database
+     - 6fe5549 (``flow/eco.tcl``)
+     - first ECO round
+     - -0.667 (sign-off, slow, extracted), against -0.675 for the clean run's own round
+     - -39.07, against -39.50 (sign-off)
+     - -0.007 at fast, as in the clean run's round before its shift ECO (sign-off)
+     - not run
+     - 0 router violations
+     - not read
+     - ``eco.rst``, resizes that legalization moves far
