@@ -14,7 +14,9 @@ Hand-off views
 ``make gds`` writes the sealed, filled layout. ``make handoff`` writes the other views from the
 final database into ``build/flow/handoff/``, each corner in an OpenROAD session of its own, and
 copies the layout and the constraints beside them. The last column gives the figures of the
-named build, in MB of 10\ :sup:`6` bytes.
+named build, in MB of 10\ :sup:`6` bytes. For clean run 11 the views were written from its final
+database and sign-off parasitics by the hand-off script of commit 6fe5549, since the run's own
+commit still extracted one nominal SPEF for both corners.
 
 .. list-table::
    :header-rows: 1
@@ -28,47 +30,47 @@ named build, in MB of 10\ :sup:`6` bytes.
      - ``mashamo_met.gds``, a copy of ``build/flow/final.gds``
      - ``make gds``, in which ``flow/gds.tcl`` writes the final DEF and ``flow/gds.py`` merges the
        cell layouts and draws the seal ring and the fill
-     - 221.31 MB (clean run 10)
+     - 221.80 MB (clean run 11)
    * - Abstract
      - ``mashamo_met.lef``
      - ``flow/handoff.tcl``, slow session (``write_abstract_lef``)
-     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 10)
+     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 11)
    * - Netlist
      - ``mashamo_met.v``
      - ``flow/handoff.tcl``, slow session (``write_verilog``)
-     - 22.46 MB, 376,774 instances: 93,547 standard cells (324 of them antenna diodes),
-       282,879 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
-       and 64 bond pads (clean run 10)
+     - 22.53 MB, 376,620 instances: 93,717 standard cells (294 of them antenna diodes),
+       282,555 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
+       and 64 bond pads (clean run 11)
    * - Timing model, slow (1.08 V, 125 C)
      - ``mashamo_met_slow.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the slow SPEF)
-     - 0.03 MB, 38 pins (clean run 10)
+     - 0.03 MB, 38 pins (clean run 11)
    * - Timing model, fast (1.32 V, -40 C)
      - ``mashamo_met_fast.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the fast SPEF)
-     - 0.03 MB, 38 pins (clean run 10)
+     - 0.03 MB, 38 pins (clean run 11)
    * - Parasitics, slow
      - ``mashamo_met_slow.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 95.59 MB, 92,097 nets (clean run 10)
+     - 96.08 MB, 92,306 nets (clean run 11)
    * - Parasitics, fast
      - ``mashamo_met_fast.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 95.59 MB, 92,097 nets (clean run 10)
+     - 96.08 MB, 92,306 nets (clean run 11)
    * - Constraints, functional mode
      - ``mashamo_met_func.sdc``
      - ``make handoff``, a copy of ``constraints/func.sdc``
-     - not measured (clean run 10 wrote one SDC of 1.81 MB from the database instead)
+     - 5,483 bytes
    * - Constraints, scan shift mode
      - ``mashamo_met_shift.sdc``
      - ``make handoff``, a copy of ``constraints/shift.sdc``
-     - not measured (as above)
+     - 1,868 bytes
    * - Scan chain order
      - ``build/flow/scan_chains.json``, outside the hand-off folder
      - stitch stage (``flow/stitch.tcl``)
-     - 1.07 MB, 8 chains, 10,903 flops, 255 lockup latches (clean run 10)
+     - 8 chains, 10,921 flops, 268 lockup latches (clean run 11)
 
 Each signal pin of the abstract is its 70 x 70 um bond pad on TopMetal2. The bond pads appear in
 the netlist as instances of ``bondpad_70x70``, a cell without function whose Verilog model, LEF
@@ -112,21 +114,21 @@ timing".
      - Value
      - Source
    * - Power, whole chip
-     - 33.96 mW (estimate), of which 12.14 mW in the clock network, 8.41 mW in the pad cells
+     - 34.71 mW (estimate), of which 12.67 mW in the clock network, 8.41 mW in the pad cells
        and 0.22 mW in the SRAMs
-     - sign-off ``power`` check of clean run 10, typical corner, over the 6.45 ms workload run
+     - sign-off ``power`` check of clean run 11, typical corner, over the 6.45 ms workload run
    * - Power by supply
      - not measured
      -
    * - Static IR drop, VDD and VSS
-     - 0.17% (2.0 mV) and 0.14% (1.7 mV), estimates
-     - sign-off ``ir`` check of clean run 10, from the power above
+     - 0.17% (2.1 mV) and 0.16% (1.9 mV), estimates
+     - sign-off ``ir`` check of clean run 11, from the power above
    * - Static IR drop, IOVDD and IOVSS
      - not measured
      -
    * - DC current density, core grid
-     - worst Metal4 segment at 33.3% of its limit (estimate)
-     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 10
+     - worst Metal4 segment at 34.7% of its limit (estimate)
+     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 11
 
 The IR drop is held to the specification's limit of 3% per rail. It covers the grid from the
 supply pads inward, and the drop in your package and board adds to it.
@@ -208,19 +210,19 @@ gates take their test enable from ``scan_en``. To shift:
 =====  ================  ================  ======  ==============  ===========
 Chain  Scan in           Scan out          Flops   Lockup latches  Run
 =====  ================  ================  ======  ==============  ===========
-0      ``smp_data[0]``   ``rec_data[0]``   1,363   15              clean run 10
-1      ``smp_data[1]``   ``rec_data[1]``   1,363   44              clean run 10
-2      ``smp_data[2]``   ``rec_data[2]``   1,363   44              clean run 10
-3      ``smp_data[3]``   ``rec_data[3]``   1,363   35              clean run 10
-4      ``smp_data[4]``   ``rec_data[4]``   1,363   38              clean run 10
-5      ``smp_data[5]``   ``rec_data[5]``   1,363   24              clean run 10
-6      ``smp_data[6]``   ``rec_data[6]``   1,364   29              clean run 10
-7      ``smp_data[7]``   ``rec_data[7]``   1,361   26              clean run 10
+0      ``smp_data[0]``   ``rec_data[0]``   1,365   15              clean run 11
+1      ``smp_data[1]``   ``rec_data[1]``   1,365   45              clean run 11
+2      ``smp_data[2]``   ``rec_data[2]``   1,365   47              clean run 11
+3      ``smp_data[3]``   ``rec_data[3]``   1,365   38              clean run 11
+4      ``smp_data[4]``   ``rec_data[4]``   1,365   36              clean run 11
+5      ``smp_data[5]``   ``rec_data[5]``   1,366   27              clean run 11
+6      ``smp_data[6]``   ``rec_data[6]``   1,365   37              clean run 11
+7      ``smp_data[7]``   ``rec_data[7]``   1,365   23              clean run 11
 =====  ================  ================  ======  ==============  ===========
 
 A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain moves to another clock branch and is
 clocked by the branch that the chain leaves. The only falling-edge flop (``spi_miso``) heads
-chain 6. The shift constraints give the tester 10 ns of input and output delay against
+chain 5. The shift constraints give the tester 10 ns of input and output delay against
 ``clk_core``. They leave ``scan_en`` free, so capture is timed at 40 ns as well, and no at-speed
 capture is constrained. The project writes no test patterns and has no fault coverage figure.
 
@@ -279,7 +281,7 @@ steps from the true ones. The specification and the reference model agree on thi
 not flag it. Allow for it when you use the reflection delays.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
-its planned size (68,760 cells after synthesis in clean run 10, against a plan of 31,000).
+its planned size (68,966 cells after synthesis in clean run 11, against a plan of 31,000).
 ``STATUS.NUM_SAT`` and byte 7 of every record header read 1, and the channel enable bits above bit 0
 read 0. The register map and the record format keep their room for three channels.
 
