@@ -28,6 +28,19 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# Prove the divider multicycle path of the func constraints, and see the proof fail on a divider that
+# steps in the cycle after a start
+FORMAL_BUILD := $(BUILD)/formal
+.PHONY: proof proof-bad
+proof:
+	sby -f -d $(FORMAL_BUILD)/divider_multicycle_proof formal/divider_multicycle.sby proof
+
+proof-bad:
+	mkdir -p $(FORMAL_BUILD)/bad
+	patch -s -o - rtl/est_divider.sv tests/cases/divider_multicycle_bad/start_skips_compare.patch > $(FORMAL_BUILD)/bad/est_divider.sv
+	sby -f -d $(FORMAL_BUILD)/divider_multicycle_bad formal/divider_multicycle.sby bad
+	grep -q "^FAIL" $(FORMAL_BUILD)/divider_multicycle_bad/status && echo "proof-bad: the proof fails on the bad divider, as it must"
+
 # Judge constraints on the placed and stitched database
 early: stitch
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/stitch.odb --out $(BUILD)/signoff/early

@@ -12,6 +12,16 @@ create_clock -name clk_core -period 7.405 [get_ports clk_core]
 # analysis on test_mode alone would let clk_core reach the sample and host flops as a second clock.
 set_disable_timing -from A1 -to X [get_cells -filter "ref_name == sg13g2_mux2_1" u_core/u_clk_rst/*/u_cell]
 
+# Amplitude dividers
+# Give the paths from the divisor register into the dividers' remainder and quotient bits two core cycles. The divisor
+# changes only on a divide start, which restarts both dividers, and their first cycle after a start only compares, so no
+# step takes a difference on the edge after the divisor changes. The proof is formal/divider_multicycle.sby (make proof).
+set divisor_registers [get_cells {u_core/u_est_update/divisor*}]
+set divider_steps [get_cells {u_core/u_est_update/u_divider_*/remainder* u_core/u_est_update/u_divider_*/bits*}]
+set_multicycle_path -setup 2 -from $divisor_registers -to $divider_steps
+# Keep their hold check on the launch edge.
+set_multicycle_path -hold 1 -from $divisor_registers -to $divider_steps
+
 # Record clock, one divider flop on the ungated core branch
 # Define the divided clock on the buffer after the divider flop, because the tree builder stops on a clock defined at a register output.
 create_generated_clock -name clk_rec_div -source [get_ports clk_core] -master_clock clk_core -divide_by 2 \
