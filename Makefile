@@ -57,12 +57,20 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/mashamo_met
 SIGNOFF_ARGS ?=
+# The netlist simulations run beside the sign-off command, each on one core, and print when it has finished.
 signoff: gds handoff check-final
 	@status=0; \
+	$(MAKE) --no-print-directory proof || status=1; \
+	mkdir -p $(BUILD)/own_checks; \
+	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v > $(BUILD)/own_checks/four_state.log 2>&1 & four_state=$$!; \
+	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift \
+	    > $(BUILD)/own_checks/scan_shift.log 2>&1 & scan_shift=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	python3 scripts/check_current_density.py $(SIGNOFF_OUT) || status=1; \
-	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v || status=1; \
-	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift || status=1; \
+	wait $$four_state || status=1; \
+	cat $(BUILD)/own_checks/four_state.log; \
+	wait $$scan_shift || status=1; \
+	cat $(BUILD)/own_checks/scan_shift.log; \
 	exit $$status
 
 # Pad list and board timing sheet, generated from the final database and the sign-off report

@@ -47,6 +47,13 @@ foreach stage {stage1 stage2} {
 }
 select -assert-min 30 {*}$bank_control
 setattr -set keep 1 {*}$bank_control
+
+# Keep the divider's three half subtractions as mapping boundaries
+# Left to itself, ABC merges the two upper halves into one subtractor whose carry-in is the lower half's
+# borrow, which turns the carry select back into a ripple through all 36 bits.
+set divider_halves {w:*u_divider_*/low_difference w:*u_divider_*/high_difference w:*u_divider_*/high_borrowed}
+select -assert-count 6 {*}$divider_halves
+setattr -set keep 1 {*}$divider_halves
 synth -top mashamo_met -booth -run coarse:fine
 
 # Build adders with parallel-prefix carries, those of multi-operand sums too
