@@ -53,12 +53,11 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f um for area,
     $cell_area $macro_area $core_for_area $core_for_macros]
 
 # Keep the core of the RTL freeze, 1,775 um, which the die and core goals name
-# The prompt power split after the freeze added 12,000 um2 of cells and moved the computed side by 7.9 um, and
-# the mapping without dc2 adds 19,000 um2 more, which placement repair takes back. The outline stays fixed
-# unless a change moves the side by more than six rows, about 2.6% of the core area.
+# The prompt power split after the freeze added 12,000 um2 of cells and moved the computed side by 7.9 um. The
+# outline stays fixed unless a change moves the side by more than four rows, about 1.7% of the core area.
 set frozen_core 1775.0
-if {abs($core_side - $frozen_core) > 6 * 3.78} {
-    error [format "floorplan: the core for 53%% utilization is %.1f um, more than six rows from the frozen %.1f um" $core_side $frozen_core]
+if {abs($core_side - $frozen_core) > 4 * 3.78} {
+    error [format "floorplan: the core for 53%% utilization is %.1f um, more than four rows from the frozen %.1f um" $core_side $frozen_core]
 }
 set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_core * $frozen_core)}]
 puts [format "floorplan: %.1f%% utilization of cells and SRAMs in the frozen core" $frozen_utilization]

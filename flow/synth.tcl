@@ -59,9 +59,7 @@ synth -top mashamo_met -booth -run coarse:fine
 # Build adders with parallel-prefix carries, those of multi-operand sums too
 # The default ripple carry makes the 35-bit lane accumulators alone about 5 ns deep at the slow corner. Their
 # three-operand sums reach the adder map only inside synthesis's own technology mapping, so the map goes there.
-# Leave out synthesis's generic ABC pass, whose dc2 step turns those carries back into ripples. The mapping to
-# cells below recovers most of its area without that step.
-synth -top mashamo_met -extra-map +/choices/han-carlson.v -noabc -run fine:
+synth -top mashamo_met -extra-map +/choices/han-carlson.v -run fine:
 
 # Name registers after the signals they drive
 # Split buses first, so that each flop takes the name of its own bit and not that of a wider net that joins

@@ -71,8 +71,8 @@ def main(report_path, flow_dir):
     area_side = math.sqrt((sizing["cell_area"] + sizing["macro_area"]) / UTILIZATION)
     wanted = max(area_side, sizing["core_for_macros"])
     check(abs(core_width - sizing["frozen_core"]) < 1.0, f"core side {core_width:.1f} um is the frozen {sizing['frozen_core']:.1f} um")
-    check(abs(sizing["frozen_core"] - wanted) < 6 * ROW_HEIGHT,
-          f"the frozen core is within six rows of the larger of {area_side:.1f} um for area and {sizing['core_for_macros']:.1f} um for the macro columns")
+    check(abs(sizing["frozen_core"] - wanted) < 4 * ROW_HEIGHT,
+          f"the frozen core is within four rows of the larger of {area_side:.1f} um for area and {sizing['core_for_macros']:.1f} um for the macro columns")
     utilization = (sizing["cell_area"] + sizing["macro_area"]) / (core_width * core_height)
     print(f"check_floorplan: starting utilization {utilization:.1%}, placed cell area {report['cell_area']:.0f} um2")
     if area_side < sizing["core_for_macros"]:
