@@ -14,9 +14,7 @@ Hand-off views
 ``make gds`` writes the sealed, filled layout. ``make handoff`` writes the other views from the
 final database into ``build/flow/handoff/``, each corner in an OpenROAD session of its own, and
 copies the layout and the constraints beside them. The last column gives the figures of the
-named build, in MB of 10\ :sup:`6` bytes. For clean run 11 the views were written from its final
-database and sign-off parasitics by the hand-off script of commit 6fe5549, since the run's own
-commit still extracted one nominal SPEF for both corners.
+named build, in MB of 10\ :sup:`6` bytes, here clean run 12's own ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -30,39 +28,39 @@ commit still extracted one nominal SPEF for both corners.
      - ``mashamo_met.gds``, a copy of ``build/flow/final.gds``
      - ``make gds``, in which ``flow/gds.tcl`` writes the final DEF and ``flow/gds.py`` merges the
        cell layouts and draws the seal ring and the fill
-     - 221.80 MB (clean run 11)
+     - 221.77 MB (clean run 12)
    * - Abstract
      - ``mashamo_met.lef``
      - ``flow/handoff.tcl``, slow session (``write_abstract_lef``)
-     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 11)
+     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 12)
    * - Netlist
      - ``mashamo_met.v``
      - ``flow/handoff.tcl``, slow session (``write_verilog``)
-     - 22.53 MB, 376,620 instances: 93,717 standard cells (294 of them antenna diodes),
-       282,555 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
-       and 64 bond pads (clean run 11)
+     - 22.52 MB, 376,352 instances: 93,495 standard cells (330 of them antenna diodes),
+       282,509 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
+       and 64 bond pads (clean run 12)
    * - Timing model, slow (1.08 V, 125 C)
      - ``mashamo_met_slow.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the slow SPEF)
-     - 0.03 MB, 38 pins (clean run 11)
+     - 0.03 MB, 38 pins (clean run 12)
    * - Timing model, fast (1.32 V, -40 C)
      - ``mashamo_met_fast.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the fast SPEF)
-     - 0.03 MB, 38 pins (clean run 11)
+     - 0.03 MB, 38 pins (clean run 12)
    * - Parasitics, slow
      - ``mashamo_met_slow.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 96.08 MB, 92,306 nets (clean run 11)
+     - 96.38 MB, 92,031 nets (clean run 12)
    * - Parasitics, fast
      - ``mashamo_met_fast.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 96.08 MB, 92,306 nets (clean run 11)
+     - 96.38 MB, 92,031 nets (clean run 12)
    * - Constraints, functional mode
      - ``mashamo_met_func.sdc``
      - ``make handoff``, a copy of ``constraints/func.sdc``
-     - 5,483 bytes
+     - 6,234 bytes
    * - Constraints, scan shift mode
      - ``mashamo_met_shift.sdc``
      - ``make handoff``, a copy of ``constraints/shift.sdc``
@@ -70,7 +68,7 @@ commit still extracted one nominal SPEF for both corners.
    * - Scan chain order
      - ``build/flow/scan_chains.json``, outside the hand-off folder
      - stitch stage (``flow/stitch.tcl``)
-     - 8 chains, 10,921 flops, 268 lockup latches (clean run 11)
+     - 8 chains, 10,921 flops, 259 lockup latches (clean run 12)
 
 Each signal pin of the abstract is its 70 x 70 um bond pad on TopMetal2. The bond pads appear in
 the netlist as instances of ``bondpad_70x70``, a cell without function whose Verilog model, LEF
@@ -210,19 +208,19 @@ gates take their test enable from ``scan_en``. To shift:
 =====  ================  ================  ======  ==============  ===========
 Chain  Scan in           Scan out          Flops   Lockup latches  Run
 =====  ================  ================  ======  ==============  ===========
-0      ``smp_data[0]``   ``rec_data[0]``   1,365   15              clean run 11
-1      ``smp_data[1]``   ``rec_data[1]``   1,365   45              clean run 11
-2      ``smp_data[2]``   ``rec_data[2]``   1,365   47              clean run 11
-3      ``smp_data[3]``   ``rec_data[3]``   1,365   38              clean run 11
-4      ``smp_data[4]``   ``rec_data[4]``   1,365   36              clean run 11
-5      ``smp_data[5]``   ``rec_data[5]``   1,366   27              clean run 11
-6      ``smp_data[6]``   ``rec_data[6]``   1,365   37              clean run 11
-7      ``smp_data[7]``   ``rec_data[7]``   1,365   23              clean run 11
+0      ``smp_data[0]``   ``rec_data[0]``   1,365   15              clean run 12
+1      ``smp_data[1]``   ``rec_data[1]``   1,365   44              clean run 12
+2      ``smp_data[2]``   ``rec_data[2]``   1,365   45              clean run 12
+3      ``smp_data[3]``   ``rec_data[3]``   1,365   39              clean run 12
+4      ``smp_data[4]``   ``rec_data[4]``   1,366   32              clean run 12
+5      ``smp_data[5]``   ``rec_data[5]``   1,365   28              clean run 12
+6      ``smp_data[6]``   ``rec_data[6]``   1,365   37              clean run 12
+7      ``smp_data[7]``   ``rec_data[7]``   1,365   19              clean run 12
 =====  ================  ================  ======  ==============  ===========
 
 A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain moves to another clock branch and is
 clocked by the branch that the chain leaves. The only falling-edge flop (``spi_miso``) heads
-chain 5. The shift constraints give the tester 10 ns of input and output delay against
+chain 4. The shift constraints give the tester 10 ns of input and output delay against
 ``clk_core``. They leave ``scan_en`` free, so capture is timed at 40 ns as well, and no at-speed
 capture is constrained. The project writes no test patterns and has no fault coverage figure.
 
@@ -258,6 +256,9 @@ Own check                                What it holds
 ``make check-final``                     Floorplan (pad sides and order, square die, frozen core,
                                          macros, halos, corridor, bank ports), scan chains, and
                                          signal wires on Metal1 to Metal5 only
+``make proof``                           The dividers never step on the edge after the divisor
+                                         changes, which the two-cycle divisor paths of the
+                                         ``func`` constraints rest on (SymbiYosys, k-induction)
 =======================================  ==========================================================
 
 The following figures are estimates. Power rests on the typical corner alone, with the SRAMs'
@@ -281,7 +282,7 @@ steps from the true ones. The specification and the reference model agree on thi
 not flag it. Allow for it when you use the reflection delays.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
-its planned size (68,966 cells after synthesis in clean run 11, against a plan of 31,000).
+its planned size (68,949 cells after synthesis in clean run 12, against a plan of 31,000).
 ``STATUS.NUM_SAT`` and byte 7 of every record header read 1, and the channel enable bits above bit 0
 read 0. The register map and the record format keep their room for three channels.
 
