@@ -267,3 +267,34 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations
      - not read
      - ``eco.rst``, resizes that legalization moves far
+   * - Divider half subtractions kept as mapping boundaries, trial to detailed placement
+     - 8d151bf with a changed ``flow/synth.tcl``
+     - detailed placement
+     - -0.37 (divider -0.15), against -0.28 on clean run 11's database with the same constraints
+     - -10.92, against -15.30
+     - not run
+     - not run
+     - not run
+     - 2,449,207 chip area after synthesis
+     - ``signoff.rst``, attempt 2
+   * - Mapping trials on the estimator's loops, synthesis only
+     - 829fc9f with changed ``flow/synth.tcl`` and ``flow/abc.script``
+     - synthesis
+     - divider step -1.005 to +1.770 without wires (see the record)
+     -
+     - not run
+     - not run
+     - not run
+     - 2,432,865 to 2,644,192 chip area
+     - ``signoff.rst``, mapping trials
+   * - Mapping without ``dc2``, trial to the first ECO round at 3 threads
+     - 754c311 (reverted in 1747c86)
+     - first ECO round (stopped)
+     - -0.30 detailed placement, -0.38 clock tree, -2.76 global route, -1.59 after the first ECO
+       round's session
+     - -2.68, -3.78, -309
+     - met after the clock tree (+0.05)
+     - 0 (19.95% of resource used)
+     - not run
+     - 1,870,835 after the clock tree
+     - ``signoff.rst``, mapping trials
