@@ -298,3 +298,15 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,870,835 after the clock tree
      - ``signoff.rst``, mapping trials
+   * - Clean run 12, second attempt on the kit's Liberty
+     - 829fc9f
+     - sealed, filled GDS and the sign-off run
+     - -0.471 (sign-off, slow, extracted, final database); record outputs +1.473 against their
+       budget; -0.37 after detailed placement, -0.65 after the clock tree, -1.63 at global route
+       with both corners
+     - -2.28 (sign-off, register endpoints)
+     - met in every mode and corner, worst +0.021 (sign-off)
+     - 0 (21.07% of resource used)
+     - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
+     - 1,506,520 (sign-off)
+     - ``signoff.rst``, run 12
