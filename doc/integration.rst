@@ -112,21 +112,21 @@ timing".
      - Value
      - Source
    * - Power, whole chip
-     - 34.71 mW (estimate), of which 12.67 mW in the clock network, 8.41 mW in the pad cells
+     - 35.18 mW (estimate), of which 13.14 mW in the clock network, 8.41 mW in the pad cells
        and 0.22 mW in the SRAMs
-     - sign-off ``power`` check of clean run 11, typical corner, over the 6.45 ms workload run
+     - sign-off ``power`` check of clean run 12, typical corner, over the 6.45 ms workload run
    * - Power by supply
      - not measured
      -
    * - Static IR drop, VDD and VSS
-     - 0.17% (2.1 mV) and 0.16% (1.9 mV), estimates
-     - sign-off ``ir`` check of clean run 11, from the power above
+     - 0.17% (2.1 mV) and 0.15% (1.8 mV), estimates
+     - sign-off ``ir`` check of clean run 12, from the power above
    * - Static IR drop, IOVDD and IOVSS
      - not measured
      -
    * - DC current density, core grid
-     - worst Metal4 segment at 34.7% of its limit (estimate)
-     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 11
+     - worst segment, on Metal1 of VDD, at 36.3% of its limit (estimate)
+     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 12
 
 The IR drop is held to the specification's limit of 3% per rail. It covers the grid from the
 supply pads inward, and the drop in your package and board adds to it.
