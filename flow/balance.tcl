@@ -104,6 +104,43 @@ if {$lifted} {
     set branches [find_branches]
 }
 
+# Bring a lifted branch back up to the median with buffers ahead of its gate
+# On the root buffer's net a lifted branch overshoots: in clean run 12 the crossbar's branch went from 3.747 ns
+# to 2.685 ns, the earliest of all, 0.21 ns before the median and 0.52 ns before lane 0's branch, whose product
+# sum into the crossbar's write data then missed setup at sign-off by 0.471 ns with its capture clock early.
+# Each buffer stands beside the gate, so that the root buffer drives the long wire as before.
+set balance_tolerance 0.05
+set balance_buffers 0
+foreach branch $branches {
+    lassign $branch entry mean count
+    set gate [$entry getInst]
+    if {[$entry getNet] ne $root_net || ![string match sg13g2_slgcp_1 [[$gate getMaster] getName]]} {
+        continue
+    }
+    set added 0
+    set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+    while {$mean < $median - $balance_tolerance && $added < 4} {
+        lassign [$gate getLocation] x y
+        set pin "[plain_name $gate]/[[$entry getMTerm] getName]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name balance_delay -net_name balance_delay_net
+        incr added
+        incr balance_buffers
+        estimate_parasitics -placement
+        # A report brings the arrivals up to date before they are read
+        report_worst_slack -max
+        set mean [mean_arrival $sinks]
+    }
+    if {$added} {
+        puts [format "balance: %d buffers ahead of %s bring its branch to %.3f ns against a median of %.3f ns" \
+            $added [plain_name $gate] $mean $median]
+    }
+}
+if {$balance_buffers} {
+    set branches [find_branches]
+}
+
 # Report the branches as they stand
 foreach branch $branches {
     lassign $branch entry mean count
