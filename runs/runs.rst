@@ -310,3 +310,15 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
      - 1,506,520 (sign-off)
      - ``signoff.rst``, run 12
+   * - Crossbar's lifted clock branch brought back to the median, from clean run 12's detailed
+       placement
+     - 968090a
+     - global route
+     - -0.65 after the clock tree (write data into the crossbar +0.16, was -0.05), -1.54 at global
+       route with both corners
+     - -18.50, -333
+     - met after the clock tree (+0.05), 904 hold buffers
+     - 0 (21.08% of resource used)
+     - not run
+     - not measured
+     - ``signoff.rst``, attempt 3
