@@ -322,3 +322,15 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - not measured
      - ``signoff.rst``, attempt 3
+   * - Clean run 13, third attempt on the kit's Liberty
+     - 968090a
+     - sealed, filled GDS and the sign-off run
+     - -0.187 (sign-off, slow, extracted, final database); -0.37 after detailed placement, -0.65
+       after the clock tree, -1.54 at global route with both corners; ECO sessions -0.37, -0.06
+       and -0.18 after each round
+     - -0.72 (sign-off, register endpoints)
+     - met in every mode and corner, worst +0.032 (sign-off)
+     - 0 (21.08% of resource used)
+     - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
+     - 1,504,805 (sign-off)
+     - ``signoff.rst``, run 13
