@@ -6,6 +6,10 @@
 # paths and incoming hold paths have room gets its clock pin delayed by a short chain of buffers beside it. Every
 # step is judged on the timer after the buffer is in, and a step that would eat the margins is not taken.
 #
+# A register whose hold room comes from a slow-changing source, such as the host's write data into the crossbar's
+# issue register (0.15 ns at fast in clean run 13, where that register was 0.19 ns short of setup), first gets a
+# delay cell on that short path, where the path's setup slack is ample, and then its clock delay.
+#
 # Registers at the chip's ports are left alone, since sign-off holds them near their branch's mean arrival, and
 # so are the clock and reset unit's, the sample interface's and the SPI slave's, which meet other clocks.
 
@@ -20,6 +24,10 @@ set skew_out_margin 0.10
 # Hold slack kept on the register's functional inputs at either corner, in ns. The scan data input is left to the
 # hold repair below and to the shift ECO, which delay it without touching the functional path.
 set skew_hold_margin 0.08
+# Delay cells on short paths into each register, and the setup slack that such a path must keep after one, in ns
+set skew_pad_cell sg13g2_dlygate4sd3_1
+set skew_max_pads 2
+set skew_pad_setup 1.5
 # Registers that keep their clock
 set skew_skipped {u_core/u_rec_fmt/* u_core/u_clk_rst/* u_core/u_smp_if/* u_core/u_spi/*}
 
@@ -47,12 +55,53 @@ proc skew_functional_inputs {name} {
     return $pins
 }
 
+# Put a delay cell on the worst hold path into the inputs, at the input pin nearest the register whose own setup
+# slack stays ample, and give 1 if one was placed
+proc pad_hold_path {inputs} {
+    set worst 1e9
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count 1] {
+        if {[$path_end slack] * 1e9 < $worst} {
+            set worst [expr {[$path_end slack] * 1e9}]
+            set names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+        }
+    }
+
+    # Walk back from the register's input to the launching register's output
+    foreach name [lrange $names 1 end] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin lib_pin_name] in {Q Q_N CLK GATE}} {
+            return 0
+        }
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {[skew_worst -path_delay max -through $pin] < $::skew_pad_setup} {
+            continue
+        }
+        set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
+            continue
+        }
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        lassign [$db_inst getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$::skew_pad_cell] 0] -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_skew_pad -net_name eco_skew_pad_net
+        puts [format "skew: delay cell at %s, hold %.3f ns before" $name $worst]
+        return 1
+    }
+    return 0
+}
+
 proc delay_capture_clocks {} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-    # Collect the failing registers first: the timer frees its path ends at the next search
+    # Collect the registers short of the setup margin first: the timer frees its path ends at the next search
+    # Registers just above zero are taken too, since each reroute after the ECO moved them by some 0.05 ns.
     set failing {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $::skew_setup_margin] {
         set inst [get_cells -quiet -of_objects [$path_end pin]]
         if {$inst eq ""} {
             continue
@@ -89,6 +138,7 @@ proc delay_capture_clocks {} {
         set step 0.15
         set step_fast 0.10
         set count 0
+        set pads 0
         set stop "setup met"
         while {1} {
             set setup [skew_worst -path_delay max -to $inst]
@@ -108,6 +158,10 @@ proc delay_capture_clocks {} {
             }
             set hold [skew_worst -path_delay min -to $inputs]
             if {$hold - $step_fast < $::skew_hold_margin} {
+                if {$pads < $::skew_max_pads && [pad_hold_path $inputs]} {
+                    incr pads
+                    continue
+                }
                 set stop "hold"
                 break
             }
@@ -127,13 +181,13 @@ proc delay_capture_clocks {} {
             set added_fast [expr {$now_fast - $before_fast}]
         }
         dict incr stops $stop
-        if {$count} {
+        if {$count || $pads} {
             incr skewed
-            puts [format "skew: %s from %.3f ns, clock %.3f ns later by %d buffers, slack now %.3f ns (%s)" $name \
-                $slack $added $count [skew_worst -path_delay max -to $inst] $stop]
+            puts [format "skew: %s from %.3f ns, clock %.3f ns later by %d buffers and %d delay cells, slack now %.3f ns (%s)" \
+                $name $slack $added $count $pads [skew_worst -path_delay max -to $inst] $stop]
         }
     }
-    puts "skew: [dict size $failing] registers missed setup; $skewed got $buffers clock buffers, $kept were left alone"
+    puts "skew: [dict size $failing] registers were short of the margin; $skewed got $buffers clock buffers, $kept were left alone"
     dict for {stop count} $stops {
         puts "skew: $count registers stopped at: $stop"
     }
