@@ -14,7 +14,7 @@ Hand-off views
 ``make gds`` writes the sealed, filled layout. ``make handoff`` writes the other views from the
 final database into ``build/flow/handoff/``, each corner in an OpenROAD session of its own, and
 copies the layout and the constraints beside them. The last column gives the figures of the
-named build, in MB of 10\ :sup:`6` bytes, here clean run 13's own ``make handoff``.
+named build, in MB of 10\ :sup:`6` bytes, here clean run 14's own ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -28,35 +28,35 @@ named build, in MB of 10\ :sup:`6` bytes, here clean run 13's own ``make handoff
      - ``mashamo_met.gds``, a copy of ``build/flow/final.gds``
      - ``make gds``, in which ``flow/gds.tcl`` writes the final DEF and ``flow/gds.py`` merges the
        cell layouts and draws the seal ring and the fill
-     - 221.76 MB (clean run 13)
+     - 221.79 MB (clean run 14)
    * - Abstract
      - ``mashamo_met.lef``
      - ``flow/handoff.tcl``, slow session (``write_abstract_lef``)
-     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 13)
+     - 0.02 MB, 38 pins (34 signal, 4 supply), 2,475 x 2,475 um (clean run 14)
    * - Netlist
      - ``mashamo_met.v``
      - ``flow/handoff.tcl``, slow session (``write_verilog``)
-     - 22.52 MB, 376,715 instances: 93,381 standard cells (344 of them antenna diodes),
-       282,986 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
-       and 64 bond pads (clean run 13)
+     - 22.52 MB, 376,615 instances: 93,469 standard cells (361 of them antenna diodes),
+       282,798 filler cells, 8 SRAMs, 276 pad ring cells (64 pads, 4 corners, 208 pad fillers)
+       and 64 bond pads (clean run 14)
    * - Timing model, slow (1.08 V, 125 C)
      - ``mashamo_met_slow.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the slow SPEF)
-     - 0.03 MB, 38 pins (clean run 13)
+     - 0.03 MB, 38 pins (clean run 14)
    * - Timing model, fast (1.32 V, -40 C)
      - ``mashamo_met_fast.lib``
      - ``flow/handoff.tcl`` (``write_timing_model`` on the fast SPEF)
-     - 0.03 MB, 38 pins (clean run 13)
+     - 0.03 MB, 38 pins (clean run 14)
    * - Parasitics, slow
      - ``mashamo_met_slow.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 96.27 MB, 91,903 nets (clean run 13)
+     - 96.33 MB, 91,974 nets (clean run 14)
    * - Parasitics, fast
      - ``mashamo_met_fast.spef``
      - sign-off's extraction of the final database (``signoff run --only parasitics``), copied by
        ``flow/handoff.tcl``
-     - 96.27 MB, 91,903 nets (clean run 13)
+     - 96.33 MB, 91,974 nets (clean run 14)
    * - Constraints, functional mode
      - ``mashamo_met_func.sdc``
      - ``make handoff``, a copy of ``constraints/func.sdc``
@@ -68,7 +68,7 @@ named build, in MB of 10\ :sup:`6` bytes, here clean run 13's own ``make handoff
    * - Scan chain order
      - ``build/flow/scan_chains.json``, outside the hand-off folder
      - stitch stage (``flow/stitch.tcl``)
-     - 8 chains, 10,921 flops, 259 lockup latches (clean run 13)
+     - 8 chains, 10,921 flops, 259 lockup latches (clean run 14)
 
 Each signal pin of the abstract is its 70 x 70 um bond pad on TopMetal2. The bond pads appear in
 the netlist as instances of ``bondpad_70x70``, a cell without function whose Verilog model, LEF
@@ -112,21 +112,21 @@ timing".
      - Value
      - Source
    * - Power, whole chip
-     - 35.33 mW (estimate), of which 13.29 mW in the clock network, 8.41 mW in the pad cells
+     - 35.38 mW (estimate), of which 13.34 mW in the clock network, 8.41 mW in the pad cells
        and 0.22 mW in the SRAMs
-     - sign-off ``power`` check of clean run 13, typical corner, over the 6.45 ms workload run
+     - sign-off ``power`` check of clean run 14, typical corner, over the 6.45 ms workload run
    * - Power by supply
      - not measured
      -
    * - Static IR drop, VDD and VSS
      - 0.18% (2.1 mV) and 0.15% (1.8 mV), estimates
-     - sign-off ``ir`` check of clean run 13, from the power above
+     - sign-off ``ir`` check of clean run 14, from the power above
    * - Static IR drop, IOVDD and IOVSS
      - not measured
      -
    * - DC current density, core grid
-     - worst segment, on Metal4 of VSS, at 35.1% of its limit (estimate)
-     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 13
+     - worst segment, on Metal4 of VSS, at 35.2% of its limit (estimate)
+     - ``scripts/check_current_density.py`` on the ``ir`` files of clean run 14
 
 The IR drop is held to the specification's limit of 3% per rail. It covers the grid from the
 supply pads inward, and the drop in your package and board adds to it.
@@ -208,14 +208,14 @@ gates take their test enable from ``scan_en``. To shift:
 =====  ================  ================  ======  ==============  ===========
 Chain  Scan in           Scan out          Flops   Lockup latches  Run
 =====  ================  ================  ======  ==============  ===========
-0      ``smp_data[0]``   ``rec_data[0]``   1,365   15              clean run 13
-1      ``smp_data[1]``   ``rec_data[1]``   1,365   44              clean run 13
-2      ``smp_data[2]``   ``rec_data[2]``   1,365   45              clean run 13
-3      ``smp_data[3]``   ``rec_data[3]``   1,365   39              clean run 13
-4      ``smp_data[4]``   ``rec_data[4]``   1,366   32              clean run 13
-5      ``smp_data[5]``   ``rec_data[5]``   1,365   28              clean run 13
-6      ``smp_data[6]``   ``rec_data[6]``   1,365   37              clean run 13
-7      ``smp_data[7]``   ``rec_data[7]``   1,365   19              clean run 13
+0      ``smp_data[0]``   ``rec_data[0]``   1,365   15              clean run 14
+1      ``smp_data[1]``   ``rec_data[1]``   1,365   44              clean run 14
+2      ``smp_data[2]``   ``rec_data[2]``   1,365   45              clean run 14
+3      ``smp_data[3]``   ``rec_data[3]``   1,365   39              clean run 14
+4      ``smp_data[4]``   ``rec_data[4]``   1,366   32              clean run 14
+5      ``smp_data[5]``   ``rec_data[5]``   1,365   28              clean run 14
+6      ``smp_data[6]``   ``rec_data[6]``   1,365   37              clean run 14
+7      ``smp_data[7]``   ``rec_data[7]``   1,365   19              clean run 14
 =====  ================  ================  ======  ==============  ===========
 
 A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain moves to another clock branch and is
@@ -282,12 +282,12 @@ steps from the true ones. The specification and the reference model agree on thi
 not flag it. Allow for it when you use the reflection delays.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
-its planned size (68,949 cells after synthesis in clean run 13, against a plan of 31,000).
+its planned size (68,949 cells after synthesis in clean run 14, against a plan of 31,000).
 ``STATUS.NUM_SAT`` and byte 7 of every record header read 1, and the channel enable bits above bit 0
 read 0. The register map and the record format keep their room for three channels.
 
 Status
 ------
 
-The design is not signed off, and the README gives the current verdict with the figures behind
-it.
+The design is signed off at the block level on clean run 14's build (SIGNOFF PASS). The README
+gives the verdict, how it was reached and the figures behind it.

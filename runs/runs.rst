@@ -334,3 +334,26 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
      - 1,504,805 (sign-off)
      - ``signoff.rst``, run 13
+   * - Useful skew with delay cells on short hold paths, a session on clean run 13's final
+       database
+     - c3c4357
+     - ECO session, no reroute
+     - -0.19 before, +0.04 after (sign-off's parasitics)
+     - 0.00 after
+     - +0.05 before and after
+     - not run
+     - not run
+     - not measured
+     - ``signoff.rst``, attempt 4
+   * - Clean run 14, fourth attempt
+     - c3c4357 (sign-off run from 33de6fe)
+     - sealed, filled GDS and the sign-off run, SIGNOFF PASS
+     - +0.024 (sign-off, slow, extracted, final database); -0.37 after detailed placement, -0.65
+       after the clock tree, -1.54 at global route with both corners; ECO sessions -0.37, +0.03
+       and +0.04 after each round
+     - 0 (sign-off)
+     - met in every mode and corner, worst +0.030 (sign-off)
+     - 0 (21.08% of resource used)
+     - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
+     - 1,505,470 (sign-off)
+     - ``signoff.rst``, run 14
