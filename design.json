@@ -22,6 +22,7 @@
     "rtl/bank_port_word.sv",
     "rtl/xbar.sv",
     "rtl/est_divider.sv",
+    "rtl/est_score_divider.sv",
     "rtl/est_lane.sv",
     "rtl/est_update.sv",
     "rtl/est_seq.sv",

@@ -12,6 +12,12 @@ TABLE_PEAK = 128
 ITERATIONS = 4
 RAYS = 3
 
+# Search score: power over the reference energy, in fixed point
+ENERGY_FLOOR = 1 << 28
+ENERGY_SHIFT = 10
+SCORE_SHIFT = 11
+SCORE_MAX = (1 << 24) - 1
+
 
 def clamp_window(value, largest):
     return min(max(value & ~3, 4), largest)
@@ -73,11 +79,16 @@ class Fit:
         residual = np.array(self.ray[band], dtype=np.int64)
         return references @ residual[:, 0], references @ residual[:, 1]
 
-    def powers(self, band, delays):
-        corr_i, corr_q = self.correlate(band, self.references(band, delays))
-        scaled_i = np.clip(corr_i >> 16, -32768, 32767)
-        scaled_q = np.clip(corr_q >> 16, -32768, 32767)
-        return scaled_i * scaled_i + scaled_q * scaled_q
+    def scores(self, band, delays):
+        references = self.references(band, delays)
+        corr_i, corr_q = self.correlate(band, references)
+        scaled_i = np.clip(np.sign(corr_i) * (np.abs(corr_i) >> 16), -32768, 32767)
+        scaled_q = np.clip(np.sign(corr_q) * (np.abs(corr_q) >> 16), -32768, 32767)
+        power = scaled_i * scaled_i + scaled_q * scaled_q
+        energy = (references * references).sum(axis=1)
+        divisor = np.maximum(energy >> ENERGY_SHIFT, 1)
+        score = np.minimum((power << SCORE_SHIFT) // divisor, SCORE_MAX)
+        return np.where(energy >= ENERGY_FLOOR, score, 0)
 
     def amplitude(self, band, delay):
         references = self.references(band, [delay])
@@ -109,7 +120,7 @@ class Fit:
                 else:
                     first, count = result.los_delay[band] - half, settings.wn
                 candidates = np.arange(first, first + count)
-                best = int(np.argmax(self.powers(band, candidates)))
+                best = int(np.argmax(self.scores(band, candidates)))
                 result.los_delay[band] = int(candidates[best])
                 delays.append(result.los_delay[band])
         else:
@@ -118,7 +129,7 @@ class Fit:
             else:
                 first, count = max(1, result.excess_delay[ray - 1] - half), settings.wn
             candidates = np.arange(first, first + count)
-            score = sum(self.powers(band, result.los_delay[band] + candidates) for band in range(3))
+            score = sum(self.scores(band, result.los_delay[band] + candidates) for band in range(3))
             excess = int(candidates[int(np.argmax(score))])
             result.excess_delay[ray - 1] = excess
             delays = [result.los_delay[band] + excess for band in range(3)]

@@ -92,9 +92,11 @@ module clk_rst (
     end
   end
 
-  // Bypass the reset bits in test mode
+  // Bypass the reset bits in test mode. The sample-domain reset is taken from the run flag after its
+  // synchronizer, so that it asserts at a clk_core edge like the datapath reset: the FIFO reader's
+  // flops feed clk_core registers that it does not clear.
   assign rst_dp_n = test_mode ? rst_n : dp_run;
-  assign rst_smp_n = test_mode ? rst_n : smp_run;
+  assign rst_smp_n = test_mode ? rst_n : smp_run_sync;
 
   // Ask the sample domain to reset
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -32,7 +32,8 @@ module est_lane #(
   output logic signed [34:0] sum_i,
   output logic signed [34:0] sum_q,
   output logic signed [15:0] score_i,
-  output logic signed [15:0] score_q
+  output logic signed [15:0] score_q,
+  output logic [33:0]        score_energy
 );
 
   localparam logic signed [13:0] STEP_NARROW = 14'(LANE);
@@ -50,6 +51,13 @@ module est_lane #(
   logic               acc_enable;
   logic               acc_first;
   logic               acc_last;
+  logic signed [15:0] energy_operand;
+  logic signed [23:0] energy_high;
+  logic signed [24:0] energy_low;
+  logic               energy_enable;
+  logic               energy_first;
+  logic [34:0]        energy_next;
+  logic [33:0]        energy;
 
   clk_gate u_clk_gate (
     .clk(clk),
@@ -128,20 +136,66 @@ module est_lane #(
     end
   end
 
-  // Keep the scaled sums of the finished band for the score
+  // Reference energy over the taps of a band, from a copy of the operand and the sum control
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_operand <= 16'sd0;
+    end else if (ret_ref_valid[ret_lane_bank]) begin
+      energy_operand <= ret_ref_data[16 * ret_lane_bank +: 16];
+    end else begin
+      energy_operand <= 16'sd0;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_high <= 24'sd0;
+      energy_low <= 25'sd0;
+      energy_enable <= 1'b0;
+      energy_first <= 1'b0;
+    end else begin
+      energy_high <= energy_operand * $signed(energy_operand[15:8]);
+      energy_low <= energy_operand * $signed({1'b0, energy_operand[7:0]});
+      energy_enable <= acc_enable_early;
+      energy_first <= acc_first_early;
+    end
+  end
+
+  assign energy_next = (energy_first ? 35'd0 : {1'b0, energy}) + 35'($signed({energy_high, 8'd0})) + 35'(energy_low);
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= 34'd0;
+    end else if (energy_enable) begin
+      energy <= energy_next[33:0];
+    end
+  end
+
+  // Keep the scaled sums and the energy of the finished band for the score
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_load <= 1'b0;
       score_i <= 16'sd0;
       score_q <= 16'sd0;
+      score_energy <= 34'd0;
     end else begin
       hold_load <= acc_enable && acc_last;
       if (hold_load) begin
-        score_i <= saturate(sum_i[34:16]);
-        score_q <= saturate(sum_q[34:16]);
+        score_i <= saturate(toward_zero(sum_i));
+        score_q <= saturate(toward_zero(sum_q));
+        score_energy <= energy;
       end
     end
   end
+
+  // Shift right by 16, rounding toward zero
+  function automatic logic signed [18:0] toward_zero(input logic signed [34:0] value);
+    if (value[34] && value[15:0] != 16'd0) begin
+      return value[34:16] + 19'sd1;
+    end else begin
+      return value[34:16];
+    end
+  endfunction
 
   function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd32767) begin

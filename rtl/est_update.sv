@@ -31,6 +31,7 @@ module est_update (
   input  logic signed [34:0] lane0_sum_i,
   input  logic signed [34:0] lane0_sum_q,
   input  logic [127:0]       lane_scores,
+  input  logic [135:0]       lane_energies,
 
   // Results
   output logic [31:0]        write_data,
@@ -98,15 +99,31 @@ module est_update (
   logic [1:0]         square_lane;
   logic               square_second;
   logic [1:0]         square_band;
-  logic [32:0]        running;
-  logic               running_end;
-  logic [32:0]        partial [4];
-  logic [32:0]        score;
+  logic [30:0]        partial;
+  logic [31:0]        power;
+  logic               power_valid;
+  logic [1:0]         power_lane;
+  logic [1:0]         power_band;
+  logic [33:0]        lane_energy;
+  logic [23:0]        energy_divisor [4];
+  logic [25:0]        energy_divisor3 [4];
+  logic               energy_ok [4];
+  logic [2:0]         divider_turn;
+  logic [5:0]         divider_done;
+  logic [23:0]        divider_score [6];
+  logic [3:0]         divider_tag [6];
+  logic               quotient_valid;
+  logic [23:0]        quotient;
+  logic [1:0]         quotient_lane;
+  logic [1:0]         quotient_band;
+  logic [25:0]        running;
+  logic [25:0]        band_total [4];
+  logic [25:0]        score;
   logic               score_valid;
   logic [1:0]         score_lane;
   logic [1:0]         score_band;
-  logic [31:0]        best_power [3];
-  logic [32:0]        best_total;
+  logic [23:0]        best_score [3];
+  logic [25:0]        best_total;
   logic [4:0]         group;
   logic [6:0]         candidate;
   logic               first_candidate;
@@ -297,27 +314,104 @@ module est_update (
     end
   end
 
-  // Add up each lane's squares: one band for the line of sight, all three for a reflection
-  assign running = (square_second || (reflection && square_band != 2'd0) ? partial[square_lane] : 33'd0) + 33'(square);
-  assign running_end = square_second && (!reflection || square_band == 2'd2);
+  // Add each lane's two squares to its power
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= 31'd0;
+      power <= 32'd0;
+      power_valid <= 1'b0;
+      power_lane <= 2'd0;
+      power_band <= 2'd0;
+    end else begin
+      if (square_valid) begin
+        partial <= square;
+      end
+      power <= {1'b0, partial} + {1'b0, square};
+      power_valid <= square_valid && square_second;
+      power_lane <= square_lane;
+      power_band <= square_band;
+    end
+  end
+
+  // Take each lane's energy as its I sum is squared, with d = E / 1024 and 3d for the divider
+  assign lane_energy = lane_energies[34 * step[2:1] +: 34];
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        partial[lane] <= 33'd0;
+        energy_divisor[lane] <= 24'd0;
+        energy_divisor3[lane] <= 26'd0;
+        energy_ok[lane] <= 1'b0;
       end
-      score <= 33'd0;
+    end else if ((score_start || score_active) && !step[0]) begin
+      energy_divisor[step[2:1]] <= lane_energy[33:10];
+      energy_divisor3[step[2:1]] <= {2'd0, lane_energy[33:10]} + {1'b0, lane_energy[33:10], 1'b0};
+      energy_ok[step[2:1]] <= lane_energy[33:28] != 6'd0;
+    end
+  end
+
+  // Divide each power by its energy, the six dividers in turn
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_turn <= 3'd0;
+    end else if (search_start) begin
+      divider_turn <= 3'd0;
+    end else if (power_valid) begin
+      divider_turn <= divider_turn == 3'd5 ? 3'd0 : divider_turn + 3'd1;
+    end
+  end
+
+  for (genvar unit = 0; unit < 6; unit++) begin : g_divider
+    est_score_divider u_divider (
+      .clk(update_clk),
+      .rst_n(rst_n),
+      .start(power_valid && divider_turn == 3'(unit)),
+      .power(power),
+      .divisor(energy_divisor[power_lane]),
+      .divisor3(energy_divisor3[power_lane]),
+      .energy_ok(energy_ok[power_lane]),
+      .tag_in({power_band, power_lane}),
+      .done(divider_done[unit]),
+      .score(divider_score[unit]),
+      .tag(divider_tag[unit])
+    );
+  end
+
+  // Only one divider finishes in a cycle
+  always_comb begin
+    quotient_valid = |divider_done;
+    quotient = 24'd0;
+    quotient_lane = 2'd0;
+    quotient_band = 2'd0;
+    for (int unit = 0; unit < 6; unit++) begin
+      if (divider_done[unit]) begin
+        quotient = quotient | divider_score[unit];
+        quotient_lane = quotient_lane | divider_tag[unit][1:0];
+        quotient_band = quotient_band | divider_tag[unit][3:2];
+      end
+    end
+  end
+
+  // Sum a reflection's three bands for each lane
+  assign running = (reflection && quotient_band != 2'd0 ? band_total[quotient_lane] : 26'd0) + 26'(quotient);
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        band_total[lane] <= 26'd0;
+      end
+      score <= 26'd0;
       score_valid <= 1'b0;
       score_lane <= 2'd0;
       score_band <= 2'd0;
     end else begin
-      if (square_valid) begin
-        partial[square_lane] <= running;
+      if (quotient_valid) begin
+        band_total[quotient_lane] <= running;
       end
       score <= running;
-      score_valid <= square_valid && running_end;
-      score_lane <= square_lane;
-      score_band <= square_band;
+      score_valid <= quotient_valid && (!reflection || quotient_band == 2'd2);
+      score_lane <= quotient_lane;
+      score_band <= quotient_band;
     end
   end
 
@@ -328,18 +422,18 @@ module est_update (
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= 5'd0;
-      best_total <= 33'd0;
+      best_total <= 26'd0;
       best_offset_reflection <= 7'd0;
       for (int band = 0; band < 3; band++) begin
-        best_power[band] <= 32'd0;
+        best_score[band] <= 24'd0;
         best_offset[7 * band +: 7] <= 7'd0;
       end
     end else if (search_start) begin
       group <= 5'd0;
     end else if (score_valid) begin
       if (!reflection) begin
-        if (first_candidate || score[31:0] > best_power[score_band]) begin
-          best_power[score_band] <= score[31:0];
+        if (first_candidate || score[23:0] > best_score[score_band]) begin
+          best_score[score_band] <= score[23:0];
           // Write each band's field under a constant select. Yosys writes a select at 7 x score_band
           // out as a part-select from a negative offset, which Verilator reads as zero.
           for (int band = 0; band < 3; band++) begin

@@ -39,6 +39,7 @@ module met_core #(
   logic [11:0] slot_sample;
   logic        slot_mark;
   logic        mark_apply;
+  logic        epoch_end;
   logic        sync_mark;
   logic [15:0] epoch;
   logic [15:0] ending_epoch;
@@ -168,6 +169,7 @@ module met_core #(
   logic               acc_first_early;
   logic               acc_last_early;
   logic [127:0]       lane_scores;
+  logic [135:0]       lane_energies;
   logic signed [15:0] lane0_operand;
   logic signed [31:0] lane0_product_i;
   logic signed [31:0] lane0_product_q;
@@ -260,6 +262,7 @@ module met_core #(
     .slot_sample(slot_sample),
     .slot_mark(slot_mark),
     .mark_apply(mark_apply),
+    .epoch_end(epoch_end),
     .sync_mark(sync_mark),
     .epoch(epoch),
     .ending_epoch(ending_epoch),
@@ -322,6 +325,7 @@ module met_core #(
     .core_rst_ack(core_rst_ack),
     .smp_rst_ack(smp_rst_ack),
     .mark_apply(mark_apply),
+    .epoch_end(epoch_end),
     .sync_mark(sync_mark),
     .epoch(epoch),
     .fifo_overflow_set(fifo_overflow_set),
@@ -697,7 +701,8 @@ module met_core #(
     .sum_i(lane0_sum_i),
     .sum_q(lane0_sum_q),
     .score_i(lane_scores[31:16]),
-    .score_q(lane_scores[15:0])
+    .score_q(lane_scores[15:0]),
+    .score_energy(lane_energies[33:0])
   );
 
   est_lane #(
@@ -726,7 +731,8 @@ module met_core #(
     .sum_i(),
     .sum_q(),
     .score_i(lane_scores[63:48]),
-    .score_q(lane_scores[47:32])
+    .score_q(lane_scores[47:32]),
+    .score_energy(lane_energies[67:34])
   );
 
   est_lane #(
@@ -755,7 +761,8 @@ module met_core #(
     .sum_i(),
     .sum_q(),
     .score_i(lane_scores[95:80]),
-    .score_q(lane_scores[79:64])
+    .score_q(lane_scores[79:64]),
+    .score_energy(lane_energies[101:68])
   );
 
   est_lane #(
@@ -784,7 +791,8 @@ module met_core #(
     .sum_i(),
     .sum_q(),
     .score_i(lane_scores[127:112]),
-    .score_q(lane_scores[111:96])
+    .score_q(lane_scores[111:96]),
+    .score_energy(lane_energies[135:102])
   );
 
   // Estimator update
@@ -813,6 +821,7 @@ module met_core #(
     .lane0_sum_i(lane0_sum_i),
     .lane0_sum_q(lane0_sum_q),
     .lane_scores(lane_scores),
+    .lane_energies(lane_energies),
     .write_data(word_wdata),
     .best_offset(best_offset),
     .best_offset_reflection(best_offset_reflection),

@@ -32,6 +32,7 @@ module reg_file #(
   input  logic        core_rst_ack,
   input  logic        smp_rst_ack,
   input  logic        mark_apply,
+  input  logic        epoch_end,
   input  logic        sync_mark,
   input  logic [15:0] epoch,
   input  logic        fifo_overflow_set,
@@ -266,7 +267,7 @@ module reg_file #(
     end else begin
       commit_applied <= mark_apply && commit_pending;
       if (mark_apply) begin
-        ch_enable_fit <= ch_enable_active;
+        ch_enable_fit <= epoch_end ? ch_enable_active : 3'd0;
         fit_settings_epoch <= settings_epoch;
       end
       if (mark_apply && commit_pending) begin

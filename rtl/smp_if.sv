@@ -16,6 +16,7 @@ module smp_if (
   output logic [11:0] slot_sample,
   output logic        slot_mark,
   output logic        mark_apply,
+  output logic        epoch_end,
   output logic        sync_mark,
   output logic [15:0] epoch,
   output logic [15:0] ending_epoch,
@@ -47,6 +48,9 @@ module smp_if (
   logic [11:0] frame_sample;
   logic [19:0] mark_age;
   logic age_full;
+  logic watchdog_armed;
+  logic missing_now;
+  logic epoch_open;
   logic popped;
   logic [3:0] empty_run;
   logic fresh;
@@ -152,9 +156,14 @@ module smp_if (
   end
 
   // Time the mark spacing and the watchdog. The age starts saturated so that the first mark is accepted.
+  // The watchdog fires once per epoch when the age reaches or passes MARK_TIMEOUT, so that a timeout
+  // lowered below the age already passed still fires. A timeout of 0 keeps it off.
+  assign missing_now = watchdog_armed && mark_timeout != 20'd0 && mark_age >= mark_timeout && !accept_now;
+
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       mark_age <= 20'hFFFFF;
+      watchdog_armed <= 1'b0;
       mark_missing_set <= 1'b0;
     end else begin
       if (accept_now) begin
@@ -162,9 +171,25 @@ module smp_if (
       end else if (!age_full) begin
         mark_age <= mark_age + 20'd1;
       end
-      mark_missing_set <= mark_age == mark_timeout && !age_full && !accept_now;
+      if (accept_now) begin
+        watchdog_armed <= 1'b1;
+      end else if (missing_now) begin
+        watchdog_armed <= 1'b0;
+      end
+      mark_missing_set <= missing_now;
     end
   end
+
+  // The first accepted mark after a datapath reset starts an epoch but ends none
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      epoch_open <= 1'b0;
+    end else if (mark_apply) begin
+      epoch_open <= 1'b1;
+    end
+  end
+
+  assign epoch_end = mark_apply && epoch_open;
 
   // Count epochs
   always_ff @(posedge clk or negedge rst_dp_n) begin

@@ -63,9 +63,9 @@ reason = "The SPI slave is reset by rst_n and released only when spi_cs_n falls.
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_clk_rst.smp_run", "u_core.u_smp_if.u_rd_reset.u_sync.q"]
+from = ["rst_n", "u_core.u_smp_if.u_rd_reset.u_sync.q"]
 to = ["u_core.u_clk_rst.u_core_sync.*", "u_core.u_clk_rst.u_smp_sync.*", "u_core.u_smp_if.u_rd_reset.*", "u_core.u_smp_if.u_wr_reset.*"]
-reason = "The pad reset, the sample-domain run flag and the FIFO reader's reset reach only two-flop reset synchronizers, which release them in the receiving domain."
+reason = "The pad reset and the FIFO reader's reset reach only two-flop reset synchronizers, which release them in the receiving domain. Their assertion is asynchronous: the pad reset clears every flop of the chip, and the reader's reset, which asserts at a clk_core edge because it comes from the datapath run flag and the synchronized sample-domain run flag, clears the FIFO writer only while every reader flop that takes the writer's outputs is already held in reset."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -54,13 +54,14 @@ module mashamo_met_tb;
   localparam int RECORD_DELAY = 24000;
   localparam int HOST_WAIT_MAX = 16600;
   localparam int EST_BUSY_MAX = 16500;
-  localparam int FIT_BUDGET_LARGEST = 5338;
-  localparam int FIT_BUDGET_PLANNED = 4762;
+  // Planned budgets with the score divider's tail of at most 200 cycles a fit, the largest held to the limit
+  localparam int FIT_BUDGET_LARGEST = 5500;
+  localparam int FIT_BUDGET_PLANNED = 4962;
   localparam int FIT_LIMIT = 5500;
 
   // Exact fit length: fixed part, each ray step, and each searched candidate
   localparam int FIT_FIXED = 152;
-  localparam int FIT_RAY_STEP = 181;
+  localparam int FIT_RAY_STEP = 195;
   localparam int FIT_CANDIDATE = 6;
 
   // Short epochs in samples: a record ends well before the next mark
