@@ -167,8 +167,8 @@ both are up, bring the chip out of reset as follows:
    earlier is ignored to its end.
 5. Read ``ID`` (0x4D455431) and ``STATUS.NUM_SAT``, write the channel settings and
    ``CH_ENABLE``, then write ``CTRL`` with ``FIT_EN`` and ``COMMIT`` set. The settings become
-   active at the next accepted time mark, and the first record after any reset carries the
-   first-epoch flag.
+   active at the next accepted time mark, and the record of the first epoch that ends after the
+   reset carries the first-epoch flag.
 
 The specification gives each reset's minimum length:
 

@@ -124,7 +124,8 @@ Any other command byte makes the rest of the frame be ignored. A write word that
 frames.
 
 A memory address holds the bank in bits 10 to 8 and the word in bits 7 to 0. Bits 15 to 11 are
-0.
+0. The address increments across banks, so word 255 of a bank is followed by word 0 of the next,
+and word 255 of bank 7 by word 0 of bank 0.
 
 .. list-table:: Memory banks
    :header-rows: 1
@@ -144,20 +145,23 @@ A memory address holds the bank in bits 10 to 8 and the word in bits 7 to 0. Bit
 
 A memory write is posted when its last data bit arrives, and ``STATUS.MEM_BUSY`` is set until the
 write has been done. A memory read is posted when the last address bit arrives. If it is done
-before the first data bit is due, the frame returns the memory word. Otherwise the frame returns
-the previous contents of ``MEM_RDATA``, ``FLAGS.MEM_LATE`` is set, and the word reaches
+before the rising ``clk_spi`` edge that samples the fourth bit of the dummy byte, the frame
+returns the memory word. If it is done more than 3 ``clk_core`` cycles after that edge, the frame
+returns the previous contents of ``MEM_RDATA``, ``FLAGS.MEM_LATE`` is set, and the word reaches
 ``MEM_RDATA`` when the read is done. A request posted while another is still waiting is
-discarded and sets ``FLAGS.MEM_OVERRUN``. Requests are granted only while the estimator is idle,
-and requests to the shape banks also only outside the dump, so a request waits at most 16,600
-``clk_core`` cycles. While the estimator is idle a request is done within 12 ``clk_core`` cycles,
-well inside the dummy byte.
+discarded and sets ``FLAGS.MEM_OVERRUN``. The frame of a discarded read returns ``MEM_RDATA`` as
+it stands between that edge and 3 ``clk_core`` cycles after it. Requests are granted only while
+the estimator is idle, and requests to the shape banks also only outside the dump, so a request
+waits at most 16,600 ``clk_core`` cycles. While the estimator is idle a request is done within 12
+``clk_core`` cycles, well before the edge that samples the fourth bit of the dummy byte.
 
 Registers
 ---------
 
 Registers are 32 bits wide at 12-bit word addresses. Unused bits read as 0, and writes to them
-are ignored. An address that holds no register reads as 0. Shadowed fields become active at the
-first accepted mark after a commit.
+are ignored. An address that holds no register reads as 0. Registers of channels at or above
+``NUM_SAT`` read as 0, and writes to them are ignored. A write burst wraps from address 0xFFF to
+0x000. Shadowed fields become active at the first accepted mark after a commit.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -173,7 +177,7 @@ first accepted mark after a commit.
    * - 0x001
      - ``CTRL``
      - RW
-     - [0] ``COMMIT``: write 1 to commit the shadow settings, reads 1 until they are active. [1] ``CORE_RST``: write 1 to reset the core datapath, reads 1 until done. [2] ``SMP_RST``: write 1 to reset the sample domain, reads 1 until done. [3] ``FIT_EN``: fits run after each dump
+     - [0] ``COMMIT``: write 1 to commit the shadow settings, reads 1 until they are active. [1] ``CORE_RST``: write 1 to reset the core datapath, reads 1 until done. [2] ``SMP_RST``: write 1 to reset the sample domain, reads 1 until done. [3] ``FIT_EN``: fits run after each dump. Taken when the dump ends, so it applies to the fits that start then
    * - 0x002
      - ``STATUS``
      - RO
@@ -193,15 +197,15 @@ first accepted mark after a commit.
    * - 0x006
      - ``EPOCH``
      - RO
-     - [15:0] number of the running epoch, 0xFFFF from reset to the first accepted mark. [31:16] epoch at which the active settings became active
+     - [15:0] number of the running epoch, 0xFFFF from reset to the first accepted mark. [31:16] epoch at which the active settings became active, 0 until settings first become active
    * - 0x007
      - ``MARK_SPACING``
      - RW
-     - [19:0] least spacing of accepted marks in ``clk_core`` cycles. Reset 134,000
+     - [19:0] least spacing of accepted marks in ``clk_core`` cycles, at least 24,500. Closer accepted marks are outside use, because each record (at most 448 cycles, from 24,000 cycles after its mark) must end before the next accepted mark. Reset 134,000
    * - 0x008
      - ``MARK_TIMEOUT``
      - RW
-     - [19:0] watchdog for a missing mark in ``clk_core`` cycles. Reset 136,000
+     - [19:0] watchdog for a missing mark in ``clk_core`` cycles. 0 turns the watchdog off. Reset 136,000
    * - 0x009
      - ``MEM_RDATA``
      - RO
@@ -225,7 +229,7 @@ first accepted mark after a commit.
    * - 0x014
      - ``MONITOR_CLEAR``
      - WO
-     - Write 1 to bit 0 to clear the four monitor registers
+     - Write 1 to bit 0 to clear the four monitor registers. With nothing measured, a least field reads all ones and a most field 0
 
 The reset value of every other read-write field is 0.
 
@@ -367,14 +371,16 @@ Requests that meet
      - The set wins, and the bit stays 1
    * - Two memory requests without a wait between
      - The second is discarded and ``MEM_OVERRUN`` is set
-   * - Reset between an accepted mark and its first record byte
-     - The epoch latency measurement is aborted and not counted, and that record is not sent
+   * - ``rst_n`` or ``CTRL.CORE_RST`` between an accepted mark and its first record byte
+     - That record is not sent
    * - ``rst_n`` during an SPI frame
      - No register or memory changes. The rest of the frame is ignored
    * - ``CTRL.SMP_RST`` between an accepted mark and its first record byte
      - The record is sent. The next record carries the first-epoch flag, and the FIFO underflow flag may be set while the sample domain is held
    * - ``CTRL.CORE_RST`` without a new commit
      - The active settings stay, and the settings epoch field keeps the number they were given before the reset
+   * - Memory request waiting or in progress at ``CTRL.CORE_RST``
+     - Done after the reset
    * - ``CTRL.CORE_RST`` and ``CTRL.SMP_RST`` written together
      - Both domains reset, and each bit clears when its own domain acknowledges
    * - Two crossbar reads of one single-port bank in one cycle

@@ -82,7 +82,8 @@ the magnitude (1 is 3, 0 is 1), so a sample takes the values -3, -1, +1 and +3.
 ``smp_data`` and ``smp_mark`` are registered on the rising edge of ``clk_smp``. The time mark
 is taken on its rising edge: the FIFO word written for a sample carries a mark bit that is 1 when
 ``smp_mark`` was sampled high with that sample and low with the previous one. That sample is the
-marked sample, and it is the first sample of the new epoch.
+marked sample, and it is the first sample of the new epoch. After a reset, a mark is taken only
+after ``smp_mark`` has been sampled low.
 
 The FIFO is written one ``clk_smp`` cycle after the input registers. Its pointers cross in Gray
 code through two-flop synchronizers. The reader pops a word at the first ``clk_core`` edge at
@@ -90,8 +91,10 @@ which the FIFO is not empty and the correlator frame is free. A frame occupies t
 after the pop, and the next pop can come at the edge that ends the frame's last slot. Because
 ``clk_core`` is exactly three times ``clk_smp``, the FIFO normally holds zero to two words. A
 sample that arrives while the FIFO is full is lost and sets the sticky overflow flag. The sticky
-underflow flag is set when the FIFO stays empty for 8 consecutive core cycles after the first pop
-since reset, which means that ``clk_smp`` has stopped or runs slow.
+underflow flag is set when the FIFO stays empty for 8 consecutive core cycles after the first
+word popped since reset, discarded words included, which means that ``clk_smp`` has stopped or
+runs slow. It is set once each time the FIFO runs empty, so a clear while it stays empty is not
+followed by a new set.
 
 In the core domain a marked word is accepted as an epoch boundary when it is the first mark
 after reset, or when at least ``MARK_SPACING`` core cycles have passed since the last accepted
@@ -427,7 +430,7 @@ The corrected code and carrier measurements of band *b* are
 
 - code: ({count - 2, fraction[31:16]} - 1024 s\ :sub:`b` t\ :sub:`b`) modulo 2\ :sup:`32`, in
   1/65536 of the band's chip, where count and fraction are the snapshot's and count - 2 is the
-  prompt chip as a 16-bit value,
+  prompt chip, taken modulo 2\ :sup:`16`, so counts 0 and 1 give 0xFFFE and 0xFFFF,
 - carrier: ({cycles[15:0], phase[31:16]} + the line-of-sight phase, sign-extended) modulo
   2\ :sup:`32`, in 1/65536 of a carrier cycle.
 
@@ -480,8 +483,11 @@ A reset of one domain alone does the following:
 - The core datapath reset leaves the register file, the shadow and pending settings and the
   SPI logic alone. Enabled channels restart at the first accepted mark after the reset. The
   record output registers clear only at a launch-phase edge, so that the record bus still
-  changes only on a falling edge of ``clk_rec``. A latency measurement in progress is aborted.
-- The first record after any reset has its first-epoch flag set.
+  changes only on a falling edge of ``clk_rec``.
+- A monitor measurement in progress while ``CTRL.CORE_RST`` or ``CTRL.SMP_RST`` is set is aborted
+  and not counted, so a record whose mark and first byte have ``CTRL.SMP_RST`` between them is not
+  counted, and a fit running then is not counted in ``FIT_CYCLES``.
+- The record of the first epoch that ends after a reset has its first-epoch flag set.
 - Each reset bit clears only when its domain acknowledges it, so that a bit that reads 1 means
   the reset is still in progress.
 - No port accepts a transfer while the logic behind it is in reset: marked words are discarded
