@@ -106,12 +106,16 @@ module est_update (
   logic [1:0]         power_band;
   logic [33:0]        lane_energy;
   logic [23:0]        energy_divisor [4];
-  logic [25:0]        energy_divisor3 [4];
   logic               energy_ok [4];
+  logic [23:0]        start_divisor;
+  logic [25:0]        start_divisor3;
   logic [2:0]         divider_turn;
   logic [5:0]         divider_done;
   logic [23:0]        divider_score [6];
   logic [3:0]         divider_tag [6];
+  logic               divided;
+  logic [23:0]        divided_score;
+  logic [3:0]         divided_tag;
   logic               quotient_valid;
   logic [23:0]        quotient;
   logic [1:0]         quotient_lane;
@@ -333,22 +337,23 @@ module est_update (
     end
   end
 
-  // Take each lane's energy as its I sum is squared, with d = E / 1024 and 3d for the divider
+  // Take each lane's energy as its I sum is squared, as the divisor d = E / 1024
   assign lane_energy = lane_energies[34 * step[2:1] +: 34];
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         energy_divisor[lane] <= 24'd0;
-        energy_divisor3[lane] <= 26'd0;
         energy_ok[lane] <= 1'b0;
       end
     end else if ((score_start || score_active) && !step[0]) begin
       energy_divisor[step[2:1]] <= lane_energy[33:10];
-      energy_divisor3[step[2:1]] <= {2'd0, lane_energy[33:10]} + {1'b0, lane_energy[33:10], 1'b0};
       energy_ok[step[2:1]] <= lane_energy[33:28] != 6'd0;
     end
   end
+
+  assign start_divisor = energy_divisor[power_lane];
+  assign start_divisor3 = {2'd0, start_divisor} + {1'b0, start_divisor, 1'b0};
 
   // Divide each power by its energy, the six dividers in turn
   always_ff @(posedge update_clk or negedge rst_n) begin
@@ -367,8 +372,8 @@ module est_update (
       .rst_n(rst_n),
       .start(power_valid && divider_turn == 3'(unit)),
       .power(power),
-      .divisor(energy_divisor[power_lane]),
-      .divisor3(energy_divisor3[power_lane]),
+      .divisor(start_divisor),
+      .divisor3(start_divisor3),
       .energy_ok(energy_ok[power_lane]),
       .tag_in({power_band, power_lane}),
       .done(divider_done[unit]),
@@ -377,18 +382,30 @@ module est_update (
     );
   end
 
-  // Only one divider finishes in a cycle
+  // Take the score of the one divider that finishes in a cycle
   always_comb begin
-    quotient_valid = |divider_done;
-    quotient = 24'd0;
-    quotient_lane = 2'd0;
-    quotient_band = 2'd0;
+    divided = |divider_done;
+    divided_score = 24'd0;
+    divided_tag = 4'd0;
     for (int unit = 0; unit < 6; unit++) begin
       if (divider_done[unit]) begin
-        quotient = quotient | divider_score[unit];
-        quotient_lane = quotient_lane | divider_tag[unit][1:0];
-        quotient_band = quotient_band | divider_tag[unit][3:2];
+        divided_score = divided_score | divider_score[unit];
+        divided_tag = divided_tag | divider_tag[unit];
       end
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_valid <= 1'b0;
+      quotient <= 24'd0;
+      quotient_lane <= 2'd0;
+      quotient_band <= 2'd0;
+    end else begin
+      quotient_valid <= divided;
+      quotient <= divided_score;
+      quotient_lane <= divided_tag[1:0];
+      quotient_band <= divided_tag[3:2];
     end
   end
 
