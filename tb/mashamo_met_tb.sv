@@ -2346,6 +2346,14 @@ module mashamo_met_tb;
     logic done;
     int power_up_measured;
     int reset_measured;
+    logic [31:0] fit_before;
+    logic [31:0] slot_words [72];
+    logic [31:0] residual_words [24];
+    int slot_count;
+    int slot_changed;
+    int residual_changed;
+    logic slot_data;
+    logic residual_data;
 
     boot();
     smp_source = 1;
@@ -2525,7 +2533,99 @@ module mashamo_met_tb;
     reg_write(REG_CTRL, CTRL_FIT_EN);
     regular_mark(SHORT_EPOCH);
     check_records();
+
+    // The first mark after a core datapath reset ends no epoch and must start no dump, fit or record.
+    // Slot 7, where a dump of epoch 0xFFFF would go, still holds the shapes of epoch 7 here.
+    note("first mark after a core datapath reset");
+    reg_write(REG_CTRL, CTRL_CORE_RST | ctrl_fit);
+    model_reset_core();
+    wait_ctrl_clear(CTRL_CORE_RST, "core datapath reset before its first mark");
+    reg_read(REG_FIT_CYCLES, fit_before);
+    address = 3 * 256 + 129;
+    mem_read(address, data);
+    slot_count = 24 * num_sat;
+    slot_data = 1'b0;
+    residual_data = 1'b0;
+    for (int word = 0; word < slot_count; word++) begin
+      mem_read(slot_address(word), slot_words[word]);
+      if (slot_words[word] != 32'h0) slot_data = 1'b1;
+    end
+    for (int word = 0; word < 24; word++) begin
+      mem_read(7 * 256 + word, residual_words[word]);
+      if (residual_words[word] != 32'h0) residual_data = 1'b1;
+    end
+    if (!slot_data || !residual_data) begin
+      fail("test sequence: the shape slot or the residual bank holds no data to compare");
+    end
+
+    // Post a read where the dump and fit would start. MEM_RDATA must hold another word, because a late
+    // read returns its previous contents.
+    if (residual_words[23] === data) fail("test sequence: MEM_RDATA already holds the word read at the mark");
+    reg_write(REG_FLAGS, FLAG_MEM_LATE | FLAG_MEM_OVERRUN);
+    mark = mark_soon(400, 4);
+    mem_read_at(address, edge_time(mark) + real'(12 + 3 + 8 * num_sat + 20) * core_period, in_frame);
+    wait_sample(mark + 4);
+    model_mark(mark, 1'b1);
+    reg_read(REG_STATUS, status);
+    if (status & (STATUS_EST_BUSY | STATUS_MEM_BUSY)) begin
+      fail($sformatf("first mark after a core datapath reset: STATUS 0x%02x, expected EST_BUSY and MEM_BUSY low",
+                     status));
+    end
+    if (in_frame !== data) begin
+      fail($sformatf("first mark after a core datapath reset: read posted after the mark returned 0x%08x %s 0x%08x",
+                     in_frame, "in its frame, expected", data));
+    end
+    read_flags(flags);
+    if (flags & FLAG_MEM_LATE) begin
+      fail($sformatf("first mark after a core datapath reset: FLAGS 0x%02x with MEM_LATE", flags));
+    end
+
+    // Compare the banks and FIT_CYCLES once any fit has ended
+    while ((status & (STATUS_EST_BUSY | STATUS_MEM_BUSY))
+           && $realtime < edge_time(mark) + real'(HOST_WAIT_MAX) * core_period) begin
+      reg_read(REG_STATUS, status);
+    end
+    slot_changed = 0;
+    for (int word = 0; word < slot_count; word++) begin
+      mem_read(slot_address(word), value);
+      if (value !== slot_words[word]) begin
+        if (slot_changed < 2) begin
+          fail($sformatf("first mark after a core datapath reset: shape word 0x%03x of slot 7 reads 0x%08x, was 0x%08x",
+                         slot_address(word), value, slot_words[word]));
+        end
+        slot_changed++;
+      end
+    end
+    residual_changed = 0;
+    for (int word = 0; word < 24; word++) begin
+      mem_read(7 * 256 + word, value);
+      if (value !== residual_words[word]) begin
+        if (residual_changed < 2) begin
+          fail($sformatf("first mark after a core datapath reset: residual word %0d reads 0x%08x, was 0x%08x", word,
+                         value, residual_words[word]));
+        end
+        residual_changed++;
+      end
+    end
+    if (slot_changed + residual_changed > 0) begin
+      note($sformatf("%0d of %0d shape words and %0d of 24 residual words changed at the first mark after the reset",
+                     slot_changed, slot_count, residual_changed));
+    end
+    reg_read(REG_FIT_CYCLES, value);
+    if (value !== fit_before) begin
+      fail($sformatf("first mark after a core datapath reset: FIT_CYCLES 0x%08x, was 0x%08x", value, fit_before));
+    end
+    expect_no_record(record_deadline(mark, 8 + 72 * num_sat), "first mark after a core datapath reset");
   endtask
+
+  // Shape word of the epoch 0xFFFF slot: band, then channel, then tap
+  function automatic int slot_address(int word);
+    int band;
+    int channel;
+    band = word / (8 * num_sat);
+    channel = (word / 8) % num_sat;
+    return (4 + band) * 256 + 32 * 7 + 8 * channel + word % 8;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Commit against the mark, shadow writes, record interrupt, aborted latency
@@ -2664,6 +2764,7 @@ module mashamo_met_tb;
     logic [31:0] value;
     logic [31:0] epoch_before;
     int mark;
+    int index;
 
     boot();
     smp_source = 1;
@@ -2707,11 +2808,49 @@ module mashamo_met_tb;
     wait_sample(mark - SHORT_EPOCH - 12000 + 10500);
     reg_expect(REG_FLAGS, FLAG_MARK_MISSING, FLAG_MARK_MISSING | FLAG_MARK_EARLY, "FLAGS after a missing mark");
     model_flags = model_flags | HDR_MISSING;
+    reg_write(REG_MARK_TIMEOUT, 32'd400000);
     wait_sample(mark + 4);
     model_mark(mark, 1'b1);
     clear_flags();
     reg_read(REG_EPOCH, value);
     if (value[15:0] != epoch_before[15:0] + 16'd1) fail("the late mark did not count as one epoch");
+
+    // A limit written below the age already passed flags the epoch at once, and only once
+    note("mark timeout lowered below the mark age");
+    reg_write(REG_IRQ_EN, FLAG_MARK_MISSING);
+    reg_write_at(REG_MARK_TIMEOUT, 32'd5000, edge_time(mark) + 20000.0 * core_period);
+    wait_core(200);
+    read_flags(value);
+    if (!(value & FLAG_MARK_MISSING)) begin
+      fail($sformatf("MARK_TIMEOUT lowered to 5000 at a mark age of 20000 cycles: FLAGS 0x%02x without MARK_MISSING",
+                     value));
+    end
+    if (rec_epoch_irq !== 1'b1) begin
+      fail("MARK_TIMEOUT lowered below the mark age: rec_epoch_irq low with MARK_MISSING enabled");
+    end
+    reg_write(REG_FLAGS, FLAG_MARK_MISSING);
+    wait_core(2000);
+    read_flags(value);
+    if (value & FLAG_MARK_MISSING) fail("MARK_MISSING set again in the epoch after it was cleared");
+    reg_write(REG_IRQ_EN, 32'h0);
+
+    // A zero limit turns the watchdog off. Header bit 2 of the ending epoch is left out of the record
+    // comparison and checked here with its own message.
+    reg_write(REG_MARK_TIMEOUT, 32'h0);
+    reg_write(REG_FLAGS, FLAG_MARK_MISSING);
+    mark = mark_after(15000, 4);
+    wait_sample(mark + 4);
+    model_flags_free = HDR_MISSING;
+    model_mark(mark, 1'b1);
+    check_records();
+    index = rx_taken - 1;
+    if (index >= 0 && {rx_bytes[rx_offset[index] + 3], rx_bytes[rx_offset[index] + 2]} == 16'(model_epoch - 1)
+        && !(rx_bytes[rx_offset[index] + 1] & HDR_MISSING)) begin
+      fail($sformatf("MARK_TIMEOUT lowered below the mark age: record of epoch %0d has header flags 0x%02x %s",
+                     model_epoch - 1, rx_bytes[rx_offset[index] + 1], "without bit 2"));
+    end
+    read_flags(value);
+    if (value & FLAG_MARK_MISSING) fail("MARK_TIMEOUT 0 set MARK_MISSING");
     regular_mark(SHORT_EPOCH);
     check_records();
     reg_expect(REG_FLAGS, FLAG_RECORD_DONE, 32'h0F | FLAG_RECORD_DONE, "FLAGS after the mark cases");
