@@ -41,6 +41,11 @@ proof-bad:
 	sby -f -d $(FORMAL_BUILD)/divider_multicycle_bad formal/divider_multicycle.sby bad
 	grep -q "^FAIL" $(FORMAL_BUILD)/divider_multicycle_bad/status && echo "proof-bad: the proof fails on the bad divider, as it must"
 
+# Sample-domain reset against every clock phase, with the clear path delayed (unit bench, Icarus)
+.PHONY: smp-reset
+smp-reset:
+	python3 scripts/sim_smp_reset.py
+
 # Judge constraints on the placed and stitched database
 early: stitch
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/stitch.odb --out $(BUILD)/signoff/early
@@ -61,6 +66,7 @@ SIGNOFF_ARGS ?=
 signoff: gds handoff check-final
 	@status=0; \
 	$(MAKE) --no-print-directory proof || status=1; \
+	$(MAKE) --no-print-directory smp-reset || status=1; \
 	mkdir -p $(BUILD)/own_checks; \
 	python3 scripts/sim_four_state.py $(FLOW_BUILD)/final.v > $(BUILD)/own_checks/four_state.log 2>&1 & four_state=$$!; \
 	python3 scripts/sim_scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json --out $(BUILD)/scan_shift \
