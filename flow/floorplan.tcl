@@ -53,20 +53,21 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f um for area,
     $cell_area $macro_area $core_for_area $core_for_macros]
 
 # Keep the core of the RTL freeze, 1,775 um, which the die and core goals name
-# The prompt power split after the freeze added 12,000 um2 of cells and moved the computed side by 7.9 um. The
-# outline stays fixed unless a change moves the side by more than four rows, about 1.7% of the core area.
+# The die is frozen with the outline, so later logic raises the fill instead. Stop above 60%, so that a larger
+# change is sized afresh rather than crowding the placement.
 set frozen_core 1775.0
-if {abs($core_side - $frozen_core) > 4 * 3.78} {
-    error [format "floorplan: the core for 53%% utilization is %.1f um, more than four rows from the frozen %.1f um" $core_side $frozen_core]
-}
+set fill_limit 60.0
 set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_core * $frozen_core)}]
 puts [format "floorplan: %.1f%% utilization of cells and SRAMs in the frozen core" $frozen_utilization]
+if {$frozen_utilization > $fill_limit} {
+    error [format "floorplan: cells and SRAMs fill %.1f%% of the frozen %.1f um core, above %.0f%%" $frozen_utilization $frozen_core $fill_limit]
+}
 set core_side $frozen_core
 
 # Record the sizing for the floorplan check
 set sizing [open $build/floorplan_sizing.json w]
-puts $sizing [format {{"cell_area": %.1f, "macro_area": %.1f, "utilization": %s, "west_column": %.3f, "east_column": %.3f, "core_for_macros": %.3f, "frozen_core": %.1f}} \
-    $cell_area $macro_area $utilization $west_column $east_column $core_for_macros $frozen_core]
+puts $sizing [format {{"cell_area": %.1f, "macro_area": %.1f, "utilization": %s, "fill_limit": %.1f, "west_column": %.3f, "east_column": %.3f, "core_for_macros": %.3f, "frozen_core": %.1f}} \
+    $cell_area $macro_area $utilization $fill_limit $west_column $east_column $core_for_macros $frozen_core]
 close $sizing
 
 # Leave 140 um for seal ring and bond pads, 180 um for pad cells and 30 um for the core ring

@@ -196,11 +196,11 @@ check-final-bad: $(FLOW_BUILD)/final.odb
 # Show that the floorplan check fails on a bad report made from the placed one
 check-floorplan-bad: $(FLOW_BUILD)/floorplan_report_stitch.json
 	python3 tests/cases/floorplan_bad/make_bad_report.py $< $(FLOW_BUILD)/floorplan_bad
-	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_bad/floorplan_report.json $(FLOW_DIR); then \
+	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_bad/floorplan_report.json $(FLOW_DIR) > $(FLOW_BUILD)/floorplan_bad/check.log; then \
 	    echo "flow: the floorplan check passed a bad report"; exit 1; \
-	else \
-	    echo "flow: the floorplan check rejected the bad report, as it must"; \
 	fi
+	@grep -q "FAIL.*fill" $(FLOW_BUILD)/floorplan_bad/check.log || { echo "flow: the floorplan check missed the overfilled core"; exit 1; }
+	@echo "flow: the floorplan check rejected the bad report, the overfilled core among its faults, as it must"
 
 # Hand-off views: the sealed, filled GDS, netlist, SDC for each mode, abstract LEF, and SPEF and Liberty for each corner
 # Each corner is written in a session of its own, so that no other corner's delays reach its views.

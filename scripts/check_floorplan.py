@@ -27,6 +27,7 @@ MACROS = {
 }
 
 UTILIZATION = 0.53
+FILL_LIMIT = 0.60
 HALO = 20.0
 CHANNEL = 40.0
 CORRIDOR = 60.0
@@ -69,11 +70,12 @@ def main(report_path, flow_dir):
     check(abs(core_width - core_height) < 2 * ROW_HEIGHT, f"core is square ({core_width:.1f} x {core_height:.1f} um)")
     check(sizing["utilization"] == UTILIZATION, f"flow sizes the core for {sizing['utilization']:.0%} utilization")
     area_side = math.sqrt((sizing["cell_area"] + sizing["macro_area"]) / UTILIZATION)
-    wanted = max(area_side, sizing["core_for_macros"])
     check(abs(core_width - sizing["frozen_core"]) < 1.0, f"core side {core_width:.1f} um is the frozen {sizing['frozen_core']:.1f} um")
-    check(abs(sizing["frozen_core"] - wanted) < 4 * ROW_HEIGHT,
-          f"the frozen core is within four rows of the larger of {area_side:.1f} um for area and {sizing['core_for_macros']:.1f} um for the macro columns")
+    check(sizing["frozen_core"] >= sizing["core_for_macros"],
+          f"the frozen core holds the macro columns ({sizing['core_for_macros']:.1f} um)")
     utilization = (sizing["cell_area"] + sizing["macro_area"]) / (core_width * core_height)
+    check(utilization <= FILL_LIMIT and sizing["fill_limit"] == 100 * FILL_LIMIT,
+          f"cells and SRAMs fill {utilization:.1%} of the frozen core, at most {FILL_LIMIT:.0%}")
     print(f"check_floorplan: starting utilization {utilization:.1%}, placed cell area {report['cell_area']:.0f} um2")
     if area_side < sizing["core_for_macros"]:
         print("check_floorplan: note: the macro columns set the core, so utilization is below the target")

@@ -47,6 +47,8 @@ def main(good_report, out_dir):
     # Claim a frozen core that the placed core does not have
     sizing = json.loads(Path(good_report).with_name("floorplan_sizing.json").read_text())
     sizing["frozen_core"] += 30.0
+    # Fill the core past its limit
+    sizing["cell_area"] += 400000.0
     (out / "floorplan_sizing.json").write_text(json.dumps(sizing))
     print(f"make_bad_report: wrote {out / 'floorplan_report.json'}")
 
