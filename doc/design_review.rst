@@ -181,11 +181,74 @@ carries, and the bench run (``+test=NAME``) or flow run that covers it.
        each gated tree stays beside its macro
      - ``runs/clock_tree.rst``, and sign-off timing of the crossbar hops
 
-Known weakness
---------------
+Least-squares score and later repairs
+-------------------------------------
 
-The search score is the scaled power at each candidate, not divided by the reference energy.
-Where a ray falls between taps, the score favours delays at which a tap sits on the peak, and
-the reference model's workload shows reflection delays a few grid steps from the true ones. The
-specification and the model agree, so the bench does not see it. A normalized score would need
-a division or a cross-multiplication per candidate and is not in this design.
+After release 1.1 the search score changed from the power at each candidate to the power over
+the reference energy there (rows E1 to E4, from a review of that change), and four faults found
+against the requirements were repaired in the same layout (rows 30 to 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 36 26
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - E1
+     - With a window that reaches the table's edge, a candidate with one small tap on the table
+       has a tiny energy, and its noise outscores the true peak once divided by it
+     - S
+     - The sums are shifted toward zero before squaring, and a band whose energy is below 2\ :sup:`28`
+       scores 0
+     - ``workload`` (taps at both table edges, bit for bit against the model). No bench case at a
+       low signal level yet
+   * - E2
+     - A quotient fine enough for weak reflections at one bit a cycle adds about 216 cycles to the
+       largest fit, past 5,500
+     - S
+     - A 24-bit quotient from six radix-4 dividers in turn, 14 cycles a ray step. The normalize
+       pass stays. Largest fit 5,468 cycles
+     - ``fit`` (largest windows, exact length). No model case of neighbouring candidates one
+       quotient step apart yet
+   * - E3
+     - The energy path loads the lane registers whose fanout held release 1.1's worst setup path
+     - M
+     - Each lane takes its own copy of the reference operand and of the sum control for the energy
+     - Sign-off timing of the new layout
+   * - E4
+     - New dividers under the synthesis script's fixed count of the amplitude divider's halves, or
+       mapped as one long ripple with no exception
+     - M
+     - The score dividers step once a cycle and need no exception. They are laid out by a new run
+       of the flow rather than as an ECO on release 1.1's database
+     - Synthesis log and the sign-off ``exceptions`` check of the new layout
+   * - 30
+     - The search score pulled the line of sight onto tap positions: a clean L1 signal at -1.0
+       grid step came out at +8, and the corrected code 0.14 chip off
+     - S
+     - Least-squares score (rows E1 to E4)
+     - ``los`` (clean signal between taps, delays within 1 step of the truth)
+   * - 31
+     - The first accepted mark after ``CTRL.CORE_RST`` dumped cleared holding registers into the
+       shape banks and fitted every enabled channel, delaying host memory requests
+     - S
+     - That mark starts an epoch but ends none, so the channel enables handed to the dump and the
+       fits are 0
+     - ``resets`` (no dump, no fit, ``EST_BUSY`` low, host request done at once)
+   * - 32
+     - ``MARK_TIMEOUT`` written below the time already passed never set ``MARK_MISSING``
+     - 
+     - The watchdog fires once per epoch when the age reaches or passes the limit
+     - ``marks`` (timeout lowered mid-epoch, flag and header bit 2)
+   * - 33
+     - ``CTRL.SMP_RST`` cleared the FIFO reader's flops at a ``clk_smp`` edge, at any point of the
+       ``clk_core`` cycle, so on some clock phases a mark was taken by the epoch counter and the
+       fits but its record was never sent
+     - S
+     - The sample-domain reset is taken from its ``clk_core`` synchronizer, so the reader's reset
+       asserts at a ``clk_core`` edge
+     - ``scripts/sim_smp_reset.py`` (unit bench with a delayed clear path, swept over the clock
+       phase)

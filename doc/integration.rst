@@ -275,11 +275,12 @@ Nothing has been measured on silicon.
 Known weaknesses
 ----------------
 
-The search score is the scaled power at each candidate and is not normalized by the reference
-energy. Where a ray falls between taps, the score favours delays at which a tap sits on the
-correlation peak, and in the reference model's workload the reflection delays come out a few grid
-steps from the true ones. The specification and the reference model agree on this, so the bench does
-not flag it. Allow for it when you use the reflection delays.
+The search scores each candidate by its power over the reference energy, the least-squares
+choice for a single ray, so on a clean signal the line of sight comes out within a grid step or
+two of the truth. Where two reflections lie within a chip of the line of sight and the taps are
+far apart, the rays are not separable by that score alone: in the reference model's workload
+(taps 18 grid steps apart) the reflections come out up to 22 steps from their true excess delays.
+Allow for it when you use the reflection delays.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
 its planned size (68,949 cells after synthesis in clean run 14, against a plan of 31,000).

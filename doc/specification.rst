@@ -100,7 +100,9 @@ In the core domain a marked word is accepted as an epoch boundary when it is the
 after reset, or when at least ``MARK_SPACING`` core cycles have passed since the last accepted
 mark. A mark that comes earlier is ignored (the sample is processed as an ordinary sample) and
 sets the ``MARK_EARLY`` flag. When ``MARK_TIMEOUT`` core cycles pass after an accepted mark
-without another, the ``MARK_MISSING`` flag is set. Both limits are registers.
+without another, the ``MARK_MISSING`` flag is set, once per epoch. The watchdog compares the time
+since the mark with the register as it stands, so a timeout written below the time already passed
+sets the flag as soon as the write takes effect. Both limits are registers.
 
 The epoch counter (16 bits) counts accepted marks from zero after reset. Epoch *e* runs from
 accepted mark *e* to accepted mark *e* + 1, and its record is sent after mark *e* + 1.
@@ -294,12 +296,22 @@ Ray step for ray *r*
    2. Search the window for the ray (below). For a candidate, band *b*'s delay is the candidate
       itself for ray 0, and t\ :sub:`b` + candidate for a reflection. Each band gives
       c\ :sub:`b` = sum over *k* of U\ :sub:`b,k` R\ :sub:`b`\ (*n*\ :sub:`b,k`), complex, exact,
+      the reference energy E\ :sub:`b` = sum over *k* of R\ :sub:`b`\ (*n*\ :sub:`b,k`)\ :sup:`2`,
       and the scaled power p\ :sub:`b` = ci\ :sup:`2` + cq\ :sup:`2`, where ci and cq are
-      sat16(c >> 16) with an arithmetic shift. For ray 0 each band keeps its own best delay by
-      p\ :sub:`b`. For a reflection the score is p\ :sub:`0` + p\ :sub:`1` + p\ :sub:`2`, and the
-      best excess delay is shared. Candidates are scored from the lowest delay up, and a
-      candidate replaces the best only with a strictly greater score, so the lowest delay wins a
-      tie.
+      sat16(c / 2\ :sup:`16`) with the quotient truncated toward zero. The band's score is the
+      least-squares measure p\ :sub:`b` / E\ :sub:`b` in fixed point,
+
+         q\ :sub:`b` = min(floor(p\ :sub:`b` x 2\ :sup:`11` / floor(E\ :sub:`b` / 2\ :sup:`10`)), 2\ :sup:`24` - 1),
+
+      and q\ :sub:`b` = 0 when E\ :sub:`b` is below 2\ :sup:`28`. For ray 0 each band keeps its
+      own best delay by q\ :sub:`b`. For a reflection the score is q\ :sub:`0` + q\ :sub:`1` +
+      q\ :sub:`2`, and the best excess delay is shared. Candidates are scored from the lowest
+      delay up, and a candidate replaces the best only with a strictly greater score, so the
+      lowest delay wins a tie.
+
+      The floor is the energy of one tap at the peak of a reference table scaled to 16384. A
+      candidate whose taps reach only the table's tails has little energy, and its noise would
+      outscore the true peak once divided by that energy, so such a band adds nothing.
    3. Normalize at the best delay: E\ :sub:`b` = sum over *k* of R\ :sub:`b`\ (*n*)\ :sup:`2`,
       and a\ :sub:`b` = c\ :sub:`b` x 16384 / E\ :sub:`b`, I and Q apart, truncated toward zero
       and saturated to 16 bits. A zero E\ :sub:`b` gives a zero amplitude.
@@ -337,7 +349,7 @@ rounding and clamping and on R, the number of reflections searched (``REFL_COUNT
 not change it. A reflection beyond ``REFL_COUNT`` is skipped without taking any cycles, so a fit
 has 4 (1 + R) ray steps. ``FIT_CYCLES`` counts
 
-   152 + 181 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
+   152 + 195 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
 
 cycles for every fit.
 
@@ -349,14 +361,15 @@ cycles for every fit.
    * - Each fit, besides its ray steps
      - 152
    * - Each ray step, besides its candidates
-     - 181
+     - 195
    * - Each candidate searched
      - 6
 
-With the planned windows (64, 96 and 16, R = 2) a fit takes 4,724 cycles, and with the largest
-(128, 112 and 16, R = 2) it takes 5,300, inside the limit of 5,500. With the planned windows and
-one reflection it takes 3,136 cycles, and with none 1,548. Three channels take at most 15,900
-cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
+With the planned windows (64, 96 and 16, R = 2) a fit takes 4,892 cycles, and with the largest
+(128, 112 and 16, R = 2) it takes 5,468, inside the limit of 5,500. With the planned windows and
+one reflection it takes 3,248 cycles, and with none 1,604. A ray step's fixed part includes the
+14 cycles in which the last candidates' scores pass the score dividers. Three channels take at
+most 16,404 cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
 24,000-cycle deadline. The CORDIC converts one channel's nine amplitudes while the next channel
 is fitted.
 
@@ -479,9 +492,12 @@ A reset of one domain alone does the following:
 
 - Either domain's reset clears both FIFO pointers and both pointer synchronizers. The writer is
   held until the reader is out of reset, and the reader then discards words until the next
-  marked word, so that no old sample or mark is replayed.
+  marked word, so that no old sample or mark is replayed. The reader's reset asserts and
+  releases at ``clk_core`` edges, the sample-domain request taking effect through its
+  synchronizer, so that every ``clk_core`` unit takes an accepted mark, or misses it, together.
 - The core datapath reset leaves the register file, the shadow and pending settings and the
-  SPI logic alone. Enabled channels restart at the first accepted mark after the reset. The
+  SPI logic alone. Enabled channels restart at the first accepted mark after the reset. That
+  mark starts an epoch but ends none, so it writes no shapes and starts no fit. The
   record output registers clear only at a launch-phase edge, so that the record bus still
   changes only on a falling edge of ``clk_rec``.
 - A monitor measurement in progress while ``CTRL.CORE_RST`` or ``CTRL.SMP_RST`` is set is aborted
