@@ -12,6 +12,7 @@ all: signoff
 # Regenerate the bench's case files from the reference model
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_los_case.py
 
 # Lint the RTL
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

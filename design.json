@@ -68,7 +68,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload"
+      "tests/cases/workload",
+      "tests/cases/los_between_taps"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -83,7 +84,8 @@
       "+test=settings +seed=8",
       "+test=marks +seed=9",
       "+test=fit +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=los +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -233,9 +233,9 @@ class Chip:
     def run(self, samples, marked, writes, log=None):
         """Process the stream. writes[e] is written during epoch e, writes[-1] before the first mark."""
         samples = np.asarray(samples, dtype=np.int64)
-        accepted, early = self.accepted_marks(marked)
         for address, data in writes.get(-1, []):
             self.write_register(address, data)
+        accepted, early = self.accepted_marks(marked)
 
         records = []
         active = None

@@ -84,6 +84,7 @@ class Satellite:
     offsets: tuple
     refl_count: int
     win_track_wn: int = 16
+    l1_rate_error: float = 0.0
 
 
 SATELLITES = [
@@ -93,7 +94,7 @@ SATELLITES = [
         reflections=[Reflection(0.3, 0.5, math.radians(40)), Reflection(0.8, 0.4, math.radians(200))],
         neuman_hofman_start=0, sign_modes=(0, 0, 2),
         offsets=(DEFAULT_OFFSETS, DEFAULT_OFFSETS, [-128] + DEFAULT_OFFSETS[1:]),
-        refl_count=2,
+        refl_count=2, l1_rate_error=25.0,
     ),
     Satellite(
         prn=2, doppler=-1320.0, cn0=47.0,
@@ -113,8 +114,6 @@ SATELLITES = [
     ),
 ]
 
-# Carrier loop error of channel 0 on L1, corrected by the update
-L1_RATE_ERROR = 25.0
 UPDATE_OFFSETS = {(0, 0): [-48, -32, -16, 0, 16, 32, 48, 64], (2, 1): DEFAULT_OFFSETS[:4] + [12, 30, 48, 127]}
 
 LOS_START = -32
@@ -213,10 +212,10 @@ def offset_words(offsets):
     return [sum((offsets[4 * half + tap] & 0xFF) << (8 * tap) for tap in range(4)) for half in range(2)]
 
 
-def build_channels(rng):
+def build_channels(satellites, rng):
     """Register settings and truth for every satellite and band."""
     channels = []
-    for channel, satellite in enumerate(SATELLITES):
+    for satellite in satellites:
         l2_init = int(rng.integers(1, 1 << 27))
         bands = []
         for band in range(3):
@@ -233,7 +232,7 @@ def build_channels(rng):
             a_start, b_start, _, count_a_start = start_state(band, settings, count_start)
 
             doppler = satellite.doppler * CARRIER[band] / CARRIER[0]
-            car_rate = rate_word(doppler - (L1_RATE_ERROR if (band, channel) == (0, 0) else 0.0))
+            car_rate = rate_word(doppler - (satellite.l1_rate_error if band == 0 else 0.0))
             offsets = satellite.offsets[band]
             registers = {
                 CH_CTRL: satellite.sign_modes[band] | (PROMPT_TAP << 4),
@@ -264,17 +263,17 @@ def build_channels(rng):
     return channels
 
 
-def make_samples(channels, noise_rng):
-    """2-bit I and Q words of all three bands."""
-    first = -((FILTER_LENGTH - SAMPLES) // 2)
-    index = np.arange(first, first + FILTER_LENGTH, dtype=np.float64)
-    frequency = np.fft.fftfreq(FILTER_LENGTH, 1 / SAMPLE_RATE)
-    words = np.zeros(SAMPLES, dtype=np.int64)
+def make_samples(satellites, channels, noise_rng, samples, filter_length, bandwidth):
+    """2-bit I and Q words of all three bands, unfiltered where bandwidth is None."""
+    first = -((filter_length - samples) // 2)
+    index = np.arange(first, first + filter_length, dtype=np.float64)
+    frequency = np.fft.fftfreq(filter_length, 1 / SAMPLE_RATE)
+    words = np.zeros(samples, dtype=np.int64)
 
     for band in range(3):
         log(f"samples: {BANDS[band]}")
-        signal = np.zeros(FILTER_LENGTH, dtype=np.complex128)
-        for satellite, bands in zip(SATELLITES, channels):
+        signal = np.zeros(filter_length, dtype=np.complex128)
+        for satellite, bands in zip(satellites, channels):
             truth = bands[band]
             amplitude = math.sqrt(10 ** (satellite.cn0 / 10) * 2 / SAMPLE_RATE)
             code_phase = truth["code_start"] + index * (truth["code_rate"] / 2 ** 32) - satellite.lead[band]
@@ -294,10 +293,11 @@ def make_samples(channels, noise_rng):
                 signal += amplitude * ray.amplitude * value * np.exp(1j * (carrier + extra))
 
         # Add noise, band-limit and quantize
-        noise = noise_rng.standard_normal((2, FILTER_LENGTH))
+        noise = noise_rng.standard_normal((2, filter_length))
         spectrum = np.fft.fft(signal + noise[0] + 1j * noise[1])
-        spectrum[np.abs(frequency) > BANDWIDTH[band]] = 0
-        filtered = np.fft.ifft(spectrum)[-first:-first + SAMPLES]
+        if bandwidth is not None:
+            spectrum[np.abs(frequency) > bandwidth[band]] = 0
+        filtered = np.fft.ifft(spectrum)[-first:-first + samples]
         threshold = np.sqrt(np.mean(filtered.real ** 2 + filtered.imag ** 2) / 2)
         for part, values in enumerate((filtered.real, filtered.imag)):
             code = (values < 0).astype(np.int64) * 2 + (np.abs(values) >= threshold).astype(np.int64)
@@ -305,12 +305,17 @@ def make_samples(channels, noise_rng):
     return words
 
 
-def setup_writes(channels):
-    writes = [(CH_ENABLE, 0x7)]
+def band_writes(channels):
+    writes = []
     for band in range(3):
         for channel, bands in enumerate(channels):
             for offset, value in sorted(bands[band]["registers"].items()):
                 writes.append((band_register(band, channel, offset), value))
+    return writes
+
+
+def setup_writes(channels):
+    writes = [(CH_ENABLE, 0x7)] + band_writes(channels)
     for channel, satellite in enumerate(SATELLITES):
         writes.append((estimator_register(channel, WIN_LOS), (LOS_START & 0xFF) | (W1_LOS << 16)))
         writes.append((estimator_register(channel, WIN_REFL), REFL_START | (W1_REFL << 16)))
@@ -330,10 +335,23 @@ def update_writes(channels):
     return writes
 
 
-def write_mem(name, values, digits):
-    with open(os.path.join(OUTPUT, name), "w") as handle:
+def write_mem(folder, name, values, digits):
+    with open(os.path.join(folder, name), "w") as handle:
         handle.write("".join(f"{value:0{digits}x}\n" for value in values))
     log(f"wrote {name}: {len(values)} lines")
+
+
+def expected_records(memory, samples, marked, writes):
+    """Record bytes for NUM_SAT 1, 2 and 3, and the records of the last run."""
+    expected = []
+    for num_sat in (1, 2, 3):
+        log(f"model: NUM_SAT {num_sat}")
+        chip = Chip(num_sat)
+        for address, data in memory:
+            chip.write_memory(address, data)
+        records = chip.run(samples, marked, writes, log=log)
+        expected.append(b"".join(entry.data for entry in records))
+    return expected, records
 
 
 def secondary_chip(satellite, truth, band, sample):
@@ -389,34 +407,27 @@ def main():
     noise_rng = np.random.default_rng(NOISE_SEED)
 
     log("settings: codes, start states and rates")
-    channels = build_channels(rng)
+    channels = build_channels(SATELLITES, rng)
     log("reference tables")
     tables = [reference_table(band) for band in range(3)]
     memory = reference_writes(tables)
-    samples = make_samples(channels, noise_rng)
+    samples = make_samples(SATELLITES, channels, noise_rng, SAMPLES, FILTER_LENGTH, BANDWIDTH)
     marked = np.zeros(SAMPLES, dtype=bool)
     marked[::MARK_PERIOD] = True
 
     setup = setup_writes(channels)
     update = update_writes(channels)
-    expected = []
-    for num_sat in (1, 2, 3):
-        log(f"model: NUM_SAT {num_sat}")
-        chip = Chip(num_sat)
-        for address, data in memory:
-            chip.write_memory(address, data)
-        records = chip.run(samples, marked, {-1: setup, UPDATE_EPOCH: update}, log=log)
-        expected.append(b"".join(entry.data for entry in records))
+    expected, records = expected_records(memory, samples, marked, {-1: setup, UPDATE_EPOCH: update})
 
     counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), len(update)]
     counts += [len(data) for data in expected] + [UPDATE_EPOCH]
-    write_mem("counts.mem", counts, 8)
-    write_mem("setup.mem", [(address << 32) | data for address, data in setup], 12)
-    write_mem("ref.mem", [(address << 32) | data for address, data in memory], 12)
-    write_mem("update.mem", [(address << 32) | data for address, data in update], 12)
-    write_mem("samples.mem", samples.tolist(), 3)
+    write_mem(OUTPUT, "counts.mem", counts, 8)
+    write_mem(OUTPUT, "setup.mem", [(address << 32) | data for address, data in setup], 12)
+    write_mem(OUTPUT, "ref.mem", [(address << 32) | data for address, data in memory], 12)
+    write_mem(OUTPUT, "update.mem", [(address << 32) | data for address, data in update], 12)
+    write_mem(OUTPUT, "samples.mem", samples.tolist(), 3)
     for num_sat, data in enumerate(expected, start=1):
-        write_mem(f"expected_{num_sat}.mem", list(data), 2)
+        write_mem(OUTPUT, f"expected_{num_sat}.mem", list(data), 2)
 
     print_summary(records, channels)
     log(f"done in {time.time() - started:.1f} s")

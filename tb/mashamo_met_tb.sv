@@ -69,8 +69,6 @@ module mashamo_met_tb;
   localparam int SHORT_SPACING = 20000;
   localparam int LONG_TIMEOUT = 1048575;
 
-  localparam string CASE_DIR = "tests/cases/workload/";
-
   // Pins
   logic [11:0] smp_data = 12'h000;
   logic        clk_smp = 1'b0;
@@ -1484,21 +1482,30 @@ module mashamo_met_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Sustained workload from the case files
+  // Case replay: set-up, reference load, samples and the model's record bytes
   // ---------------------------------------------------------------------------
 
+  string case_dir = "tests/cases/workload/";
   logic [31:0] counts [0:15];
   logic [47:0] case_lines [0:4095];
   logic [47:0] setup_lines [0:4095];
   logic [47:0] ref_lines [0:4095];
   logic [47:0] update_lines [0:4095];
   logic [7:0] expected_bytes [0:4095];
+  logic [31:0] case_written [int];
+  logic [31:0] case_updated [int];
+  logic [31:0] case_ctrl = 32'h0;
+  int case_epochs = 0;
+  int case_update_epoch = 0;
+  int case_expected_total = 0;
+  int case_marks [0:8];
+  int case_record [0:7];
 
   function automatic logic case_file(string name);
     int fd;
-    fd = $fopen({CASE_DIR, name}, "r");
+    fd = $fopen({case_dir, name}, "r");
     if (fd == 0) begin
-      fail($sformatf("case file %s%s cannot be read", CASE_DIR, name));
+      fail($sformatf("case file %s%s cannot be read", case_dir, name));
       return 1'b0;
     end
     $fclose(fd);
@@ -1564,73 +1571,59 @@ module mashamo_met_tb;
     return 32'h0;
   endfunction
 
-  task automatic test_workload();
+  // Play a case of the given length and collect its records in case_record
+  task automatic replay_case(string folder, int epochs, int period);
     int samples_total;
-    int period;
-    int update_epoch;
-    int expected_total;
     int setup_count;
     int ref_count;
     int update_count;
-    int marks [0:3];
     int position;
     int length;
     int index;
-    int matched;
-    int fits;
-    int longest;
-    int base;
-    logic [31:0] value;
-    logic [31:0] ctrl_written;
-    logic [31:0] written [int];
-    logic [31:0] updated [int];
-    logic [31:0] windows [0:2];
-    logic [31:0] fit_cycles;
-    logic [31:0] latency_min;
-    logic [31:0] latency_max;
-    logic [31:0] xbar;
-    logic [2:0] channels;
     logic duplicate;
     logic [47:0] ordered [$];
 
-    boot();
-
     // Load the case files
-    if (!case_file("counts.mem") || !case_file("setup.mem") || !case_file("ref.mem") || !case_file("update.mem")
-        || !case_file("samples.mem") || !case_file($sformatf("expected_%0d.mem", num_sat))) begin
+    case_dir = folder;
+    if (!case_file("counts.mem") || !case_file("setup.mem") || !case_file("ref.mem") || !case_file("samples.mem")
+        || !case_file($sformatf("expected_%0d.mem", num_sat))) begin
       finish_run();
     end
     for (int i = 0; i < 16; i++) counts[i] = 32'hFFFFFFFF;
-    $readmemh({CASE_DIR, "counts.mem"}, counts);
+    $readmemh({case_dir, "counts.mem"}, counts);
     samples_total = int'(counts[0]);
-    period = int'(counts[1]);
     setup_count = int'(counts[3]);
     ref_count = int'(counts[4]);
     update_count = int'(counts[5]);
-    expected_total = int'(counts[5 + num_sat]);
-    update_epoch = int'(counts[9]);
-    if (period != 45012 || counts[2] != 32'd3 || samples_total != 3 * period + 1 || setup_count < 1
-        || setup_count > 4096 || ref_count > 4096 || update_count > 4096 || expected_total > 4096
-        || update_epoch < 0 || update_epoch > 2) begin
-      fail("counts.mem does not describe a three-epoch workload");
+    case_epochs = epochs;
+    case_expected_total = int'(counts[5 + num_sat]);
+    case_update_epoch = int'(counts[9]);
+    if (counts[1] != 32'(period) || counts[2] != 32'(epochs) || samples_total != epochs * period + 1
+        || setup_count < 1 || setup_count > 4096 || ref_count > 4096 || update_count > 4096
+        || case_expected_total > 4096 || case_update_epoch < 0 || case_update_epoch >= epochs) begin
+      fail($sformatf("counts.mem does not describe %0d epochs of %0d samples", epochs, period));
       finish_run();
     end
-    $readmemh({CASE_DIR, "setup.mem"}, setup_lines);
-    $readmemh({CASE_DIR, "ref.mem"}, ref_lines);
-    $readmemh({CASE_DIR, "update.mem"}, update_lines);
-    $readmemh({CASE_DIR, "samples.mem"}, samples_mem);
-    $readmemh({CASE_DIR, $sformatf("expected_%0d.mem", num_sat)}, expected_bytes);
+    $readmemh({case_dir, "setup.mem"}, setup_lines);
+    $readmemh({case_dir, "ref.mem"}, ref_lines);
+    if (update_count > 0) begin
+      if (!case_file("update.mem")) finish_run();
+      $readmemh({case_dir, "update.mem"}, update_lines);
+    end
+    $readmemh({case_dir, "samples.mem"}, samples_mem);
+    $readmemh({case_dir, $sformatf("expected_%0d.mem", num_sat)}, expected_bytes);
     file_count = samples_total;
-    note($sformatf("workload: %0d samples, %0d set-up writes, %0d reference words, %0d update writes in epoch %0d",
-                   samples_total, setup_count, ref_count, update_count, update_epoch));
+    note($sformatf("case %s: %0d samples, %0d set-up writes, %0d reference words, %0d update writes in epoch %0d",
+                   case_dir, samples_total, setup_count, ref_count, update_count, case_update_epoch));
 
     // Set up and load the reference banks. Shadow registers and memory words are
     // written in address order, so that bursts cut the SPI time; the global
     // registers keep their order and come last
     duplicate = 1'b0;
+    case_written.delete();
     for (int i = 0; i < setup_count; i++) begin
-      if (written.exists(int'(setup_lines[i][47:32]))) duplicate = 1'b1;
-      written[int'(setup_lines[i][47:32])] = setup_lines[i][31:0];
+      if (case_written.exists(int'(setup_lines[i][47:32]))) duplicate = 1'b1;
+      case_written[int'(setup_lines[i][47:32])] = setup_lines[i][31:0];
     end
     ordered.delete();
     for (int i = 0; i < setup_count; i++) begin
@@ -1646,7 +1639,7 @@ module mashamo_met_tb;
     end
     for (int i = 0; i < setup_count; i++) case_lines[i] = ordered[i];
     write_lines(setup_count, 8'h02);
-    updated = written;
+    case_updated = case_written;
     note("set-up written");
     ordered.delete();
     for (int i = 0; i < ref_count; i++) ordered.push_back(ref_lines[i]);
@@ -1658,14 +1651,14 @@ module mashamo_met_tb;
     // Read back the set-up and part of the reference banks
     // Read back one shadow register in eight and every global one, to save SPI time
     position = 0;
-    foreach (written[address]) begin
-      if (readback_mask(address, written[address]) != 0 && (address < 'h100 || position % 8 == 0)) begin
-        reg_expect(address, written[address], readback_mask(address, written[address]), "set-up read-back");
+    foreach (case_written[address]) begin
+      if (readback_mask(address, case_written[address]) != 0 && (address < 'h100 || position % 8 == 0)) begin
+        reg_expect(address, case_written[address], readback_mask(address, case_written[address]), "set-up read-back");
       end
       position++;
     end
-    ctrl_written = written.exists(REG_CTRL) ? written[REG_CTRL] : 32'h0;
-    reg_expect(REG_CTRL, CTRL_COMMIT | (ctrl_written & CTRL_FIT_EN), 32'hF, "CTRL after the set-up commit");
+    case_ctrl = case_written.exists(REG_CTRL) ? case_written[REG_CTRL] : 32'h0;
+    reg_expect(REG_CTRL, CTRL_COMMIT | (case_ctrl & CTRL_FIT_EN), 32'hF, "CTRL after the set-up commit");
     for (int i = 0; i < ref_count; i = i + 64) begin
       mem_expect(int'(ref_lines[i][47:32]), ref_word(ref_lines[i][15:0]), "reference read-back");
     end
@@ -1674,47 +1667,72 @@ module mashamo_met_tb;
     end
     reg_expect(REG_FLAGS, 32'h0, 32'h7F, "FLAGS before the first mark");
     reg_write(REG_MONITOR_CLEAR, 32'h1);
-    channels = written.exists(REG_CH_ENABLE) ? written[REG_CH_ENABLE][2:0] & sat_mask() : 3'b000;
 
     // Play the samples with a mark every period
     file_base = smp_sampled + 40;
     smp_source = 2;
-    for (int k = 0; k < 4; k++) begin
-      marks[k] = file_base + k * period;
-      schedule_mark(marks[k], 4);
+    for (int k = 0; k <= epochs; k++) begin
+      case_marks[k] = file_base + k * period;
+      schedule_mark(case_marks[k], 4);
     end
-    for (int k = 0; k < 4; k++) begin
-      wait_sample(marks[k]);
+    for (int k = 0; k <= epochs; k++) begin
+      wait_sample(case_marks[k]);
       note($sformatf("mark %0d", k));
-      if (k == update_epoch && update_count > 0) begin
-        wait_sample(marks[k] + 1000);
+      if (k == case_update_epoch && update_count > 0) begin
+        wait_sample(case_marks[k] + 1000);
         for (int i = 0; i < update_count; i++) case_lines[i] = update_lines[i];
         write_lines(update_count, 8'h02);
         for (int i = 0; i < update_count; i++) begin
-          if (int'(update_lines[i][47:32]) == REG_CTRL) ctrl_written = update_lines[i][31:0];
-          updated[int'(update_lines[i][47:32])] = update_lines[i][31:0];
+          if (int'(update_lines[i][47:32]) == REG_CTRL) case_ctrl = update_lines[i][31:0];
+          case_updated[int'(update_lines[i][47:32])] = update_lines[i][31:0];
         end
         reg_expect(REG_CTRL, CTRL_COMMIT, CTRL_COMMIT, "CTRL after the update commit");
-        if (smp_sampled > marks[k + 1] - 1000) fail("test sequence: the update was not written well inside its epoch");
+        if (smp_sampled > case_marks[k + 1] - 1000) begin
+          fail("test sequence: the update was not written well inside its epoch");
+        end
         note("update written");
       end
     end
 
-    // Compare the three records byte for byte
+    // Take each record at its pin latency
     position = 0;
-    matched = 0;
-    for (int r = 0; r < 3; r++) begin
-      if (position + 8 > expected_total) begin
-        fail("expected record file is shorter than three records");
+    for (int r = 0; r < epochs; r++) begin
+      real delta;
+      case_record[r] = -1;
+      if (position + 8 > case_expected_total) begin
+        fail($sformatf("expected record file is shorter than %0d records", epochs));
         break;
       end
       length = 8 + 72 * $countones(expected_bytes[position + 6]);
-      wait_record(record_deadline(marks[r + 1], length), index);
+      wait_record(record_deadline(case_marks[r + 1], length), index);
       if (index < 0) begin
         fail($sformatf("no record for epoch %0d", r));
       end else begin
-        int bad;
-        real delta;
+        case_record[r] = index;
+        delta = (rx_time[index] - mark_time_of[case_marks[r + 1]]) / core_period;
+        if (delta < LATENCY_PIN_MIN - 0.001 || delta > LATENCY_PIN_MAX + 0.001) begin
+          fail($sformatf("record of epoch %0d starts %0.2f core periods after its mark", r, delta));
+        end
+        note($sformatf("record of epoch %0d: %0d bytes, first byte %0.2f core periods after the mark", r,
+                       rx_length[index], delta));
+      end
+      position = position + length;
+    end
+  endtask
+
+  // Compare the case's records byte for byte; returns the number that match
+  function automatic int compare_case_records();
+    int position;
+    int length;
+    int index;
+    int matched;
+    int bad;
+    position = 0;
+    matched = 0;
+    for (int r = 0; r < case_epochs && position + 8 <= case_expected_total; r++) begin
+      length = 8 + 72 * $countones(expected_bytes[position + 6]);
+      index = case_record[r];
+      if (index >= 0) begin
         bad = 0;
         if (rx_length[index] != length) begin
           fail($sformatf("record of epoch %0d has %0d bytes, expected %0d", r, rx_length[index], length));
@@ -1728,18 +1746,36 @@ module mashamo_met_tb;
             bad++;
           end
         end
-        delta = (rx_time[index] - mark_time_of[marks[r + 1]]) / core_period;
-        if (delta < LATENCY_PIN_MIN - 0.001 || delta > LATENCY_PIN_MAX + 0.001) begin
-          fail($sformatf("record of epoch %0d starts %0.2f core periods after its mark", r, delta));
-        end
         if (bad == 0 && rx_length[index] == length) matched++;
-        note($sformatf("record of epoch %0d: %0d bytes, %0d differ, first byte %0.2f core periods after the mark",
-                       r, length, bad, delta));
+        note($sformatf("record of epoch %0d: %0d bytes, %0d differ from the model", r, length, bad));
       end
       position = position + length;
     end
-    if (position != expected_total) fail($sformatf("expected records hold %0d bytes, counts.mem says %0d", position,
-                                                   expected_total));
+    if (position != case_expected_total) begin
+      fail($sformatf("expected records hold %0d bytes, counts.mem says %0d", position, case_expected_total));
+    end
+    return matched;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload from the case files
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int matched;
+    int fits;
+    int longest;
+    int base;
+    int position;
+    logic [31:0] windows [0:2];
+    logic [31:0] fit_cycles;
+    logic [31:0] latency_min;
+    logic [31:0] latency_max;
+    logic [31:0] xbar;
+
+    boot();
+    replay_case("tests/cases/workload/", 3, 45012);
+    matched = compare_case_records();
 
     // Read the monitors and report the figures
     reg_read(REG_FIT_CYCLES, fit_cycles);
@@ -1765,14 +1801,14 @@ module mashamo_met_tb;
     fits = 0;
     longest = 0;
     position = 0;
-    for (int r = 0; r < 3 && position + 8 <= expected_total; r++) begin
+    for (int r = 0; r < 3 && position + 8 <= case_expected_total; r++) begin
       fits = fits + $countones(expected_bytes[position + 6]);
       for (int channel = 0; channel < 3; channel++) begin
         if (expected_bytes[position + 6][channel]) begin
           base = 'h400 + 'h10 * channel;
           for (int i = 0; i < 3; i++) begin
-            if (r > update_epoch) windows[i] = updated.exists(base + i) ? updated[base + i] : 32'h0;
-            else windows[i] = written.exists(base + i) ? written[base + i] : 32'h0;
+            if (r > case_update_epoch) windows[i] = case_updated.exists(base + i) ? case_updated[base + i] : 32'h0;
+            else windows[i] = case_written.exists(base + i) ? case_written[base + i] : 32'h0;
           end
           if (fit_cycles_of(windows[0], windows[1], windows[2]) > longest) begin
             longest = fit_cycles_of(windows[0], windows[1], windows[2]);
@@ -1781,7 +1817,7 @@ module mashamo_met_tb;
       end
       position = position + 8 + 72 * $countones(expected_bytes[position + 6]);
     end
-    if ((ctrl_written & CTRL_FIT_EN) == 0) fits = 0;
+    if ((case_ctrl & CTRL_FIT_EN) == 0) fits = 0;
     if (int'(fit_cycles[31:16]) != fits) fail($sformatf("%0d fits measured, expected %0d", fit_cycles[31:16], fits));
     if (fits > 0 && (fit_cycles[15:0] == 16'd0 || fit_cycles[15:0] > 16'(FIT_BUDGET_LARGEST))) begin
       fail($sformatf("longest fit %0d cycles, beyond the budget of %0d", fit_cycles[15:0], FIT_BUDGET_LARGEST));
@@ -1791,10 +1827,68 @@ module mashamo_met_tb;
     end
     reg_expect(REG_FLAGS, FLAG_RECORD_DONE, 32'h6F, "FLAGS after the workload");
     reg_expect(REG_STATUS, 32'h0, STATUS_MEM_BUSY | STATUS_EST_BUSY, "STATUS after the workload");
-    if (update_count > 0) begin
-      reg_expect(REG_EPOCH, 32'(update_epoch + 1) << 16, 32'hFFFF0000, "settings epoch after the update");
+    if (counts[5] > 0) begin
+      reg_expect(REG_EPOCH, 32'(case_update_epoch + 1) << 16, 32'hFFFF0000, "settings epoch after the update");
     end
     expect_no_record($realtime + 1000.0, "workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line of sight between taps, against the model and against the true delays
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] truth [0:63];
+
+  task automatic test_los();
+    string band_name [3] = '{"L1", "L2", "L5"};
+    int block;
+    int delay;
+    int true_delay;
+    int code_error;
+    int step;
+    int missing;
+    logic [31:0] code;
+
+    boot();
+    case_dir = "tests/cases/los_between_taps/";
+    if (!case_file("truth.mem")) return;
+
+    // Fill with a word that no delay or code can take, so that a short file is caught
+    for (int i = 0; i < 64; i++) truth[i] = 32'h80000000;
+    $readmemh({case_dir, "truth.mem"}, truth);
+    missing = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (truth[i] == 32'h80000000) missing++;
+    end
+    if (missing > 0) begin
+      fail($sformatf("truth.mem lacks %0d of its 12 words", missing));
+      return;
+    end
+    replay_case(case_dir, 3, 9000);
+
+    // Hold each band's delay and corrected code to the true ones, within a grid step
+    for (int r = 0; r < case_epochs; r++) begin
+      if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
+      block = rx_offset[case_record[r]] + 8;
+      for (int band = 0; band < 3; band++) begin
+        step = 1024 * band_scale(band);
+        delay = int'($signed({rx_bytes[block + 11 + 22 * band], rx_bytes[block + 10 + 22 * band]}));
+        code = {rx_bytes[block + 5 + 22 * band], rx_bytes[block + 4 + 22 * band], rx_bytes[block + 3 + 22 * band],
+                rx_bytes[block + 2 + 22 * band]};
+        true_delay = int'($signed(truth[band]));
+        code_error = int'($signed(code - truth[3 + 3 * r + band]));
+        note($sformatf("record of epoch %0d, %s: line-of-sight delay %0d (true %0.2f), corrected code %0.2f off",
+                       r, band_name[band], delay, real'(true_delay) / 1024.0, real'(code_error) / real'(step)));
+        if (delay * 1024 - true_delay > 1024 || delay * 1024 - true_delay < -1024 || code_error > step
+            || code_error < -step) begin
+          fail($sformatf("record of epoch %0d, %s: delay %0d against a true %0.2f, corrected code %0.2f steps off",
+                         r, band_name[band], delay, real'(true_delay) / 1024.0, real'(code_error) / real'(step)));
+        end
+      end
+    end
+
+    void'(compare_case_records());
+    expect_no_record($realtime + 1000.0, "line of sight between taps");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2969,6 +3063,7 @@ module mashamo_met_tb;
       "marks": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_marks(); end
       "fit": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_fit(); end
       "test_mode": begin watchdog_ns = 1.0e6; fork watchdog(); join_none test_test_mode(); end
+      "los": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_los(); end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

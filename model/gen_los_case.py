@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# Line of sight between taps
+
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from chip import (  # noqa: E402
+    CH_ENABLE, CTRL, CTRL_COMMIT, CTRL_FIT_EN, MARK_SPACING, MARK_TIMEOUT, WIN_LOS, WIN_TRACK,
+    CODE_FRAC_START, COUNT_START, estimator_register,
+)
+from correlator import BANDS  # noqa: E402
+from fit import BAND_STEP  # noqa: E402
+from gen_cases import (  # noqa: E402
+    CODE_LENGTH, Satellite, band_writes, build_channels, expected_records, log, make_samples, reference_writes,
+    write_mem,
+)
+
+MARK_PERIOD = 9000
+EPOCHS = 3
+SAMPLES = EPOCHS * MARK_PERIOD + 1
+FILTER_LENGTH = 32768
+
+SIGNAL_SEED = 26
+NOISE_SEED = 1
+
+OFFSETS = [-56, -40, -24, -8, 8, 24, 40, 56]
+LOS_START = -12
+W1_LOS = 24
+WN = 8
+SPACING = 20000
+TIMEOUT = 40000
+
+# True line-of-sight delays in grid steps of 1/64 L1 chip
+TRUE_DELAY = (-1.0, 1.0, 0.5)
+
+# The sample rate is exactly 44 L1 chips and 4.4 L5 chips, so the samples place a code edge only
+# to 1/44 or 1/22 chip. Start every code with its edges midway between samples, so that the
+# sampled shape is symmetric about the true delay. C/N0 is set so that the largest tap word stays
+# near 26,000, because a stronger signal saturates the 16-bit accumulators in 9,000 samples.
+SATELLITE = Satellite(
+    prn=1, doppler=1200.0, cn0=73.0,
+    code_phase=(100 + 1 / 88, 1500 + 1 / 88, 1000 + 1 / 44),
+    lead=tuple(delay * BAND_STEP[band] / 64 for band, delay in enumerate(TRUE_DELAY)),
+    reflections=[], neuman_hofman_start=0, sign_modes=(0, 0, 0),
+    offsets=(OFFSETS, OFFSETS, OFFSETS), refl_count=0,
+)
+
+OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "los_between_taps")
+
+
+def triangle_table():
+    return [max(0, round(16384 * (1 - abs(index - 128) / 64))) for index in range(257)]
+
+
+def setup_writes(channels):
+    writes = [(CH_ENABLE, 0x1)] + band_writes(channels)
+    writes.append((estimator_register(0, WIN_LOS), (LOS_START & 0xFF) | (W1_LOS << 16)))
+    writes.append((estimator_register(0, WIN_TRACK), WN | (SATELLITE.refl_count << 8)))
+    writes.append((MARK_SPACING, SPACING))
+    writes.append((MARK_TIMEOUT, TIMEOUT))
+    writes.append((CTRL, CTRL_COMMIT | CTRL_FIT_EN))
+    return writes
+
+
+def true_code(truth, band, sample):
+    """Line of sight's code at a sample in the record's 16.16 format, from the start registers."""
+    registers = truth["registers"]
+    start = (((registers[COUNT_START] & 0x3FFF) - 2) << 32) + registers[CODE_FRAC_START]
+    phase = start + sample * truth["code_rate"] - round(SATELLITE.lead[band] * 2 ** 32)
+
+    # Keep the prompt count away from the code period end, where the record's count wraps
+    if not 0 <= phase >> 32 < CODE_LENGTH[band] - 2:
+        raise SystemExit(f"{BANDS[band]} code period ends before sample {sample}, move its start phase")
+    return phase >> 16
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def main():
+    started = time.time()
+    os.makedirs(OUTPUT, exist_ok=True)
+    rng = np.random.default_rng(SIGNAL_SEED)
+    noise_rng = np.random.default_rng(NOISE_SEED)
+
+    log(f"settings: PRN {SATELLITE.prn}, true delays L1 {TRUE_DELAY[0]}, L2 {TRUE_DELAY[1]}, L5 {TRUE_DELAY[2]}")
+    channels = build_channels([SATELLITE], rng)
+    memory = reference_writes([triangle_table()] * 3)
+    samples = make_samples([SATELLITE], channels, noise_rng, SAMPLES, FILTER_LENGTH, None)
+    marked = np.zeros(SAMPLES, dtype=bool)
+    marked[::MARK_PERIOD] = True
+
+    setup = setup_writes(channels)
+    expected, records = expected_records(memory, samples, marked, {-1: setup})
+
+    # Compare the model's delays and codes with the truth
+    truth = [round(1024 * delay) & 0xFFFFFFFF for delay in TRUE_DELAY]
+    misses = 0
+    log("summary: line-of-sight delay and corrected code against the truth, in grid steps")
+    for entry in records:
+        item = entry.channels[0]
+        largest = max(max(abs(value_i), abs(value_q)) for dump in item.dumps for value_i, value_q in dump.taps)
+        log(f"record of epoch {entry.epoch}, largest tap word {largest}")
+        for band in range(3):
+            code = true_code(channels[0][band], band, (entry.epoch + 1) * MARK_PERIOD)
+            truth.append(code)
+            reported = int.from_bytes(item.record[2 + 22 * band:6 + 22 * band], "little")
+            code_error = signed(reported - code, 32) / (1024 * BAND_STEP[band])
+            delay = item.result.los_delay[band]
+            misses += abs(delay - TRUE_DELAY[band]) > 1 or abs(code_error) > 1
+            log(f"  {BANDS[band]}: delay {delay} (true {TRUE_DELAY[band]:+.1f}), corrected code {code_error:+.2f} off")
+    if misses:
+        raise SystemExit(f"the model misses the truth by more than a grid step {misses} times")
+
+    counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), 0]
+    counts += [len(data) for data in expected] + [0]
+    write_mem(OUTPUT, "counts.mem", counts, 8)
+    write_mem(OUTPUT, "setup.mem", [(address << 32) | data for address, data in setup], 12)
+    write_mem(OUTPUT, "ref.mem", [(address << 32) | data for address, data in memory], 12)
+    write_mem(OUTPUT, "samples.mem", samples.tolist(), 3)
+    for num_sat, data in enumerate(expected, start=1):
+        write_mem(OUTPUT, f"expected_{num_sat}.mem", list(data), 2)
+    write_mem(OUTPUT, "truth.mem", truth, 8)
+    log(f"done in {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
