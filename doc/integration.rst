@@ -290,5 +290,8 @@ read 0. The register map and the record format keep their room for three channel
 Status
 ------
 
-The design is signed off at the block level on clean run 14's build (SIGNOFF PASS). The README
-gives the verdict, how it was reached and the figures behind it.
+The design is not signed off. Sign-off counts one ``make signoff`` that runs from a clean
+checkout to SIGNOFF PASS without a stop, with the project's own checks passing, and no such run
+has been made on the current RTL. The figures in these notes that name clean run 14 come from
+release 1.1's RTL, before the least-squares score and the three reset and watchdog repairs. The
+README gives the verdict and the open items.
