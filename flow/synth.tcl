@@ -48,6 +48,16 @@ foreach stage {stage1 stage2} {
 select -assert-min 30 {*}$bank_control
 setattr -set keep 1 {*}$bank_control
 
+# Keep each lane's energy copy of the reference operand and of the sum control apart
+# They equal the lane's own operand and sum control flops, and merged, one operand bit drove the six
+# multipliers of both sums and the energy.
+set energy_copies {}
+foreach name {energy_operand energy_enable energy_first} {
+    lappend energy_copies "c:*u_est_lane*\$driver\$$name"
+}
+select -assert-min 12 {*}$energy_copies
+setattr -set keep 1 {*}$energy_copies
+
 # Keep the divider's three half subtractions as mapping boundaries
 # Left to itself, ABC merges the two upper halves into one subtractor whose carry-in is the lower half's
 # borrow, which turns the carry select back into a ripple through all 36 bits.

@@ -52,10 +52,11 @@ module est_score_divider (
   end
 
   // Load, then take twelve steps. The dividend's low bits shift out of the top of bits as the
-  // quotient digits shift in at the bottom.
+  // quotient digits shift in at the bottom, and the quotient stays there until the next start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      done <= 1'b0;
       count <= 4'd0;
       remainder <= 24'd0;
       bits <= 24'd0;
@@ -66,6 +67,7 @@ module est_score_divider (
       tag <= 4'd0;
     end else if (start) begin
       busy <= 1'b1;
+      done <= 1'b0;
       count <= 4'd0;
       remainder <= {5'd0, power[31:13]};
       bits <= {power[12:0], 11'd0};
@@ -78,23 +80,24 @@ module est_score_divider (
       count <= count + 4'd1;
       remainder <= next_remainder[23:0];
       bits <= {bits[21:0], digit};
+      done <= count == 4'd11;
       if (count == 4'd11) begin
         busy <= 1'b0;
       end
+    end else begin
+      done <= 1'b0;
     end
   end
 
-  // Give the score during the last step, so that the next start may come in that cycle. It is zero
-  // below the energy floor and all ones where the quotient needs more than 24 bits.
-  assign done = busy && count == 4'd11;
-
+  // Give the score from the registers in the cycle after the last step: zero below the energy floor,
+  // all ones where the quotient needs more than 24 bits
   always_comb begin
     if (zero) begin
       score = 24'd0;
     end else if (saturated) begin
       score = 24'hFFFFFF;
     end else begin
-      score = {bits[21:0], digit};
+      score = bits;
     end
   end
 

@@ -110,12 +110,9 @@ module est_update (
   logic [23:0]        start_divisor;
   logic [25:0]        start_divisor3;
   logic [2:0]         divider_turn;
-  logic [5:0]         divider_done;
-  logic [23:0]        divider_score [6];
-  logic [3:0]         divider_tag [6];
-  logic               divided;
-  logic [23:0]        divided_score;
-  logic [3:0]         divided_tag;
+  logic [6:0]         divider_done;
+  logic [23:0]        divider_score [7];
+  logic [3:0]         divider_tag [7];
   logic               quotient_valid;
   logic [23:0]        quotient;
   logic [1:0]         quotient_lane;
@@ -355,18 +352,19 @@ module est_update (
   assign start_divisor = energy_divisor[power_lane];
   assign start_divisor3 = {2'd0, start_divisor} + {1'b0, start_divisor, 1'b0};
 
-  // Divide each power by its energy, the six dividers in turn
+  // Divide each power by its energy, the seven dividers in turn. Each takes 13 cycles with its result
+  // cycle, and a power comes every second cycle.
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       divider_turn <= 3'd0;
     end else if (search_start) begin
       divider_turn <= 3'd0;
     end else if (power_valid) begin
-      divider_turn <= divider_turn == 3'd5 ? 3'd0 : divider_turn + 3'd1;
+      divider_turn <= divider_turn == 3'd6 ? 3'd0 : divider_turn + 3'd1;
     end
   end
 
-  for (genvar unit = 0; unit < 6; unit++) begin : g_divider
+  for (genvar unit = 0; unit < 7; unit++) begin : g_divider
     est_score_divider u_divider (
       .clk(update_clk),
       .rst_n(rst_n),
@@ -382,30 +380,18 @@ module est_update (
     );
   end
 
-  // Take the score of the one divider that finishes in a cycle
+  // Take the score of the one divider that holds a new result
   always_comb begin
-    divided = |divider_done;
-    divided_score = 24'd0;
-    divided_tag = 4'd0;
-    for (int unit = 0; unit < 6; unit++) begin
+    quotient_valid = |divider_done;
+    quotient = 24'd0;
+    quotient_lane = 2'd0;
+    quotient_band = 2'd0;
+    for (int unit = 0; unit < 7; unit++) begin
       if (divider_done[unit]) begin
-        divided_score = divided_score | divider_score[unit];
-        divided_tag = divided_tag | divider_tag[unit];
+        quotient = quotient | divider_score[unit];
+        quotient_lane = quotient_lane | divider_tag[unit][1:0];
+        quotient_band = quotient_band | divider_tag[unit][3:2];
       end
-    end
-  end
-
-  always_ff @(posedge update_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quotient_valid <= 1'b0;
-      quotient <= 24'd0;
-      quotient_lane <= 2'd0;
-      quotient_band <= 2'd0;
-    end else begin
-      quotient_valid <= divided;
-      quotient <= divided_score;
-      quotient_lane <= divided_tag[1:0];
-      quotient_band <= divided_tag[3:2];
     end
   end
 
