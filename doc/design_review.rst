@@ -209,7 +209,7 @@ against the requirements were repaired in the same layout (rows 30 to 33).
      - A quotient fine enough for weak reflections at one bit a cycle adds about 216 cycles to the
        largest fit, past 5,500
      - S
-     - A 24-bit quotient from six radix-4 dividers in turn, 14 cycles a ray step. The normalize
+     - A 24-bit quotient from seven radix-4 dividers in turn, 14 cycles a ray step. The normalize
        pass stays. Largest fit 5,468 cycles
      - ``fit`` (largest windows, exact length). No model case of neighbouring candidates one
        quotient step apart yet
