@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Line of sight between taps
 
+import math
 import os
 import sys
 import time
@@ -11,19 +12,20 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chip import (  # noqa: E402
     CH_ENABLE, CTRL, CTRL_COMMIT, CTRL_FIT_EN, MARK_SPACING, MARK_TIMEOUT, WIN_LOS, WIN_TRACK,
-    CODE_FRAC_START, COUNT_START, estimator_register,
+    CODE_FRAC_START, COUNT_START, TAP_OFFSET_LO, TAP_OFFSET_HI, band_register, estimator_register,
 )
 from correlator import BANDS  # noqa: E402
-from fit import BAND_STEP  # noqa: E402
+from fit import BAND_STEP, ENERGY_FLOOR, TABLE_PEAK  # noqa: E402
 from gen_cases import (  # noqa: E402
-    CODE_LENGTH, Satellite, band_writes, build_channels, expected_records, log, make_samples, reference_writes,
-    write_mem,
+    CODE_LENGTH, Satellite, band_writes, build_channels, expected_records, log, make_samples, offset_words,
+    reference_writes, write_mem,
 )
 
 MARK_PERIOD = 9000
-EPOCHS = 3
+EPOCHS = 4
 SAMPLES = EPOCHS * MARK_PERIOD + 1
-FILTER_LENGTH = 32768
+FILTER_LENGTH = 65536
+UPDATE_EPOCH = 2
 
 SIGNAL_SEED = 26
 NOISE_SEED = 1
@@ -34,6 +36,16 @@ W1_LOS = 24
 WN = 8
 SPACING = 20000
 TIMEOUT = 40000
+
+# The update moves the L1 and L2 taps close to the prompt and the search far from it, so that in
+# epoch 3 every tap reads the tail of the table. Each candidate stays below the energy floor and
+# scores 0, so every band ends at TAIL_LOS_START - 3 x TAIL_WN / 2. There the L1 amplitudes come
+# to about -56,000 at a carrier phase of 225 degrees, and both must saturate to -32768.
+TAIL_OFFSETS = [-14, -10, -6, -2, 2, 6, 10, 14]
+TAIL_LOS_START = 56
+TAIL_W1_LOS = 4
+TAIL_WN = 4
+L1_CARRIER_PHASE = math.radians(225)
 
 # True line-of-sight delays in grid steps of 1/64 L1 chip
 TRUE_DELAY = (-1.0, 1.0, 0.5)
@@ -67,6 +79,42 @@ def setup_writes(channels):
     return writes
 
 
+def tail_writes():
+    writes = []
+    low, high = offset_words(TAIL_OFFSETS)
+    for band in range(2):
+        writes.append((band_register(band, 0, TAP_OFFSET_LO), low))
+        writes.append((band_register(band, 0, TAP_OFFSET_HI), high))
+    writes.append((estimator_register(0, WIN_LOS), TAIL_LOS_START | (TAIL_W1_LOS << 16)))
+    writes.append((estimator_register(0, WIN_TRACK), TAIL_WN))
+    writes.append((CTRL, CTRL_COMMIT | CTRL_FIT_EN))
+    return writes
+
+
+def check_tail(entry, table):
+    """Stop unless the tail epoch pins every delay and needs a negative L1 saturation."""
+    item = entry.channels[0]
+    pinned = TAIL_LOS_START - 3 * (TAIL_WN // 2)
+    if item.result.los_delay != [pinned] * 3:
+        raise SystemExit(f"tail epoch delays {item.result.los_delay}, expected {pinned} in every band")
+
+    # Take the L1 amplitude before saturation
+    references = [
+        table[TABLE_PEAK + offset - pinned] if 0 <= TABLE_PEAK + offset - pinned < len(table) else 0
+        for offset in TAIL_OFFSETS
+    ]
+    energy = sum(value * value for value in references)
+    if energy >= ENERGY_FLOOR:
+        raise SystemExit(f"tail epoch energy {energy} reaches the floor")
+    for part, name in enumerate("IQ"):
+        correlation = sum(tap[part] * value for tap, value in zip(item.dumps[0].taps, references))
+        quotient = abs(correlation) * 16384 // energy
+        log(f"  L1 {name} amplitude {'-' if correlation < 0 else ''}{quotient} before saturation, "
+            f"reported {item.result.amplitude[0][0][part]}")
+        if correlation >= 0 or not 32768 < quotient < 1 << 17:
+            raise SystemExit(f"tail epoch L1 {name} amplitude is not between -131072 and -32768")
+
+
 def true_code(truth, band, sample):
     """Line of sight's code at a sample in the record's 16.16 format, from the start registers."""
     registers = truth["registers"]
@@ -92,19 +140,21 @@ def main():
 
     log(f"settings: PRN {SATELLITE.prn}, true delays L1 {TRUE_DELAY[0]}, L2 {TRUE_DELAY[1]}, L5 {TRUE_DELAY[2]}")
     channels = build_channels([SATELLITE], rng)
+    channels[0][0]["carrier_phase"] = L1_CARRIER_PHASE
     memory = reference_writes([triangle_table()] * 3)
     samples = make_samples([SATELLITE], channels, noise_rng, SAMPLES, FILTER_LENGTH, None)
     marked = np.zeros(SAMPLES, dtype=bool)
     marked[::MARK_PERIOD] = True
 
     setup = setup_writes(channels)
-    expected, records = expected_records(memory, samples, marked, {-1: setup})
+    update = tail_writes()
+    expected, records = expected_records(memory, samples, marked, {-1: setup, UPDATE_EPOCH: update})
 
     # Compare the model's delays and codes with the truth
     truth = [round(1024 * delay) & 0xFFFFFFFF for delay in TRUE_DELAY]
     misses = 0
     log("summary: line-of-sight delay and corrected code against the truth, in grid steps")
-    for entry in records:
+    for entry in records[:UPDATE_EPOCH + 1]:
         item = entry.channels[0]
         largest = max(max(abs(value_i), abs(value_q)) for dump in item.dumps for value_i, value_q in dump.taps)
         log(f"record of epoch {entry.epoch}, largest tap word {largest}")
@@ -119,11 +169,17 @@ def main():
     if misses:
         raise SystemExit(f"the model misses the truth by more than a grid step {misses} times")
 
-    counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), 0]
-    counts += [len(data) for data in expected] + [0]
+    # Check the epoch after the update
+    tail = records[-1]
+    log(f"record of epoch {tail.epoch}: taps on the table's tail, delays {tail.channels[0].result.los_delay}")
+    check_tail(tail, triangle_table())
+
+    counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), len(update)]
+    counts += [len(data) for data in expected] + [UPDATE_EPOCH]
     write_mem(OUTPUT, "counts.mem", counts, 8)
     write_mem(OUTPUT, "setup.mem", [(address << 32) | data for address, data in setup], 12)
     write_mem(OUTPUT, "ref.mem", [(address << 32) | data for address, data in memory], 12)
+    write_mem(OUTPUT, "update.mem", [(address << 32) | data for address, data in update], 12)
     write_mem(OUTPUT, "samples.mem", samples.tolist(), 3)
     for num_sat, data in enumerate(expected, start=1):
         write_mem(OUTPUT, f"expected_{num_sat}.mem", list(data), 2)

@@ -1834,7 +1834,8 @@ module mashamo_met_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Line of sight between taps, against the model and against the true delays
+  // Line of sight between taps, against the model and against the true delays,
+  // then taps on the table's tail with a saturated amplitude
   // ---------------------------------------------------------------------------
 
   logic [31:0] truth [0:63];
@@ -1847,7 +1848,12 @@ module mashamo_met_tb;
     int code_error;
     int step;
     int missing;
+    int pinned;
     logic [31:0] code;
+    logic [31:0] win_los;
+    logic [31:0] win_track;
+    logic [15:0] magnitude;
+    logic [15:0] phase;
 
     boot();
     case_dir = "tests/cases/los_between_taps/";
@@ -1864,10 +1870,10 @@ module mashamo_met_tb;
       fail($sformatf("truth.mem lacks %0d of its 12 words", missing));
       return;
     end
-    replay_case(case_dir, 3, 9000);
+    replay_case(case_dir, 4, 9000);
 
     // Hold each band's delay and corrected code to the true ones, within a grid step
-    for (int r = 0; r < case_epochs; r++) begin
+    for (int r = 0; r <= case_update_epoch && r < case_epochs; r++) begin
       if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
       block = rx_offset[case_record[r]] + 8;
       for (int band = 0; band < 3; band++) begin
@@ -1883,6 +1889,28 @@ module mashamo_met_tb;
             || code_error < -step) begin
           fail($sformatf("record of epoch %0d, %s: delay %0d against a true %0.2f, corrected code %0.2f steps off",
                          r, band_name[band], delay, real'(true_delay) / 1024.0, real'(code_error) / real'(step)));
+        end
+      end
+    end
+
+    // After the update every candidate lies below the energy floor and scores 0, so each band
+    // keeps the lowest candidate of its last window. The saturated L1 amplitudes there show only
+    // in the record bytes, which are compared below
+    win_los = case_updated.exists('h400) ? case_updated['h400] : 32'h0;
+    win_track = case_updated.exists('h402) ? case_updated['h402] : 32'h0;
+    pinned = int'($signed(win_los[7:0])) - 3 * (window_used(win_track[7:0], 16) / 2);
+    for (int r = case_update_epoch + 1; r < case_epochs; r++) begin
+      if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
+      block = rx_offset[case_record[r]] + 8;
+      for (int band = 0; band < 3; band++) begin
+        delay = int'($signed({rx_bytes[block + 11 + 22 * band], rx_bytes[block + 10 + 22 * band]}));
+        magnitude = {rx_bytes[block + 13 + 22 * band], rx_bytes[block + 12 + 22 * band]};
+        phase = {rx_bytes[block + 15 + 22 * band], rx_bytes[block + 14 + 22 * band]};
+        note($sformatf("record of epoch %0d, %s: line-of-sight delay %0d, magnitude %0d, phase %0.1f degrees", r,
+                       band_name[band], delay, magnitude, real'(phase) * 360.0 / 65536.0));
+        if (delay != pinned) begin
+          fail($sformatf("record of epoch %0d, %s: delay %0d, expected %0d with every score 0", r, band_name[band],
+                         delay, pinned));
         end
       end
     end
