@@ -6,6 +6,29 @@ from the one recorded below. On the bench of commit fe291d3 it caught 25 of 30 o
 it. The new survivors were mutant 10 (a reference bank port's ``read_probe`` loses its reset) and
 mutant 17 (the crossbar's ``pending[1]`` inverted, which only keeps the bank clocks running).
 
+The repairs after release 1.1 (least-squares score, first mark after a core reset, lowered
+``MARK_TIMEOUT``, sample-domain reset) moved the draw. On commit 4c519f8 (eleven bench runs, six
+score dividers) ``signoff run signoff/mashamo_met.toml -j 6 --only
+lock,design,bench,coverage,mutants`` passed::
+
+   PASS  mutants      3 of 3 items passed, 917 s
+
+with 26 of 30 caught over all modules and 17 of 20 in control logic. Survivors 8, 19, 22, 90,
+102 and 110 are the six explained in the table below under their earlier numbers (7, 18, 21, 90,
+102 and 110). Survivor 20 was new::
+
+   survivor 20 (all): rtl/est_divider.sv:76: 'bits > 17'd32768' stuck at 0 in 'overflow || bits > 17'd32768', in the logic of u_core.u_est_update.u_divider_i.quotient
+
+It keeps a negative amplitude between -131,071 and -32,769 from saturating, and with the new
+score no record of the bench had such an amplitude. The ``los`` run now has a fourth epoch whose
+tap offsets read only the low end of the reference table, so that every candidate scores 0, the
+delay is pinned, and both L1 amplitudes come to about -56,000 before saturation (commit 8cb7648).
+On a copy of the RTL with the mutant the run fails on the record bytes::
+
+   BENCH FAIL at 3914183.033 ns: record of epoch 3 byte 20 is 0xfb, expected 0x0c
+   BENCH FAIL at 3914183.033 ns: record of epoch 3 byte 21 is 0x2b, expected 0x95
+   [  3914.183 us] record of epoch 3: 80 bytes, 7 differ from the model
+
 The ``host`` run now checks the crossbar latency probe across resets (commit e68742c). It reads
 all eight banks as the first crossbar accesses after power-up, gives ``rst_n`` a 100 ns pulse and
 reads banks 0 to 2 again, and the number of reads measured must equal that after power-up. It
