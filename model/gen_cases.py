@@ -341,6 +341,20 @@ def write_mem(folder, name, values, digits):
     log(f"wrote {name}: {len(values)} lines")
 
 
+def write_case(folder, timing, samples, setup, memory, update, records, expected):
+    """The bench's case files: counts, register and memory writes, samples and expected records."""
+    sample_count, mark_period, update_epoch = timing
+    counts = [sample_count, mark_period, len(records), len(setup), len(memory), len(update)]
+    counts += [len(data) for data in expected] + [update_epoch]
+    write_mem(folder, "counts.mem", counts, 8)
+    write_mem(folder, "setup.mem", [(address << 32) | data for address, data in setup], 12)
+    write_mem(folder, "ref.mem", [(address << 32) | data for address, data in memory], 12)
+    write_mem(folder, "update.mem", [(address << 32) | data for address, data in update], 12)
+    write_mem(folder, "samples.mem", samples.tolist(), 3)
+    for num_sat, data in enumerate(expected, start=1):
+        write_mem(folder, f"expected_{num_sat}.mem", list(data), 2)
+
+
 def expected_records(memory, samples, marked, writes):
     """Record bytes for NUM_SAT 1, 2 and 3, and the records of the last run."""
     expected = []
@@ -419,15 +433,7 @@ def main():
     update = update_writes(channels)
     expected, records = expected_records(memory, samples, marked, {-1: setup, UPDATE_EPOCH: update})
 
-    counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), len(update)]
-    counts += [len(data) for data in expected] + [UPDATE_EPOCH]
-    write_mem(OUTPUT, "counts.mem", counts, 8)
-    write_mem(OUTPUT, "setup.mem", [(address << 32) | data for address, data in setup], 12)
-    write_mem(OUTPUT, "ref.mem", [(address << 32) | data for address, data in memory], 12)
-    write_mem(OUTPUT, "update.mem", [(address << 32) | data for address, data in update], 12)
-    write_mem(OUTPUT, "samples.mem", samples.tolist(), 3)
-    for num_sat, data in enumerate(expected, start=1):
-        write_mem(OUTPUT, f"expected_{num_sat}.mem", list(data), 2)
+    write_case(OUTPUT, (SAMPLES, MARK_PERIOD, UPDATE_EPOCH), samples, setup, memory, update, records, expected)
 
     print_summary(records, channels)
     log(f"done in {time.time() - started:.1f} s")

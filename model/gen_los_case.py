@@ -18,7 +18,7 @@ from correlator import BANDS  # noqa: E402
 from fit import BAND_STEP, ENERGY_FLOOR, TABLE_PEAK  # noqa: E402
 from gen_cases import (  # noqa: E402
     CODE_LENGTH, Satellite, band_writes, build_channels, expected_records, log, make_samples, offset_words,
-    reference_writes, write_mem,
+    reference_writes, write_case, write_mem,
 )
 
 MARK_PERIOD = 9000
@@ -174,15 +174,7 @@ def main():
     log(f"record of epoch {tail.epoch}: taps on the table's tail, delays {tail.channels[0].result.los_delay}")
     check_tail(tail, triangle_table())
 
-    counts = [SAMPLES, MARK_PERIOD, len(records), len(setup), len(memory), len(update)]
-    counts += [len(data) for data in expected] + [UPDATE_EPOCH]
-    write_mem(OUTPUT, "counts.mem", counts, 8)
-    write_mem(OUTPUT, "setup.mem", [(address << 32) | data for address, data in setup], 12)
-    write_mem(OUTPUT, "ref.mem", [(address << 32) | data for address, data in memory], 12)
-    write_mem(OUTPUT, "update.mem", [(address << 32) | data for address, data in update], 12)
-    write_mem(OUTPUT, "samples.mem", samples.tolist(), 3)
-    for num_sat, data in enumerate(expected, start=1):
-        write_mem(OUTPUT, f"expected_{num_sat}.mem", list(data), 2)
+    write_case(OUTPUT, (SAMPLES, MARK_PERIOD, UPDATE_EPOCH), samples, setup, memory, update, records, expected)
     write_mem(OUTPUT, "truth.mem", truth, 8)
     log(f"done in {time.time() - started:.1f} s")
 
