@@ -29,6 +29,12 @@ On a copy of the RTL with the mutant the run fails on the record bytes::
    BENCH FAIL at 3914183.033 ns: record of epoch 3 byte 21 is 0x2b, expected 0x95
    [  3914.183 us] record of epoch 3: 80 bytes, 7 differ from the model
 
+The same command at ``-j 3`` on commit 06bcd91 (twelve runs, seven score dividers) drew the same
+mutants and passed with survivor 20 caught, 27 of 30 and 17 of 20, the six survivors of the table
+below remaining::
+
+   PASS  mutants      3 of 3 items passed, 1585 s
+
 The ``host`` run now checks the crossbar latency probe across resets (commit e68742c). It reads
 all eight banks as the first crossbar accesses after power-up, gives ``rst_n`` a 100 ns pulse and
 reads banks 0 to 2 again, and the number of reads measured must equal that after power-up. It
