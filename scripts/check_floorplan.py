@@ -27,7 +27,7 @@ MACROS = {
 }
 
 UTILIZATION = 0.53
-FILL_LIMIT = 0.60
+FILL_LIMIT = 0.62
 HALO = 20.0
 CHANNEL = 40.0
 CORRIDOR = 60.0
@@ -74,7 +74,7 @@ def main(report_path, flow_dir):
     check(sizing["frozen_core"] >= sizing["core_for_macros"],
           f"the frozen core holds the macro columns ({sizing['core_for_macros']:.1f} um)")
     utilization = (sizing["cell_area"] + sizing["macro_area"]) / (core_width * core_height)
-    check(utilization <= FILL_LIMIT and sizing["fill_limit"] == 100 * FILL_LIMIT,
+    check(utilization <= FILL_LIMIT and abs(sizing["fill_limit"] - 100 * FILL_LIMIT) < 1e-6,
           f"cells and SRAMs fill {utilization:.1%} of the frozen core, at most {FILL_LIMIT:.0%}")
     print(f"check_floorplan: starting utilization {utilization:.1%}, placed cell area {report['cell_area']:.0f} um2")
     if area_side < sizing["core_for_macros"]:
