@@ -357,3 +357,24 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 0 antenna nets after each round; sign-off ``drc`` clean
      - 1,505,470 (sign-off)
      - ``signoff.rst``, run 14
+   * - Repaired RTL, first flow
+     - 0b08e3a (own build folder)
+     - placement repair, stopped
+     - -2.14 after global placement, -2.22 at the start of placement repair
+     - -253 after global placement
+     - not run
+     - not run
+     - not run
+     - 1,425,726 after synthesis
+     - ``signoff.rst``, run 15
+   * - Clean run 15, repaired RTL
+     - bb309af
+     - global route, stopped before detailed routing
+     - -0.50 after detailed placement, -0.69 after the clock tree, -2.79 at global route with both
+       corners
+     - -30.2, -44.9 and -1,225 at those stages
+     - -0.75 at global route (fast); +0.05 after the clock tree
+     - 43 (27.14% of resource used)
+     - not run
+     - 1,437,527 after synthesis
+     - ``signoff.rst``, run 15
