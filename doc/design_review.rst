@@ -209,8 +209,8 @@ against the requirements were repaired in the same layout (rows 30 to 33).
      - A quotient fine enough for weak reflections at one bit a cycle adds about 216 cycles to the
        largest fit, past 5,500
      - S
-     - A 24-bit quotient from seven radix-4 dividers in turn, 14 cycles a ray step. The normalize
-       pass stays. Largest fit 5,468 cycles
+     - A 24-bit quotient from seven radix-4 dividers in turn, 15 cycles a ray step. The normalize
+       pass stays. Largest fit 5,480 cycles
      - ``fit`` (largest windows, exact length). No model case of neighbouring candidates one
        quotient step apart yet
    * - E3

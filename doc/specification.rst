@@ -349,7 +349,7 @@ rounding and clamping and on R, the number of reflections searched (``REFL_COUNT
 not change it. A reflection beyond ``REFL_COUNT`` is skipped without taking any cycles, so a fit
 has 4 (1 + R) ray steps. ``FIT_CYCLES`` counts
 
-   152 + 195 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
+   152 + 196 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
 
 cycles for every fit.
 
@@ -361,15 +361,15 @@ cycles for every fit.
    * - Each fit, besides its ray steps
      - 152
    * - Each ray step, besides its candidates
-     - 195
+     - 196
    * - Each candidate searched
      - 6
 
-With the planned windows (64, 96 and 16, R = 2) a fit takes 4,892 cycles, and with the largest
-(128, 112 and 16, R = 2) it takes 5,468, inside the limit of 5,500. With the planned windows and
-one reflection it takes 3,248 cycles, and with none 1,604. A ray step's fixed part includes the
-14 cycles in which the last candidates' scores pass the score dividers. Three channels take at
-most 16,404 cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
+With the planned windows (64, 96 and 16, R = 2) a fit takes 4,904 cycles, and with the largest
+(128, 112 and 16, R = 2) it takes 5,480, inside the limit of 5,500. With the planned windows and
+one reflection it takes 3,256 cycles, and with none 1,608. A ray step's fixed part includes the
+15 cycles in which the last candidates' scores pass the score dividers. Three channels take at
+most 16,440 cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
 24,000-cycle deadline. The CORDIC converts one channel's nine amplitudes while the next channel
 is fitted.
 

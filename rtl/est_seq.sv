@@ -94,7 +94,7 @@ module est_seq #(
   localparam logic [2:0] BANK_RESID = 3'd7;
 
   // Tail from the last search request to the final best candidate
-  localparam logic [7:0] TAIL_LAST = 8'd35;
+  localparam logic [7:0] TAIL_LAST = 8'd36;
   // Measure until the band 0 amplitude reaches the first model multiply
   localparam logic [7:0] MEASURE_LAST = 8'd31;
   localparam logic [7:0] CLEAR_LAST = 8'd21;

@@ -113,6 +113,9 @@ module est_update (
   logic [6:0]         divider_done;
   logic [23:0]        divider_score [7];
   logic [3:0]         divider_tag [7];
+  logic               divided;
+  logic [23:0]        divided_score;
+  logic [3:0]         divided_tag;
   logic               quotient_valid;
   logic [23:0]        quotient;
   logic [1:0]         quotient_lane;
@@ -380,18 +383,30 @@ module est_update (
     );
   end
 
-  // Take the score of the one divider that holds a new result
+  // Take the score of the one divider that holds a new result, and register it ahead of the band sum
   always_comb begin
-    quotient_valid = |divider_done;
-    quotient = 24'd0;
-    quotient_lane = 2'd0;
-    quotient_band = 2'd0;
+    divided = |divider_done;
+    divided_score = 24'd0;
+    divided_tag = 4'd0;
     for (int unit = 0; unit < 7; unit++) begin
       if (divider_done[unit]) begin
-        quotient = quotient | divider_score[unit];
-        quotient_lane = quotient_lane | divider_tag[unit][1:0];
-        quotient_band = quotient_band | divider_tag[unit][3:2];
+        divided_score = divided_score | divider_score[unit];
+        divided_tag = divided_tag | divider_tag[unit];
       end
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_valid <= 1'b0;
+      quotient <= 24'd0;
+      quotient_lane <= 2'd0;
+      quotient_band <= 2'd0;
+    end else begin
+      quotient_valid <= divided;
+      quotient <= divided_score;
+      quotient_lane <= divided_tag[1:0];
+      quotient_band <= divided_tag[3:2];
     end
   end
 

@@ -61,7 +61,7 @@ module mashamo_met_tb;
 
   // Exact fit length: fixed part, each ray step, and each searched candidate
   localparam int FIT_FIXED = 152;
-  localparam int FIT_RAY_STEP = 195;
+  localparam int FIT_RAY_STEP = 196;
   localparam int FIT_CANDIDATE = 6;
 
   // Short epochs in samples: a record ends well before the next mark
