@@ -35,6 +35,14 @@ below remaining::
 
    PASS  mutants      3 of 3 items passed, 1585 s
 
+On commit a1168d9, which registers the selected score, the same command passed with 26 of 30 and
+17 of 20 (1,732 s). The draw is the same, but mutant 18 (the crossbar's ``pending[1]`` inverted,
+which only keeps the bank clocks running) now stands as a survivor: the tool's check for a change
+seen only at a RAM's idle pins, which set it aside before, did not decide it this time. It is the
+earlier mutant 17 of this record, and it is listed as a miss with the others::
+
+   survivor 18 (all): rtl/xbar.sv:241: u_core.u_xbar.pending[1] inverted (Yosys's $aldff, pin Q, bit 1 of 4)
+
 The ``host`` run now checks the crossbar latency probe across resets (commit e68742c). It reads
 all eight banks as the first crossbar accesses after power-up, gives ``rst_n`` a 100 ns pulse and
 reads banks 0 to 2 again, and the number of reads measured must equal that after power-up. It
