@@ -39,13 +39,15 @@ setattr -set keep 1 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdat
 # Keep each correlator bank's slot control registers apart
 # The three banks step through their slots together, so their control flops are equal. Merged, one bank's
 # dump flag drove the tap registers of all three banks across the west column.
+# The marked-frame flag is one of them: merged in trial 3 of clean run 15, L5's copy fed L2's mixers (-3.16 ns).
 set bank_control {}
 foreach stage {stage1 stage2} {
     foreach name {hit channel proc dump mark part start} {
         lappend bank_control "c:*u_corr_*\$driver\$${stage}_$name"
     }
 }
-select -assert-min 30 {*}$bank_control
+lappend bank_control "c:*u_corr_*\$driver\$frame_marked"
+select -assert-min 33 {*}$bank_control
 setattr -set keep 1 {*}$bank_control
 
 # Keep each lane's energy copy of the reference operand and of the sum control apart from the originals
