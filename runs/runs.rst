@@ -378,3 +378,14 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,437,527 after synthesis
      - ``signoff.rst``, run 15
+   * - Repaired RTL, trial 3: lanes' flops kept apart
+     - bb309af's RTL with commit c227922's synthesis script (own build folder)
+     - global route
+     - -1.68 after global placement, -1.32 after detailed placement, -1.73 after the clock tree,
+       -3.16 at global route with both corners
+     - -176, -69.4, -135.8 and -802 at those stages
+     - -0.85 at global route (fast); +0.05 after the clock tree
+     - 0 (26.54% of resource used)
+     - not run
+     - 1,447,372 after synthesis
+     - ``signoff.rst``, run 15
