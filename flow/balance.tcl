@@ -1,10 +1,9 @@
 # Clock branch balancing
 
 # The tree builder balances each gated branch on its own, so a gate whose flops are many or spread reaches them
-# up to a nanosecond after the ungated flops. Measure every branch's mean arrival, and move the gates of branches
-# far later than the median onto the root buffer's net. Delaying every other branch to the latest one instead
-# added 461 buffers and lost 0.2 ns of setup slack in a trial.
-set balance_lift 0.7
+# up to a nanosecond after the ungated flops. Measure every branch's mean arrival, and move the gates of late
+# branches up the tree. Delaying every other branch to the latest one instead added 461 buffers and lost 0.2 ns of
+# setup slack in a trial.
 
 # Read a pin's rising clock arrival in ns
 proc clock_arrival {iterm} {
@@ -83,58 +82,138 @@ proc find_branches {} {
     return [lsort -real -index 1 $branches]
 }
 
-# Lift a gate whose branch is far later than the rest onto the root buffer's net
-# Its own tree is then deep enough to need no part of the top tree.
+# Lift each late gate onto the root, behind a buffer that it shares with its neighbours
+# The tree builder hangs a gate on a leaf like a register, so the gate's own tree comes on top of the full depth.
+# In trial 3 the estimator update unit's nine gates sat on leaves at 2.5 ns and their registers at 3.2 to 3.6 ns,
+# against a median of 2.85 ns, and lane_word into lane 0 missed setup by 2.56 ns at global route, 1.69 ns of it
+# clock skew. Moving gates one by one to the tree buffers above them loaded those nets with long wires and
+# delayed every branch below them (a trial gave means of 2.83 to 3.62 ns). The lifted gates are therefore grouped
+# by place, at most eight to a buffer at the group's centre, so that the root buffer keeps within the fanout limit.
+set balance_late 0.2
+set balance_group 8
+
+proc group_loads {net pins prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+        if {[lsearch -exact $pins $name] >= 0} {
+            lappend loads [concat [[$iterm getInst] getLocation] [list $name]]
+        }
+    }
+
+    # Split the loads into columns of whole groups by x, then each column into groups by y
+    set groups [expr {int(ceil([llength $loads] / double($::balance_group)))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    set count 0
+    set first 0
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_groups [expr {($groups - $count + $columns - $column - 1) / ($columns - $column)}]
+        set last [expr {min($first + $column_groups * $::balance_group, [llength $loads]) - 1}]
+        set column_loads [lsort -integer -index 1 [lrange $loads $first $last]]
+        set first [expr {$last + 1}]
+        set per_group [expr {int(ceil([llength $column_loads] / double($column_groups)))}]
+        for {set start 0} {$start < [llength $column_loads]} {incr start $per_group} {
+            set members [lrange $column_loads $start [expr {$start + $per_group - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                incr sum_x [lindex $member 0]
+                incr sum_y [lindex $member 1]
+            }
+            set location [list [expr {$sum_x / double([llength $members]) / $dbu}] \
+                [expr {$sum_y / double([llength $members]) / $dbu}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap member $members { lindex $member 2 }]] \
+                -location $location -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+            incr count
+        }
+    }
+    return $count
+}
+
 set branches [find_branches]
 set median [lindex $branches [expr {[llength $branches] / 2}] 1]
 set root_net [[[lindex [find_insts clk_core_root*] 0] findITerm X] getNet]
-set lifted 0
-foreach branch $branches {
+set moved_gates {}
+set lifted_pins {}
+
+# Lift the latest first, as many as the root's spare fanout takes in groups
+set root_loads [expr {[llength [$root_net getITerms]] - 1}]
+set lift_limit [expr {($balance_group - $root_loads) * $balance_group}]
+foreach branch [lreverse $branches] {
     lassign $branch entry mean count
-    if {$mean > $median + $balance_lift && [string match sg13g2_slgcp_1 [[[$entry getInst] getMaster] getName]]} {
-        puts [format "balance: lifting %s, %d sinks at %.3f ns against a median of %.3f ns" \
-            [plain_name [$entry getInst]] $count $mean $median]
-        $entry disconnect
-        $entry connect $root_net
-        incr lifted
+    set gate [$entry getInst]
+    if {$mean - $median <= $balance_late || ![string match sg13g2_slgcp_1 [[$gate getMaster] getName]]} {
+        continue
     }
+    if {[llength $moved_gates] >= $lift_limit} {
+        puts [format "balance: no room at the root for %s at %.3f ns" [plain_name $gate] $mean]
+        continue
+    }
+    puts [format "balance: lifting %s, %d sinks at %.3f ns against a median of %.3f ns" \
+        [plain_name $gate] $count $mean $median]
+    $entry disconnect
+    $entry connect $root_net
+    lappend moved_gates $gate
+    lappend lifted_pins "[plain_name $gate]/[[$entry getMTerm] getName]"
 }
+set lifted [llength $moved_gates]
 if {$lifted} {
     estimate_parasitics -placement
+    set groups [group_loads $root_net $lifted_pins balance_lift]
+    puts "balance: $lifted lifted gates behind $groups buffers, [expr {[llength [$root_net getITerms]] - 1}] loads on the root"
+    estimate_parasitics -placement
     set branches [find_branches]
+
+    # Aim at the median of the branches left in place, which the lift itself delays a little
+    set kept [lmap branch $branches { expr {[lsearch -exact $moved_gates [[lindex $branch 0] getInst]] < 0 ? $branch : [continue]} }]
+    set median [lindex $kept [expr {[llength $kept] / 2}] 1]
 }
 
-# Bring a lifted branch back up to the median with buffers ahead of its gate
-# On the root buffer's net a lifted branch overshoots: in clean run 12 the crossbar's branch went from 3.747 ns
+# Bring a moved branch back up to the median with buffers ahead of its gate
+# On the root buffer's net a moved branch overshoots: in clean run 12 the crossbar's branch went from 3.747 ns
 # to 2.685 ns, the earliest of all, 0.21 ns before the median and 0.52 ns before lane 0's branch, whose product
 # sum into the crossbar's write data then missed setup at sign-off by 0.471 ns with its capture clock early.
-# Each buffer stands beside the gate, so that the root buffer drives the long wire as before.
+# Each buffer stands beside the gate, so that the group's buffer drives the long wire as before.
+# The gates are buffered a round at a time, each round timed once.
 set balance_tolerance 0.05
+set balance_rounds 4
 set balance_buffers 0
+set pending {}
 foreach branch $branches {
     lassign $branch entry mean count
     set gate [$entry getInst]
-    if {[$entry getNet] ne $root_net || ![string match sg13g2_slgcp_1 [[$gate getMaster] getName]]} {
-        continue
+    if {[lsearch -exact $moved_gates $gate] >= 0} {
+        lappend pending [list $entry [branch_sinks [[$gate findITerm GCLK] getNet]] $mean 0]
     }
-    set added 0
-    set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
-    while {$mean < $median - $balance_tolerance && $added < 4} {
+}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set early {}
+    foreach item $pending {
+        lassign $item entry sinks mean added
+        if {$mean >= $median - $balance_tolerance} {
+            continue
+        }
+        set gate [$entry getInst]
         lassign [$gate getLocation] x y
-        set pin "[plain_name $gate]/[[$entry getMTerm] getName]"
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[plain_name $gate]/[[$entry getMTerm] getName]"] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name balance_delay -net_name balance_delay_net
-        incr added
         incr balance_buffers
-        estimate_parasitics -placement
-        # A report brings the arrivals up to date before they are read
-        report_worst_slack -max
-        set mean [mean_arrival $sinks]
+        lappend early [list $entry $sinks $mean [expr {$added + 1}]]
     }
-    if {$added} {
-        puts [format "balance: %d buffers ahead of %s bring its branch to %.3f ns against a median of %.3f ns" \
-            $added [plain_name $gate] $mean $median]
+    if {![llength $early]} {
+        break
+    }
+    estimate_parasitics -placement
+    # A report brings the arrivals up to date before they are read
+    report_worst_slack -max
+    set pending [lmap item $early { lreplace $item 2 2 [mean_arrival [lindex $item 1]] }]
+    foreach item $pending {
+        lassign $item entry sinks mean added
+        puts [format "balance: round %d, %d buffers ahead of %s bring its branch to %.3f ns against a median of %.3f ns" \
+            $round $added [plain_name [$entry getInst]] $mean $median]
     }
 }
 if {$balance_buffers} {
@@ -146,5 +225,5 @@ foreach branch $branches {
     lassign $branch entry mean count
     puts [format "balance: %-60s %5d sinks, mean %.3f ns" "[plain_name [$entry getInst]]/[[$entry getMTerm] getName]" $count $mean]
 }
-puts [format "balance: %d branches, %d lifted, means %.3f to %.3f ns" [llength $branches] $lifted \
+puts [format "balance: %d branches, %d moved, means %.3f to %.3f ns" [llength $branches] $lifted \
     [lindex $branches 0 1] [lindex $branches end 1]]

@@ -68,11 +68,40 @@ foreach iterm $clock_pins {
     incr index
 }
 
-# Add a stage ahead of the leaves until the flops arrive within the margin of the mean
+# Feed the branch from higher up the tree while the flops arrive later than the margin after the mean
+# With the late gates lifted (balance.tcl) the mean came earlier, and the two buffers of this branch then put the
+# flops 0.29 ns after it in a trial.
 # Reporting the worst slack brings the arrivals up to date after each edit.
-set stages 0
 estimate_parasitics -placement
 report_worst_slack -max
+set raised 0
+while {[mean_arrival $clock_pins] > $mean + $record_target_margin && $raised < 2} {
+    set driver NULL
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} {
+        break
+    }
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $parent
+    set source_net $parent
+    incr raised
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+if {$raised} {
+    puts [format "record: branch fed %d levels higher, flops at %.3f ns" $raised [mean_arrival $clock_pins]]
+}
+
+# Add a stage ahead of the leaves until the flops arrive within the margin of the mean
+set stages 0
 while {[mean_arrival $clock_pins] < $mean - $record_target_margin && $stages < 8} {
     set stage [new_buffer record_clock_stage_$stages sg13g2_buf_4 $centre]
     set stage_net [odb::dbNet_create $block record_clock_stage_net_$stages]
