@@ -590,16 +590,21 @@ Clock tree
    corridor at mid height. The tree below it respects the kit's fanout limit of 8, with clusters
    of at most 8 flops. Before the tree is built, each clock gate is moved to the centre of the
    cells that it clocks, because its weak output must not drive a long wire, and a gate of more
-   than 400 registers is copied so that each copy clocks about 350. The tree builder balances
-   each gated branch on its own, so the gates of branches whose mean arrival is more than 0.7 ns
-   after the median are moved onto the root buffer's net. The SRAMs' crossbar-side clocks share
+   than 400 registers is copied so that each copy clocks about 350. The tree builder hangs each
+   gate on a leaf
+   like a register, so a gated branch's own tree adds to the full depth. Every
+   gate whose branch arrives more than 0.2 ns after the median is therefore lifted onto the root
+   buffer's net, latest first, behind shared buffers of at most eight gates placed at each
+   group's centre, and buffers beside the gate then bring its branch back to the median of the
+   branches left in place. The SRAMs' crossbar-side clocks share
    their bank port's gated branch, and the shape banks' dump-side clocks arrive from the top of
    the tree, ahead of the flops.
 
    The record data, parity, valid and interrupt flops and the ``clk_rec`` divider share one
-   branch of their own, two leaf buffers below one head buffer. Buffers are added ahead of the
-   head until the branch arrives within 0.15 ns of the mean arrival of all registers, from which
-   the record bus budgets count. Any clock net left with more than 8 loads, and the divider's
+   branch of their own, two leaf buffers below one head buffer. The head is fed from a higher
+   level of the tree while the branch arrives more than 0.15 ns after the mean arrival of all
+   registers, from which the record bus budgets count, and buffers are added ahead of it while
+   the branch arrives more than 0.15 ns before that mean. Any clock net left with more than 8 loads, and the divider's
    output, are split behind buffers of 8 loads each.
 
 Timing budget of the crossbar hops

@@ -215,19 +215,28 @@ proc buffer_far_clock_sinks {} {
 
 # Legalize the new and resized cells only, with every other cell held in place
 # Free neighbours moved by a few um, and the router laid their nets again up to four times heavier.
+# A resized register of a bank port, placed by script and FIRM, is freed for this legalization, since a larger
+# size overlapped its neighbour in a trial (DPL-0033 after the first round's hold repair).
 proc legalize_changed {} {
     set held {}
+    set freed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
-            && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+        set same [expr {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]}]
+        if {[$inst getPlacementStatus] eq "PLACED" && $same} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
+        } elseif {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+            $inst setPlacementStatus PLACED
+            lappend freed $inst
         }
     }
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $freed {
+        $inst setPlacementStatus FIRM
     }
     return [llength $held]
 }

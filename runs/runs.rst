@@ -389,3 +389,35 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,447,372 after synthesis
      - ``signoff.rst``, run 15
+   * - Clean run 16
+     - c447524
+     - clock tree, stopped by hand
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``signoff.rst``, run 16
+   * - Balance trials, clock tree up to the balance step (own build folders)
+     - c447524's RTL, trial 3's and run 16's detailed placements, with changed ``flow/balance.tcl``
+     - clock tree balance, before setup repair
+     - -1.83 with commit c447524's step on trial 3's placement, -1.21 to -1.59 with the trials;
+       -0.61 with commit c2a0fb3's on run 16's placement (placement parasitics, slow)
+     - -239, -170 to -180; -115
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``signoff.rst``, attempt 5
+   * - Clean run 17, grouped lift of late clock gates
+     - c2a0fb3
+     - first ECO round, stopped in the first antenna stage
+     - -0.32 after detailed placement, -0.42 after the clock tree, -1.47 at global route with
+       both corners, -0.93 after the first ECO round (its session, sign-off's parasitics)
+     - -20.2, -14.5 and -566 at the first three
+     - -0.36 at global route (fast); +0.04 after the clock tree; +0.05 after the first ECO round
+     - 0 (26.42% of resource used)
+     - 0 router violations
+     - 1,450,531 after synthesis
+     - ``signoff.rst``, run 17
