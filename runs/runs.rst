@@ -421,3 +421,14 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations
      - 1,450,531 after synthesis
      - ``signoff.rst``, run 17
+   * - Clock gates beside their trees, trial from run 17's detailed placement (own build folder)
+     - c2a0fb3 with a changed ``flow/cts.tcl`` (not kept) and commit ea4edb4's ``flow/eco.tcl``
+     - first ECO round
+     - -0.50 after the clock tree, -1.36 at global route with both corners, -1.07 after the first
+       ECO round (its session, sign-off's parasitics)
+     - -12.5 and -731 at the first two
+     - -0.17 at global route (fast); +0.05 after the first ECO round
+     - 0 (26.33% of resource used)
+     - 0 router violations
+     - 1,450,531 after synthesis
+     - ``signoff.rst``, attempt 6
