@@ -13,6 +13,7 @@ all: signoff
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_los_case.py
+	python3 model/gen_refl_case.py
 
 # Lint the RTL
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -69,7 +69,8 @@
     "inc": [],
     "data": [
       "tests/cases/workload",
-      "tests/cases/los_between_taps"
+      "tests/cases/los_between_taps",
+      "tests/cases/refl_one"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -85,7 +86,7 @@
       "+test=marks +seed=9",
       "+test=fit +seed=10",
       "+test=test_mode +seed=11",
-      "+test=los +seed=12"
+      "+test=los,refl +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

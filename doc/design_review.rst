@@ -186,7 +186,8 @@ Least-squares score and later repairs
 
 After release 1.1 the search score changed from the power at each candidate to the power over
 the reference energy there (rows E1 to E4, from a review of that change), and four faults found
-against the requirements were repaired in the same layout (rows 30 to 33).
+against the requirements were repaired in the same layout (rows 30 to 33). The search then
+projected the other ray out (row 34).
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,63 @@ against the requirements were repaired in the same layout (rows 30 to 33).
        asserts at a ``clk_core`` edge
      - ``scripts/sim_smp_reset.py`` (unit bench with a delayed clear path, swept over the clock
        phase)
+   * - 34
+     - One clean reflection 12 to 22 grid steps out, with taps 8 steps apart, was reported 4 to 44
+       steps out, and the line of sight up to 9 steps off. Scored alone on its residual, the
+       reflection's p / E rose to the end of its window, because the line of sight had taken up
+       part of the reflection
+     - S
+     - Each search projects one other ray's reference out, so each step is a least-squares step
+       of both rays: a reflection beside the line of sight, and from the second iteration the line
+       of sight beside the first reflection. A 33-cycle group before the search reads the other
+       ray's reference. A tracking window moves on past the edge on which the last search ended,
+       and a reflection's tracking window follows its absolute delay. The largest ``W1_LOS`` and
+       ``W1_REFL`` are 96, and the largest fit takes 5,492 cycles
+     - ``refl`` (one reflection, eight signals, delays against the truth and records against
+       the model), ``fit`` (largest windows, exact length), the update unit's assertions that
+       the other ray's amplitude is renewed before the search uses it, and
+       ``model/fit_accuracy.py``
+
+Review of the projected search
+------------------------------
+
+The change in row 34 was read against the requirements, the specification and the reference
+model, with cases worked through the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 36 26
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - P1
+     - A legal strong shape (tap words near 28,000) clips ci at 32,767 once c passes 2\ :sup:`31`,
+       so p stops rising and the tracking windows walk to their ends
+     - S
+     - The sums are scaled by 2\ :sup:`17` before squaring, and the other ray's amplitude shift
+       is 11
+     - ``workload`` and ``refl`` records against the model. No bench case at that level yet
+   * - P2
+     - A reflection in phase or in antiphase with the line of sight pulls the first line-of-sight
+       search off, and the reflection search then ends on its window's edge (32 of 264 such
+       cases missed by more than 3 steps)
+     - S
+     - A tracking window moves on past the edge on which the last search ended, and a
+       reflection's window follows its absolute delay. 92% of such cases within 3 steps; the rest
+       is listed in the integration notes
+     - ``model/fit_accuracy.py``
+   * - P3
+     - With two reflections, ray 2's search can land on ray 1's delay (101 of 120 cases missed)
+     - S
+     - None in this change: each search takes out one other ray. Listed in the integration notes
+       (24% within 3 steps)
+     - ``model/fit_accuracy.py``
+   * - P4
+     - The model clamped ``W1_LOS`` at 100 against the specification's 96, and 100 would give a
+       5,504-cycle fit
+     - M
+     - The model clamps at 96
+     - ``fit`` (largest windows, exact length)

@@ -275,12 +275,38 @@ Nothing has been measured on silicon.
 Known weaknesses
 ----------------
 
-The search scores each candidate by its power over the reference energy, the least-squares
-choice for a single ray, so on a clean signal the line of sight comes out within a grid step or
-two of the truth. Where two reflections lie within a chip of the line of sight and the taps are
-far apart, the rays are not separable by that score alone: in the reference model's workload
-(taps 18 grid steps apart) the reflections come out up to 22 steps from their true excess delays.
-Allow for it when you use the reflection delays.
+Each search scores a candidate by the residual energy that it removes with one other ray's
+amplitude fitted again beside it: a reflection beside the line of sight, and the line of sight
+beside the first reflection. With one reflection this is a least-squares step of both rays. With
+two, the second reflection stays fixed while the others are searched, so the rays are not always
+separable. The first iteration places the line of sight before any reflection is known, so a
+strong reflection within a chip can pull it several grid steps off, and iterations 2 to 4 walk
+back at most ``WN`` grid steps each. On noise-free shapes with taps 8 grid steps apart and ``WN``
+8 (``model/fit_accuracy.py``, 400 cases each) the fit reaches the following.
+
+.. list-table:: Delay errors on noise-free shapes, grid steps
+   :header-rows: 1
+
+   * - Signal
+     - Excess delay, mean and largest
+     - Excess delay within 3 steps
+     - Line of sight (worst band) within 2 steps
+   * - One reflection, half amplitude, 12 to 22 steps out, random phase
+     - 1.0, 21
+     - 97%
+     - 98%, largest 3
+   * - The same, in phase or in antiphase with the line of sight
+     - 1.5, 8
+     - 92%
+     - 95%, largest 4
+   * - Two reflections, 0.5 and 0.3, 12 to 44 steps out (worse of the two)
+     - 8.6, 26
+     - 24%
+     - 96%, largest 4
+
+With two reflections, allow for reflection delays many grid steps from the truth. The case notes
+in ``tests/cases/README.rst`` give the errors on noisy signals, with the workload's filtered
+references and with one clean reflection.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
 its planned size (68,949 cells after synthesis in clean run 14, against a plan of 31,000).

@@ -152,7 +152,7 @@ returns the previous contents of ``MEM_RDATA``, ``FLAGS.MEM_LATE`` is set, and t
 discarded and sets ``FLAGS.MEM_OVERRUN``. The frame of a discarded read returns ``MEM_RDATA`` as
 it stands between that edge and 3 ``clk_core`` cycles after it. Requests are granted only while
 the estimator is idle, and requests to the shape banks also only outside the dump, so a request
-waits at most 16,600 ``clk_core`` cycles. While the estimator is idle a request is done within 12
+waits at most 16,650 ``clk_core`` cycles. While the estimator is idle a request is done within 12
 ``clk_core`` cycles, well before the edge that samples the fourth bit of the dummy byte.
 
 Registers

@@ -293,30 +293,69 @@ Load
 
 Ray step for ray *r*
    1. Form the ray residual U = sat16(T + M\ :sub:`r`) for all 24 words, I and Q apart.
-   2. Search the window for the ray (below). For a candidate, band *b*'s delay is the candidate
-      itself for ray 0, and t\ :sub:`b` + candidate for a reflection. Each band gives
-      c\ :sub:`b` = sum over *k* of U\ :sub:`b,k` R\ :sub:`b`\ (*n*\ :sub:`b,k`), complex, exact,
-      the reference energy E\ :sub:`b` = sum over *k* of R\ :sub:`b`\ (*n*\ :sub:`b,k`)\ :sup:`2`,
-      and the scaled power p\ :sub:`b` = ci\ :sup:`2` + cq\ :sup:`2`, where ci and cq are
-      sat16(c / 2\ :sup:`16`) with the quotient truncated toward zero. The band's score is the
-      least-squares measure p\ :sub:`b` / E\ :sub:`b` in fixed point,
+   2. Take the other ray's reference from the ray residual (below), then search the window for
+      the ray. For a candidate, band *b*'s delay is the candidate itself for ray 0, and
+      t\ :sub:`b` + candidate for a reflection. Each band gives
 
-         q\ :sub:`b` = min(floor(p\ :sub:`b` x 2\ :sup:`11` / floor(E\ :sub:`b` / 2\ :sup:`10`)), 2\ :sup:`24` - 1),
+      - c\ :sub:`b` = sum over *k* of W\ :sub:`b,k` R\ :sub:`b`\ (*n*\ :sub:`b,k`), complex,
+        exact, and the scaled power p\ :sub:`b` = ci\ :sup:`2` + cq\ :sup:`2`, where ci and cq
+        are sat16(c / 2\ :sup:`17`) with the quotient truncated toward zero,
+      - the reference energy E\ :sub:`b` = 2\ :sup:`16` x sum over *k* of
+        r\ :sub:`k`\ :sup:`2`, where r\ :sub:`k` = R\ :sub:`b`\ (*n*\ :sub:`b,k`) >> 8 is the
+        reference value's high byte,
+      - the cross sum x\ :sub:`b` = sum over *k* of r\ :sub:`k` h\ :sub:`b,k`,
+      - the ratio g = sat16((x\ :sub:`b` v\ :sub:`b`) >> 14) and the divisor
+        D\ :sub:`b` = floor(E\ :sub:`b` / 2\ :sup:`10`) - ((g x\ :sub:`b`) >> 6).
 
-      and q\ :sub:`b` = 0 when E\ :sub:`b` is below 2\ :sup:`28`. For ray 0 each band keeps its
-      own best delay by q\ :sub:`b`. For a reflection the score is q\ :sub:`0` + q\ :sub:`1` +
-      q\ :sub:`2`, and the best excess delay is shared. Candidates are scored from the lowest
-      delay up, and a candidate replaces the best only with a strictly greater score, so the
-      lowest delay wins a tie.
+      D\ :sub:`b` is the energy of the candidate's reference outside the other ray's, in units of
+      2\ :sup:`10`. The band's score is the least-squares measure p\ :sub:`b` / D\ :sub:`b` in
+      fixed point,
 
-      The floor is the energy of one tap at the peak of a reference table scaled to 16384. A
-      candidate whose taps reach only the table's tails has little energy, and its noise would
-      outscore the true peak once divided by that energy, so such a band adds nothing.
-   3. Normalize at the best delay: E\ :sub:`b` = sum over *k* of R\ :sub:`b`\ (*n*)\ :sup:`2`,
+         q\ :sub:`b` = min(floor(p\ :sub:`b` x 2\ :sup:`11` / D\ :sub:`b`), 2\ :sup:`24` - 1),
+
+      and q\ :sub:`b` = 0 when E\ :sub:`b` is below 2\ :sup:`28` or D\ :sub:`b` is below
+      2\ :sup:`14`. For ray 0 each band keeps its own best delay by q\ :sub:`b`. For a reflection
+      the score is q\ :sub:`0` + q\ :sub:`1` + q\ :sub:`2`, and the best excess delay is shared.
+      Candidates are scored from the lowest delay up, and a candidate replaces the best only with
+      a strictly greater score, so the lowest delay wins a tie.
+
+      The score is the residual energy that the candidate removes when the other ray's amplitude
+      is fitted again beside it, so each ray step is a least-squares step of the two rays
+      together. Scored alone, a reflection's candidates whose reference reaches only the late taps
+      gain from the part of the reflection that the line of sight took up, and the search runs to
+      the end of its window. The energy floor is the energy of one tap at the peak of a reference
+      table scaled to 16384. A candidate whose taps reach only the table's tails has little
+      energy, and its noise would outscore the true peak once divided by it, so such a band adds
+      nothing. The second floor, 2\ :sup:`24` in units of E, drops a candidate whose reference
+      lies almost along the other ray's, where the divisor is mostly rounding. The energies and
+      the cross sum are formed from the reference values' high bytes, so that each lane needs
+      only byte multipliers for them. The sums are scaled by
+      2\ :sup:`17`, so that ci reaches full scale only for tap words near 32,767 on every tap.
+   3. Normalize at the best delay, on U: E\ :sub:`b` = sum over *k* of R\ :sub:`b`\ (*n*)\ :sup:`2`,
       and a\ :sub:`b` = c\ :sub:`b` x 16384 / E\ :sub:`b`, I and Q apart, truncated toward zero
       and saturated to 16 bits. A zero E\ :sub:`b` gives a zero amplitude.
    4. Write the new model M\ :sub:`r,b,k` = sat16((a\ :sub:`b` R\ :sub:`b`\ (*n*)) >> 14), with an
       arithmetic shift, I and Q apart, and the new total residual T = sat16(U - M\ :sub:`r`).
+
+Other ray
+   A reflection's search takes out the line of sight, at t\ :sub:`b`. From the second iteration
+   on, and only when ``REFL_COUNT`` is 1 or more, ray 0's search takes out ray 1, at
+   t\ :sub:`b` + e\ :sub:`1`. Ray 0's search in the first iteration, and every ray 0 search
+   when ``REFL_COUNT`` is 0, takes out nothing, and its score is p\ :sub:`b` over
+   floor(E\ :sub:`b` / 2\ :sup:`10`). For the other ray's delay, with *n* its index in tap *k*:
+
+   - c0 = sum over *k* of U\ :sub:`b,k` R\ :sub:`b`\ (*n*), complex,
+   - the reference bytes h\ :sub:`b,k` = R\ :sub:`b`\ (*n*) >> 8, and E0 = 2\ :sup:`16` x sum
+     over *k* of h\ :sub:`b,k`\ :sup:`2`,
+   - the reciprocal v\ :sub:`b` = floor(min(floor(2\ :sup:`40` / floor(E0 / 2\ :sup:`10`)),
+     2\ :sup:`24` - 1) / 2\ :sup:`8`),
+   - the amplitude a0 = sat16((c0i v\ :sub:`b`) >> 11), with c0i = sat16(c0 / 2\ :sup:`17`)
+     truncated toward zero, I and Q apart,
+   - the search words W\ :sub:`b,k` = sat16(U\ :sub:`b,k` - ((a0 h\ :sub:`b,k`) >> 6)), I and Q
+     apart.
+
+   v\ :sub:`b` and a0 are 0 when E0 is below 2\ :sup:`28` and when nothing is taken out. Every
+   shift is arithmetic, so it rounds toward minus infinity.
 
 Iterations
    A fit is four iterations of ray 0, ray 1 and ray 2 in that order. Rays beyond the channel's
@@ -332,16 +371,28 @@ Iterations
    * - Reflection, iteration 1
      - ``REFL_START`` to ``REFL_START`` + ``W1_REFL`` - 1
    * - Ray 0, iterations 2 to 4
-     - t\ :sub:`b` - ``WN``/2 to t\ :sub:`b` + ``WN``/2 - 1, around each band's own last estimate
+     - t\ :sub:`b` - ``WN``/2 + s to t\ :sub:`b` + ``WN``/2 - 1 + s, around each band's own last
+       estimate
    * - Reflection, iterations 2 to 4
-     - max(1, e\ :sub:`r` - ``WN``/2) for ``WN`` candidates
+     - max(1, e\ :sub:`r` - m - ``WN``/2 + s) for ``WN`` candidates
+
+The shift s is ``WN``/2 when the same ray's search in the previous iteration ended on the highest
+candidate of its window, -``WN``/2 when it ended on the lowest, and 0 otherwise. For ray 0 each
+band takes s from its own search. s is 0 in iteration 2, whose previous search covered the first
+window. A search that ends on its window's edge has not found the peak, so the next window moves
+on past it. With every score 0 the lowest candidate wins, so such a search ends on the lowest
+edge. The centre move m is floor((u\ :sub:`0` + u\ :sub:`1`) / 2), where u\ :sub:`b` is how far
+ray 0's search of the same iteration moved t\ :sub:`b` in L1 and L2. Ray 0's search takes the
+reflection out at its last absolute delay, t\ :sub:`b` + e\ :sub:`1` before the move, so the
+reflection's window is centred on that delay again.
 
 The window registers are rounded down to a multiple of 4 and clamped in hardware to at least 4
-and at most 128 (``W1_LOS``), 112 (``W1_REFL``) and 16 (``WN``). ``REFL_START`` is at least 1.
+and at most 96 (``W1_LOS``), 96 (``W1_REFL``) and 16 (``WN``). ``REFL_START`` is at least 1.
 The phases of a ray step are: form the ray residual (24 words, two reads and one write each),
-search (24 cycles for each group of four candidates), normalize the three amplitudes, and write
-the model and the total residual (24 words, one read and two writes each). Each fit also loads
-the channel's 24 shape words and clears its 72 model words once.
+take the other ray's reference (24 cycles of reads and 9 in which its reciprocal and amplitude
+settle), search (24 cycles for each group of four candidates), normalize the three amplitudes,
+and write the model and the total residual (24 words, one read and two writes each). Each fit
+also loads the channel's 24 shape words and clears its 72 model words once.
 
 A fit takes a fixed number of ``clk_core`` cycles. It depends only on the channel's windows after
 rounding and clamping and on R, the number of reflections searched (``REFL_COUNT``, where a stored
@@ -349,7 +400,7 @@ rounding and clamping and on R, the number of reflections searched (``REFL_COUNT
 not change it. A reflection beyond ``REFL_COUNT`` is skipped without taking any cycles, so a fit
 has 4 (1 + R) ray steps. ``FIT_CYCLES`` counts
 
-   152 + 196 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
+   152 + 229 x 4 (1 + R) + 6 x (``W1_LOS`` + 3 ``WN``) + 6 x R (``W1_REFL`` + 3 ``WN``)
 
 cycles for every fit.
 
@@ -361,15 +412,15 @@ cycles for every fit.
    * - Each fit, besides its ray steps
      - 152
    * - Each ray step, besides its candidates
-     - 196
+     - 229
    * - Each candidate searched
      - 6
 
-With the planned windows (64, 96 and 16, R = 2) a fit takes 4,904 cycles, and with the largest
-(128, 112 and 16, R = 2) it takes 5,480, inside the limit of 5,500. With the planned windows and
-one reflection it takes 3,256 cycles, and with none 1,608. A ray step's fixed part includes the
+With the planned windows (64, 96 and 16, R = 2) a fit takes 5,300 cycles, and with the largest
+(96, 96 and 16, R = 2) it takes 5,492, inside the limit of 5,500. With the planned windows and
+one reflection it takes 3,520 cycles, and with none 1,740. A ray step's fixed part includes the
 15 cycles in which the last candidates' scores pass the score dividers. Three channels take at
-most 16,440 cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
+most 16,476 cycles after the dump at the largest windows, and a record takes about 450 cycles, inside the
 24,000-cycle deadline. The CORDIC converts one channel's nine amplitudes while the next channel
 is fitted.
 
@@ -409,8 +460,8 @@ Host memory requests
 The host reads and writes the SRAMs through posted requests (see the interface description).
 A request is granted through the crossbar only while the estimator is idle, and a shape-bank
 request also only outside the dump. The estimator is busy from the end of the dump until the
-last enabled channel's fit has been written, at most 16,500 cycles after an accepted mark, so a
-request waits at most 16,600 cycles. ``STATUS.MEM_BUSY`` is set while a request waits. The
+last enabled channel's fit has been written, at most 16,550 cycles after an accepted mark, so a
+request waits at most 16,650 cycles. ``STATUS.MEM_BUSY`` is set while a request waits. The
 crossbar's hub and each bank port, with its SRAM, run on clock branches of their own, all
 enabled together by the sequencer, the dump and a granted host request.
 

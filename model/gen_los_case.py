@@ -39,8 +39,10 @@ TIMEOUT = 40000
 
 # The update moves the L1 and L2 taps close to the prompt and the search far from it, so that in
 # epoch 3 every tap reads the tail of the table. Each candidate stays below the energy floor and
-# scores 0, so every band ends at TAIL_LOS_START - 3 x TAIL_WN / 2. There the L1 amplitudes come
-# to about -56,000 at a carrier phase of 225 degrees, and both must saturate to -32768.
+# scores 0, so each search ends on its lowest candidate. The second window starts TAIL_WN / 2
+# below the first result, and the third and fourth move down by TAIL_WN / 2 more past the low
+# edge, so every band ends at TAIL_LOS_START - 5 x TAIL_WN / 2. There the L1 amplitudes come to
+# about -49,000 at a carrier phase of 225 degrees, and both must saturate to -32768.
 TAIL_OFFSETS = [-14, -10, -6, -2, 2, 6, 10, 14]
 TAIL_LOS_START = 56
 TAIL_W1_LOS = 4
@@ -94,7 +96,7 @@ def tail_writes():
 def check_tail(entry, table):
     """Stop unless the tail epoch pins every delay and needs a negative L1 saturation."""
     item = entry.channels[0]
-    pinned = TAIL_LOS_START - 3 * (TAIL_WN // 2)
+    pinned = TAIL_LOS_START - 5 * (TAIL_WN // 2)
     if item.result.los_delay != [pinned] * 3:
         raise SystemExit(f"tail epoch delays {item.result.los_delay}, expected {pinned} in every band")
 

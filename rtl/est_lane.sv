@@ -23,6 +23,7 @@ module est_lane #(
 
   // Multiply and accumulate
   input  logic [31:0]        word,
+  input  logic signed [7:0]  other_byte,
   input  logic               acc_enable_early,
   input  logic               acc_first_early,
   input  logic               acc_last_early,
@@ -33,7 +34,8 @@ module est_lane #(
   output logic signed [34:0] sum_q,
   output logic signed [15:0] score_i,
   output logic signed [15:0] score_q,
-  output logic [33:0]        score_energy
+  output logic [17:0]        score_energy,
+  output logic signed [18:0] score_cross
 );
 
   localparam logic signed [13:0] STEP_NARROW = 14'(LANE);
@@ -43,6 +45,16 @@ module est_lane #(
   logic signed [13:0] index;
   logic signed [34:0] next_i;
   logic signed [34:0] next_q;
+  logic signed [34:0] base_i;
+  logic signed [34:0] base_q;
+  logic signed [34:0] high_shifted_i;
+  logic signed [34:0] high_shifted_q;
+  logic signed [34:0] low_extended_i;
+  logic signed [34:0] low_extended_q;
+  logic signed [34:0] save_i;
+  logic signed [34:0] save_q;
+  logic signed [34:0] carry_i;
+  logic signed [34:0] carry_q;
   logic signed [23:0] high_i;
   logic signed [23:0] high_q;
   logic signed [24:0] low_i;
@@ -51,13 +63,13 @@ module est_lane #(
   logic               acc_enable;
   logic               acc_first;
   logic               acc_last;
-  logic signed [15:0] energy_operand;
-  logic signed [23:0] energy_high;
-  logic signed [24:0] energy_low;
+  logic signed [7:0]  energy_operand;
+  logic [15:0]        energy_square;
   logic               energy_enable;
   logic               energy_first;
-  logic [34:0]        energy_next;
-  logic [33:0]        energy;
+  logic [17:0]        energy;
+  logic signed [15:0] cross_term;
+  logic signed [18:0] cross_sum;
 
   clk_gate u_clk_gate (
     .clk(clk),
@@ -123,8 +135,21 @@ module est_lane #(
   end
 
   // Sums over the taps of a band
-  assign next_i = (acc_first ? 35'sd0 : sum_i) + 35'($signed({high_i, 8'd0})) + 35'(low_i);
-  assign next_q = (acc_first ? 35'sd0 : sum_q) + 35'($signed({high_q, 8'd0})) + 35'(low_q);
+  // Reduce the three addends to two by carry-save first. Synthesis maps a three-input sum as a chain
+  // of full adders whose carry ripples through all 35 bits, which missed timing by 1.3 ns after global
+  // route; a two-input sum takes the parallel-prefix adder.
+  assign base_i = acc_first ? 35'sd0 : sum_i;
+  assign base_q = acc_first ? 35'sd0 : sum_q;
+  assign high_shifted_i = 35'($signed({high_i, 8'd0}));
+  assign high_shifted_q = 35'($signed({high_q, 8'd0}));
+  assign low_extended_i = 35'(low_i);
+  assign low_extended_q = 35'(low_q);
+  assign save_i = base_i ^ high_shifted_i ^ low_extended_i;
+  assign save_q = base_q ^ high_shifted_q ^ low_extended_q;
+  assign carry_i = {34'((base_i & high_shifted_i) | (base_i & low_extended_i) | (high_shifted_i & low_extended_i)), 1'b0};
+  assign carry_q = {34'((base_q & high_shifted_q) | (base_q & low_extended_q) | (high_shifted_q & low_extended_q)), 1'b0};
+  assign next_i = save_i + carry_i;
+  assign next_q = save_q + carry_q;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,38 +161,52 @@ module est_lane #(
     end
   end
 
-  // Reference energy over the taps of a band, from a copy of the operand and the sum control
+  // Reference energy over the taps of a band, from a copy of the operand's high byte and of the
+  // sum control
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_operand <= 16'sd0;
+      energy_operand <= 8'sd0;
     end else if (ret_ref_valid[ret_lane_bank]) begin
-      energy_operand <= ret_ref_data[16 * ret_lane_bank +: 16];
+      energy_operand <= ret_ref_data[16 * ret_lane_bank + 8 +: 8];
     end else begin
-      energy_operand <= 16'sd0;
+      energy_operand <= 8'sd0;
     end
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_high <= 24'sd0;
-      energy_low <= 25'sd0;
+      energy_square <= 16'd0;
       energy_enable <= 1'b0;
       energy_first <= 1'b0;
     end else begin
-      energy_high <= energy_operand * $signed(energy_operand[15:8]);
-      energy_low <= energy_operand * $signed({1'b0, energy_operand[7:0]});
+      energy_square <= 16'(16'(energy_operand) * 16'(energy_operand));
       energy_enable <= acc_enable_early;
       energy_first <= acc_first_early;
     end
   end
 
-  assign energy_next = (energy_first ? 35'd0 : {1'b0, energy}) + 35'($signed({energy_high, 8'd0})) + 35'(energy_low);
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= 18'd0;
+    end else if (energy_enable) begin
+      energy <= (energy_first ? 18'd0 : energy) + 18'(energy_square);
+    end
+  end
+
+  // Cross sum of the reference's high bytes with the other ray's
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_term <= 16'sd0;
+    end else begin
+      cross_term <= energy_operand * other_byte;
+    end
+  end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy <= 34'd0;
+      cross_sum <= 19'sd0;
     end else if (energy_enable) begin
-      energy <= energy_next[33:0];
+      cross_sum <= (energy_first ? 19'sd0 : cross_sum) + 19'(cross_term);
     end
   end
 
@@ -177,30 +216,32 @@ module est_lane #(
       hold_load <= 1'b0;
       score_i <= 16'sd0;
       score_q <= 16'sd0;
-      score_energy <= 34'd0;
+      score_energy <= 18'd0;
+      score_cross <= 19'sd0;
     end else begin
       hold_load <= acc_enable && acc_last;
       if (hold_load) begin
         score_i <= saturate(toward_zero(sum_i));
         score_q <= saturate(toward_zero(sum_q));
         score_energy <= energy;
+        score_cross <= cross_sum;
       end
     end
   end
 
-  // Shift right by 16, rounding toward zero
-  function automatic logic signed [18:0] toward_zero(input logic signed [34:0] value);
-    if (value[34] && value[15:0] != 16'd0) begin
-      return value[34:16] + 19'sd1;
+  // Shift right by 17, rounding toward zero
+  function automatic logic signed [17:0] toward_zero(input logic signed [34:0] value);
+    if (value[34] && value[16:0] != 17'd0) begin
+      return value[34:17] + 18'sd1;
     end else begin
-      return value[34:16];
+      return value[34:17];
     end
   endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'sd32767;
-    end else if (value < -19'sd32768) begin
+    end else if (value < -18'sd32768) begin
       return -16'sd32768;
     end else begin
       return value[15:0];

@@ -8,10 +8,10 @@ module est_score_divider (
   input  logic [23:0] divisor,
   input  logic [25:0] divisor3,
   input  logic        energy_ok,
-  input  logic [3:0]  tag_in,
+  input  logic [4:0]  tag_in,
   output logic        done,
   output logic [23:0] score,
-  output logic [3:0]  tag
+  output logic [4:0]  tag
 );
 
   logic        busy;
@@ -64,7 +64,7 @@ module est_score_divider (
       step_divisor3 <= 26'd0;
       zero <= 1'b0;
       saturated <= 1'b0;
-      tag <= 4'd0;
+      tag <= 5'd0;
     end else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;

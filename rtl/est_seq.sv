@@ -46,6 +46,9 @@ module est_seq #(
   output logic [1:0]          ctrl_band,
   output logic                ctrl_first,
   output logic                ctrl_last,
+  output logic                ctrl_other,
+  output logic [2:0]          ctrl_tap,
+  output logic                other_enable,
   output logic                search_start,
   output logic                reflection,
   output logic                same_ray,
@@ -79,6 +82,7 @@ module est_seq #(
   localparam logic [3:0] STATE_MEASURE = 4'd8;
   localparam logic [3:0] STATE_UPDATE = 4'd9;
   localparam logic [3:0] STATE_REPORT = 4'd10;
+  localparam logic [3:0] STATE_OTHER = 4'd11;
 
   localparam logic [1:0] OP_NONE = 2'd0;
   localparam logic [1:0] OP_SCORE = 2'd1;
@@ -99,6 +103,8 @@ module est_seq #(
   localparam logic [7:0] MEASURE_LAST = 8'd31;
   localparam logic [7:0] CLEAR_LAST = 8'd21;
   localparam logic [7:0] REPORT_LAST = 8'd5;
+  // Other-ray group: 24 requests, then the time its reciprocal energy and amplitude take to settle
+  localparam logic [7:0] OTHER_LAST = 8'd32;
 
   // Window settings: shadow, active and fit copies
   logic [41:0]        shadow [NUM_SAT];
@@ -140,6 +146,12 @@ module est_seq #(
   logic signed [10:0] excess_base;
   logic signed [10:0] excess_setup;
   logic signed [10:0] excess_low;
+  logic signed [10:0] other_base [3];
+  logic signed [10:0] los_move [3];
+  logic signed [11:0] move_sum;
+  logic signed [10:0] excess_centre;
+  logic [1:0]         edge_los [3];
+  logic [1:0]         edge_refl [2];
 
   // First request stage, decoded from the sequence state
   logic               next_word_valid;
@@ -150,6 +162,7 @@ module est_seq #(
   logic [3:0]         next_lane_read;
   logic [4:0]         next_index;
   logic [1:0]         next_op;
+  logic               next_other;
 
   logic               stage_word_valid;
   logic               stage_word_write;
@@ -160,6 +173,7 @@ module est_seq #(
   logic [1:0]         stage_band;
   logic [2:0]         stage_tap;
   logic [1:0]         stage_op;
+  logic               stage_other;
   logic signed [10:0] stage_delay;
   logic signed [7:0]  stage_offset;
   logic signed [7:0]  tap_offset;
@@ -231,8 +245,8 @@ module est_seq #(
   // Clamp the windows of the channel being fitted
   assign settings = fitted[channel];
   assign refl_count = settings[41:40];
-  assign w1_los = window(settings[15:8], 8'd128);
-  assign w1_refl = window(settings[31:24], 8'd112);
+  assign w1_los = window(settings[15:8], 8'd96);
+  assign w1_refl = window(settings[31:24], 8'd96);
   assign wn = window(settings[39:32], 8'd16);
   assign refl_start = settings[23:16] == 8'd0 ? 8'd1 : settings[23:16];
   assign half = 11'(wn[7:1]);
@@ -262,8 +276,12 @@ module est_seq #(
   assign has_next = !(iteration == 2'd3 && ray == refl_count);
   assign next_ray = ray < refl_count ? ray + 2'd1 : 2'd0;
 
-  // Window starts of the next ray step
-  assign excess_low = excess[ray[1]] - half;
+  // Window starts of the next ray step. A reflection's tracking window is centred on its last
+  // absolute delay, which the line of sight's search held, and a tracking window moves on by half
+  // its width past the edge on which the last one ended.
+  assign move_sum = 12'(los_move[0]) + 12'(los_move[1]);
+  assign excess_centre = excess[ray[1]] - 11'(move_sum >>> 1);
+  assign excess_low = excess_centre - half + edge_shift(edge_refl[ray[1]], half);
   assign excess_setup = iteration == 2'd0 ? 11'(refl_start) : (excess_low < 11'sd1 ? 11'sd1 : excess_low);
 
   // Sequence
@@ -323,7 +341,14 @@ module est_seq #(
         STATE_SETUP: begin
           count <= 8'd0;
           group <= 5'd0;
-          state <= STATE_SEARCH;
+          state <= STATE_OTHER;
+        end
+        STATE_OTHER: begin
+          count <= count + 8'd1;
+          if (count == OTHER_LAST) begin
+            count <= 8'd0;
+            state <= STATE_SEARCH;
+          end
         end
         STATE_SEARCH: begin
           if (count == 8'd23) begin
@@ -417,10 +442,20 @@ module est_seq #(
       group_last <= 5'd0;
       reflection <= 1'b0;
       same_ray <= 1'b1;
+      other_enable <= 1'b0;
+      for (int band = 0; band < 3; band++) begin
+        other_base[band] <= 11'sd0;
+      end
     end else if (state == STATE_LOAD) begin
       excess[0] <= 11'sd0;
       excess[1] <= 11'sd0;
       same_ray <= 1'b1;
+      for (int band = 0; band < 3; band++) begin
+        los_move[band] <= 11'sd0;
+        edge_los[band] <= 2'd0;
+      end
+      edge_refl[0] <= 2'd0;
+      edge_refl[1] <= 2'd0;
     end else if (state == STATE_SETUP) begin
       excess_base <= excess_setup;
       if (iteration != 2'd0) begin
@@ -432,13 +467,20 @@ module est_seq #(
       end
       reflection <= ray != 2'd0;
       same_ray <= refl_count == 2'd0;
+
+      // Project the line of sight out of a reflection's search, and the first reflection out of
+      // the line of sight's once there is one
+      other_enable <= ray != 2'd0 || (iteration != 2'd0 && refl_count != 2'd0);
+      for (int band = 0; band < 3; band++) begin
+        other_base[band] <= ray != 2'd0 ? line_of_sight[band] : line_of_sight[band] + excess[0];
+      end
       for (int band = 0; band < 3; band++) begin
         if (ray != 2'd0) begin
           base[band] <= line_of_sight[band] + excess_setup;
         end else if (iteration == 2'd0) begin
           base[band] <= 11'($signed(settings[7:0]));
         end else begin
-          base[band] <= line_of_sight[band] - half;
+          base[band] <= line_of_sight[band] - half + edge_shift(edge_los[band], half);
         end
       end
     end else if (state == STATE_RESOLVE) begin
@@ -448,10 +490,13 @@ module est_seq #(
         end else begin
           base[band] <= base[band] + 11'(best_offset[7 * band +: 7]);
           line_of_sight[band] <= base[band] + 11'(best_offset[7 * band +: 7]);
+          los_move[band] <= base[band] + 11'(best_offset[7 * band +: 7]) - line_of_sight[band];
+          edge_los[band] <= iteration != 2'd0 ? window_edge(best_offset[7 * band +: 7]) : 2'd0;
         end
       end
       if (reflection) begin
         excess[ray[1]] <= excess_base + 11'(best_offset_reflection);
+        edge_refl[ray[1]] <= iteration != 2'd0 ? window_edge(best_offset_reflection) : 2'd0;
       end
     end
   end
@@ -468,6 +513,7 @@ module est_seq #(
     next_lane_read = 4'd0;
     next_index = count[4:0];
     next_op = OP_NONE;
+    next_other = 1'b0;
     case (state)
       STATE_LOAD: begin
         next_index = word;
@@ -500,6 +546,13 @@ module est_seq #(
         next_word_valid = 1'b1;
         next_word_write = 1'b1;
         next_word_addr = model_address(7'd50 + count[6:0]);
+      end
+      STATE_OTHER: begin
+        next_word_valid = count < 8'd24;
+        next_word_addr = 8'd32 + count;
+        next_lane_read = {3'd0, count < 8'd24};
+        next_op = count < 8'd24 ? OP_SCORE : OP_NONE;
+        next_other = 1'b1;
       end
       STATE_SEARCH: begin
         next_word_valid = 1'b1;
@@ -574,6 +627,7 @@ module est_seq #(
       stage_band <= 2'd0;
       stage_tap <= 3'd0;
       stage_op <= 2'd0;
+      stage_other <= 1'b0;
       stage_delay <= 11'sd0;
       stage_offset <= 8'sd0;
     end else begin
@@ -586,7 +640,12 @@ module est_seq #(
       stage_band <= next_index[4:3];
       stage_tap <= next_index[2:0];
       stage_op <= next_op;
-      stage_delay <= base[next_index[4:3]] + 11'({group, 2'b00});
+      stage_other <= next_other;
+      if (next_other) begin
+        stage_delay <= other_base[next_index[4:3]];
+      end else begin
+        stage_delay <= base[next_index[4:3]] + 11'({group, 2'b00});
+      end
       stage_offset <= tap_offset;
     end
   end
@@ -608,6 +667,8 @@ module est_seq #(
       ctrl_band <= 2'd0;
       ctrl_first <= 1'b0;
       ctrl_last <= 1'b0;
+      ctrl_other <= 1'b0;
+      ctrl_tap <= 3'd0;
     end else begin
       word_valid <= stage_word_valid;
       word_write <= stage_word_write;
@@ -621,6 +682,8 @@ module est_seq #(
       ctrl_band <= stage_band;
       ctrl_first <= stage_tap == 3'd0;
       ctrl_last <= stage_tap == 3'd7;
+      ctrl_other <= stage_other;
+      ctrl_tap <= stage_tap;
     end
   end
 
@@ -677,6 +740,25 @@ module est_seq #(
       address = address + 8'd8;
     end
     return address;
+  endfunction
+
+  // Edge of a tracking window on which its search ended: 1 high, 3 low, 0 inside
+  function automatic logic [1:0] window_edge(input logic [6:0] offset);
+    if (offset == 7'd0) begin
+      return 2'd3;
+    end else if (offset == 7'(wn - 8'd1)) begin
+      return 2'd1;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
+
+  function automatic logic signed [10:0] edge_shift(input logic [1:0] edge_code, input logic signed [10:0] step);
+    case (edge_code)
+      2'd1: return step;
+      2'd3: return -step;
+      default: return 11'sd0;
+    endcase
   endfunction
 
   function automatic logic [7:0] window(input logic [7:0] value, input logic [7:0] limit);

@@ -11,6 +11,9 @@ module est_update (
   input  logic [1:0]         ctrl_band,
   input  logic               ctrl_first,
   input  logic               ctrl_last,
+  input  logic               ctrl_other,
+  input  logic [2:0]         ctrl_tap,
+  input  logic               other_enable,
   input  logic [1:0]         write_select,
   input  logic               search_start,
   input  logic               reflection,
@@ -22,6 +25,7 @@ module est_update (
 
   // Lanes
   output logic [31:0]        lane_word,
+  output logic signed [7:0]  lane_other_byte,
   output logic               acc_enable_early,
   output logic               acc_first_early,
   output logic               acc_last_early,
@@ -31,7 +35,8 @@ module est_update (
   input  logic signed [34:0] lane0_sum_i,
   input  logic signed [34:0] lane0_sum_q,
   input  logic [127:0]       lane_scores,
-  input  logic [135:0]       lane_energies,
+  input  logic [71:0]        lane_energies,
+  input  logic [75:0]        lane_crosses,
 
   // Results
   output logic [31:0]        write_data,
@@ -53,16 +58,34 @@ module est_update (
 
   logic               update_clk;
 
-  logic [5:0]         ctrl_delay [10];
+  localparam logic [31:0] RECIPROCAL_POWER = 32'h2000_0000;
+  localparam logic [23:0] PROJECTED_FLOOR = 24'h00_4000;
+
+  logic [9:0]         ctrl_delay [10];
+  logic [1:0]         op3;
+  logic [1:0]         band3;
+  logic               other3;
+  logic [2:0]         tap3;
+  logic [1:0]         op4;
+  logic [1:0]         band4;
+  logic               other4;
+  logic [2:0]         tap4;
   logic [1:0]         op5;
   logic [1:0]         band5;
+  logic               other5;
+  logic [2:0]         tap5;
   logic [1:0]         op6;
+  logic [1:0]         band6;
+  logic               other6;
+  logic [2:0]         tap6;
+  logic               other8;
   logic [1:0]         op8;
   logic [1:0]         band8;
   logic               last8;
   logic [1:0]         op9;
   logic [1:0]         band9;
   logic               first9;
+  logic               other9;
   logic [1:0]         op10;
   logic [1:0]         band10;
   logic               last10;
@@ -80,31 +103,75 @@ module est_update (
   logic               measure_select;
   logic               score_active;
   logic [1:0]         sequence_band;
+  logic               sequence_other;
   logic [2:0]         step;
   logic [1:0]         step_band;
   logic signed [15:0] square_in;
   logic signed [15:0] square_operand;
   logic               operand_valid;
+  logic               operand_other;
   logic [1:0]         operand_lane;
   logic               operand_second;
   logic [1:0]         operand_band;
   logic signed [23:0] square_high;
   logic signed [24:0] square_low;
   logic               partial_valid;
+  logic               partial_other;
   logic [1:0]         partial_lane;
   logic               partial_second;
   logic [1:0]         partial_band;
   logic [30:0]        square;
   logic               square_valid;
+  logic               square_other;
   logic [1:0]         square_lane;
   logic               square_second;
   logic [1:0]         square_band;
   logic [30:0]        partial;
   logic [31:0]        power;
   logic               power_valid;
+  logic               power_other;
   logic [1:0]         power_lane;
   logic [1:0]         power_band;
-  logic [33:0]        lane_energy;
+  logic [17:0]        lane_energy;
+  logic signed [18:0] lane_cross;
+  logic signed [18:0] cross_value;
+  logic [1:0]         cross_lane;
+  logic [1:0]         cross_band;
+  logic               cross_valid;
+  logic signed [27:0] ratio_high;
+  logic signed [27:0] ratio_low;
+  logic signed [18:0] ratio_cross1;
+  logic signed [35:0] ratio_sum;
+  logic signed [15:0] ratio;
+  logic signed [18:0] ratio_cross2;
+  logic signed [26:0] term_high;
+  logic signed [27:0] term_low;
+  logic signed [34:0] term_sum;
+  logic signed [28:0] term;
+  logic [1:0]         lane_delay [4];
+  logic signed [29:0] projected;
+  logic               projected_ok;
+
+  logic signed [7:0]  other_bytes [24];
+  logic signed [15:0] other_corr_i [3];
+  logic signed [15:0] other_corr_q [3];
+  logic [15:0]        reciprocal [3];
+  logic signed [15:0] other_amp_i [3];
+  logic signed [15:0] other_amp_q [3];
+  logic               amp_pending;
+  logic [1:0]         pending_band;
+  logic signed [24:0] amp_high_i;
+  logic signed [24:0] amp_low_i;
+  logic signed [24:0] amp_high_q;
+  logic signed [24:0] amp_low_q;
+  logic signed [32:0] amp_sum_i;
+  logic signed [32:0] amp_sum_q;
+  logic signed [7:0]  search_byte;
+  logic signed [7:0]  search_byte_next;
+  logic signed [23:0] correction_product_i;
+  logic signed [23:0] correction_product_q;
+  logic signed [17:0] correction_i;
+  logic signed [17:0] correction_q;
   logic [23:0]        energy_divisor [4];
   logic               energy_ok [4];
   logic [23:0]        start_divisor;
@@ -112,14 +179,15 @@ module est_update (
   logic [2:0]         divider_turn;
   logic [6:0]         divider_done;
   logic [23:0]        divider_score [7];
-  logic [3:0]         divider_tag [7];
+  logic [4:0]         divider_tag [7];
   logic               divided;
   logic [23:0]        divided_score;
-  logic [3:0]         divided_tag;
+  logic [4:0]         divided_tag;
   logic               quotient_valid;
   logic [23:0]        quotient;
   logic [1:0]         quotient_lane;
   logic [1:0]         quotient_band;
+  logic               quotient_other;
   logic [25:0]        running;
   logic [25:0]        band_total [4];
   logic [25:0]        score;
@@ -161,48 +229,106 @@ module est_update (
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 10; stage++) begin
-        ctrl_delay[stage] <= 6'd0;
+        ctrl_delay[stage] <= 10'd0;
       end
     end else begin
-      ctrl_delay[0] <= {ctrl_op, ctrl_band, ctrl_first, ctrl_last};
+      ctrl_delay[0] <= {ctrl_op, ctrl_band, ctrl_first, ctrl_last, ctrl_other, ctrl_tap};
       for (int stage = 1; stage < 10; stage++) begin
         ctrl_delay[stage] <= ctrl_delay[stage - 1];
       end
     end
   end
 
-  assign op5 = ctrl_delay[4][5:4];
-  assign band5 = ctrl_delay[4][3:2];
-  assign op6 = ctrl_delay[5][5:4];
-  assign op8 = ctrl_delay[7][5:4];
-  assign band8 = ctrl_delay[7][3:2];
-  assign last8 = ctrl_delay[7][0];
-  assign op9 = ctrl_delay[8][5:4];
-  assign band9 = ctrl_delay[8][3:2];
-  assign first9 = ctrl_delay[8][1];
-  assign op10 = ctrl_delay[9][5:4];
-  assign band10 = ctrl_delay[9][3:2];
-  assign last10 = ctrl_delay[9][0];
+  assign op3 = ctrl_delay[2][9:8];
+  assign band3 = ctrl_delay[2][7:6];
+  assign other3 = ctrl_delay[2][3];
+  assign tap3 = ctrl_delay[2][2:0];
+  assign op4 = ctrl_delay[3][9:8];
+  assign band4 = ctrl_delay[3][7:6];
+  assign other4 = ctrl_delay[3][3];
+  assign tap4 = ctrl_delay[3][2:0];
+  assign op5 = ctrl_delay[4][9:8];
+  assign band5 = ctrl_delay[4][7:6];
+  assign other5 = ctrl_delay[4][3];
+  assign tap5 = ctrl_delay[4][2:0];
+  assign op6 = ctrl_delay[5][9:8];
+  assign band6 = ctrl_delay[5][7:6];
+  assign other6 = ctrl_delay[5][3];
+  assign tap6 = ctrl_delay[5][2:0];
+  assign op8 = ctrl_delay[7][9:8];
+  assign band8 = ctrl_delay[7][7:6];
+  assign last8 = ctrl_delay[7][4];
+  assign other8 = ctrl_delay[7][3];
+  assign op9 = ctrl_delay[8][9:8];
+  assign band9 = ctrl_delay[8][7:6];
+  assign first9 = ctrl_delay[8][5];
+  assign other9 = ctrl_delay[8][3];
+  assign op10 = ctrl_delay[9][9:8];
+  assign band10 = ctrl_delay[9][7:6];
+  assign last10 = ctrl_delay[9][4];
 
-  // Broadcast operand registers: the lanes take the amplitude instead when writing the model
+  // Keep the high bytes of the other ray's reference, which lane 0 reads in the other-ray group
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 24; index++) begin
+        other_bytes[index] <= 8'sd0;
+      end
+    end else if (op6 == OP_SCORE && other6) begin
+      other_bytes[{band6, tap6}] <= lane0_operand[15:8];
+    end
+  end
+
+  // Form the other ray's model of the next search word a cycle ahead, from its reference byte looked
+  // up a cycle before that
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_byte <= 8'sd0;
+    end else if (op3 == OP_SCORE && !other3) begin
+      search_byte <= other_bytes[{band3, tap3}];
+    end else begin
+      search_byte <= 8'sd0;
+    end
+  end
+
+  assign correction_product_i = other_amp_i[band4] * search_byte;
+  assign correction_product_q = other_amp_q[band4] * search_byte;
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_i <= 18'sd0;
+      correction_q <= 18'sd0;
+      search_byte_next <= 8'sd0;
+    end else begin
+      correction_i <= correction_product_i[23:6];
+      correction_q <= correction_product_q[23:6];
+      search_byte_next <= search_byte;
+    end
+  end
+
+  // Broadcast operand registers: the lanes take the amplitude instead when writing the model, and
+  // the residual less the other ray's model while searching
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_operand <= 32'd0;
       lane_word <= 32'd0;
+      lane_other_byte <= 8'sd0;
     end else begin
       word_operand <= ret_word_valid ? ret_word : 32'd0;
       if (op5 == OP_MODEL) begin
         lane_word <= {amplitude_i[band5], amplitude_q[band5]};
+      end else if (ret_word_valid) begin
+        lane_word <= {take_out(ret_word[31:16], correction_i), take_out(ret_word[15:0], correction_q)};
       end else begin
-        lane_word <= ret_word_valid ? ret_word : 32'd0;
+        lane_word <= 32'd0;
       end
+      lane_other_byte <= search_byte_next;
     end
   end
 
   // Send the sum control one stage early, since each lane registers its own copy
   assign acc_enable_early = op6 == OP_SCORE || op6 == OP_MEASURE;
-  assign acc_first_early = ctrl_delay[5][1];
-  assign acc_last_early = ctrl_delay[5][0];
+  assign acc_first_early = ctrl_delay[5][5];
+  assign acc_last_early = ctrl_delay[5][4];
 
   // Model word, total residual and next ray residual, one cycle apart
   assign model_new = {shift_saturate(lane0_product_i), shift_saturate(lane0_product_q)};
@@ -254,10 +380,12 @@ module est_update (
       score_active <= 1'b0;
       step <= 3'd0;
       sequence_band <= 2'd0;
+      sequence_other <= 1'b0;
     end else begin
       if (score_start) begin
         score_active <= 1'b1;
         sequence_band <= band9;
+        sequence_other <= other9;
       end else if (step == 3'd7) begin
         score_active <= 1'b0;
       end
@@ -278,12 +406,14 @@ module est_update (
     if (!rst_n) begin
       square_operand <= 16'sd0;
       operand_valid <= 1'b0;
+      operand_other <= 1'b0;
       operand_lane <= 2'd0;
       operand_second <= 1'b0;
       operand_band <= 2'd0;
     end else begin
       square_operand <= square_in;
       operand_valid <= score_start || score_active;
+      operand_other <= score_start ? other9 : sequence_other;
       operand_lane <= step[2:1];
       operand_second <= step[0];
       operand_band <= step_band;
@@ -295,11 +425,13 @@ module est_update (
       square_high <= 24'sd0;
       square_low <= 25'sd0;
       partial_valid <= 1'b0;
+      partial_other <= 1'b0;
       partial_lane <= 2'd0;
       partial_second <= 1'b0;
       partial_band <= 2'd0;
       square <= 31'd0;
       square_valid <= 1'b0;
+      square_other <= 1'b0;
       square_lane <= 2'd0;
       square_second <= 1'b0;
       square_band <= 2'd0;
@@ -307,38 +439,92 @@ module est_update (
       square_high <= square_operand * $signed(square_operand[15:8]);
       square_low <= square_operand * $signed({1'b0, square_operand[7:0]});
       partial_valid <= operand_valid;
+      partial_other <= operand_other;
       partial_lane <= operand_lane;
       partial_second <= operand_second;
       partial_band <= operand_band;
       square <= 31'({square_high, 8'd0}) + 31'(square_low);
       square_valid <= partial_valid;
+      square_other <= partial_other;
       square_lane <= partial_lane;
       square_second <= partial_second;
       square_band <= partial_band;
     end
   end
 
-  // Add each lane's two squares to its power
+  // Add each lane's two squares to its power. Lane 0 of the other-ray group divides a constant
+  // instead, which gives the reciprocal of the other ray's energy.
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= 31'd0;
       power <= 32'd0;
       power_valid <= 1'b0;
+      power_other <= 1'b0;
       power_lane <= 2'd0;
       power_band <= 2'd0;
     end else begin
       if (square_valid) begin
         partial <= square;
       end
-      power <= {1'b0, partial} + {1'b0, square};
+      if (square_other && square_lane == 2'd0) begin
+        power <= RECIPROCAL_POWER;
+      end else begin
+        power <= {1'b0, partial} + {1'b0, square};
+      end
       power_valid <= square_valid && square_second;
+      power_other <= square_other;
       power_lane <= square_lane;
       power_band <= square_band;
     end
   end
 
-  // Take each lane's energy as its I sum is squared, as the divisor d = E / 1024
-  assign lane_energy = lane_energies[34 * step[2:1] +: 34];
+  // Take each lane's energy and cross sum as its I sum is squared. The lanes sum the squares of the
+  // reference's high bytes, so the divisor d = E / 1024 is that sum times 64.
+  assign lane_energy = lane_energies[18 * step[2:1] +: 18];
+  assign lane_cross = lane_crosses[19 * step[2:1] +: 19];
+
+  // Take the part along the other ray's reference out of the divisor as the divider starts:
+  // ratio = x * r / 2^14, then d = E / 1024 - ratio * x / 64. Each product is split by byte over
+  // two cycles, and the term of a lane is ready in the cycle that its power is.
+  assign ratio_sum = 36'(ratio_high) * 36'sd256 + 36'(ratio_low);
+  assign term_sum = 35'(term_high) * 35'sd256 + 35'(term_low);
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_value <= 19'sd0;
+      cross_lane <= 2'd0;
+      cross_band <= 2'd0;
+      cross_valid <= 1'b0;
+      ratio_high <= 28'sd0;
+      ratio_low <= 28'sd0;
+      ratio_cross1 <= 19'sd0;
+      ratio <= 16'sd0;
+      ratio_cross2 <= 19'sd0;
+      term_high <= 27'sd0;
+      term_low <= 28'sd0;
+      term <= 29'sd0;
+      for (int stage = 0; stage < 4; stage++) begin
+        lane_delay[stage] <= 2'd0;
+      end
+    end else begin
+      cross_value <= lane_cross;
+      cross_lane <= step[2:1];
+      cross_band <= step_band;
+      cross_valid <= (score_start || score_active) && !step[0];
+      ratio_high <= cross_value * $signed({1'b0, reciprocal[cross_band][15:8]});
+      ratio_low <= cross_value * $signed({1'b0, reciprocal[cross_band][7:0]});
+      ratio_cross1 <= cross_value;
+      ratio <= saturate_wide(ratio_sum[35:14]);
+      ratio_cross2 <= ratio_cross1;
+      term_high <= ratio_cross2 * $signed(ratio[15:8]);
+      term_low <= ratio_cross2 * $signed({1'b0, ratio[7:0]});
+      term <= term_sum[34:6];
+      lane_delay[0] <= cross_lane;
+      for (int stage = 1; stage < 4; stage++) begin
+        lane_delay[stage] <= lane_delay[stage - 1];
+      end
+    end
+  end
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,12 +533,14 @@ module est_update (
         energy_ok[lane] <= 1'b0;
       end
     end else if ((score_start || score_active) && !step[0]) begin
-      energy_divisor[step[2:1]] <= lane_energy[33:10];
-      energy_ok[step[2:1]] <= lane_energy[33:28] != 6'd0;
+      energy_divisor[step[2:1]] <= {lane_energy, 6'd0};
+      energy_ok[step[2:1]] <= lane_energy[17:12] != 6'd0;
     end
   end
 
-  assign start_divisor = energy_divisor[power_lane];
+  assign projected = $signed({6'd0, energy_divisor[power_lane]}) - 30'(term);
+  assign projected_ok = energy_ok[power_lane] && projected >= 30'sd16384;
+  assign start_divisor = projected[23:0];
   assign start_divisor3 = {2'd0, start_divisor} + {1'b0, start_divisor, 1'b0};
 
   // Divide each power by its energy, the seven dividers in turn. Each takes 13 cycles with its result
@@ -375,8 +563,8 @@ module est_update (
       .power(power),
       .divisor(start_divisor),
       .divisor3(start_divisor3),
-      .energy_ok(energy_ok[power_lane]),
-      .tag_in({power_band, power_lane}),
+      .energy_ok(projected_ok),
+      .tag_in({power_other, power_band, power_lane}),
       .done(divider_done[unit]),
       .score(divider_score[unit]),
       .tag(divider_tag[unit])
@@ -387,7 +575,7 @@ module est_update (
   always_comb begin
     divided = |divider_done;
     divided_score = 24'd0;
-    divided_tag = 4'd0;
+    divided_tag = 5'd0;
     for (int unit = 0; unit < 7; unit++) begin
       if (divider_done[unit]) begin
         divided_score = divided_score | divider_score[unit];
@@ -402,12 +590,82 @@ module est_update (
       quotient <= 24'd0;
       quotient_lane <= 2'd0;
       quotient_band <= 2'd0;
+      quotient_other <= 1'b0;
     end else begin
       quotient_valid <= divided;
       quotient <= divided_score;
       quotient_lane <= divided_tag[1:0];
       quotient_band <= divided_tag[3:2];
+      quotient_other <= divided_tag[4];
     end
+  end
+
+  // Keep lane 0's sums of the other-ray group
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int band = 0; band < 3; band++) begin
+        other_corr_i[band] <= 16'sd0;
+        other_corr_q[band] <= 16'sd0;
+      end
+    end else if (score_start && other9) begin
+      other_corr_i[band9] <= $signed(lane_scores[31:16]);
+      other_corr_q[band9] <= $signed(lane_scores[15:0]);
+    end
+  end
+
+  // Reciprocal energy and amplitude of the other ray, from lane 0's quotient of the other-ray group.
+  // Each amplitude product is split by byte of the reciprocal over two cycles.
+  assign amp_sum_i = 33'(amp_high_i) * 33'sd256 + 33'(amp_low_i);
+  assign amp_sum_q = 33'(amp_high_q) * 33'sd256 + 33'(amp_low_q);
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_pending <= 1'b0;
+      pending_band <= 2'd0;
+      amp_high_i <= 25'sd0;
+      amp_low_i <= 25'sd0;
+      amp_high_q <= 25'sd0;
+      amp_low_q <= 25'sd0;
+      for (int band = 0; band < 3; band++) begin
+        reciprocal[band] <= 16'd0;
+        other_amp_i[band] <= 16'sd0;
+        other_amp_q[band] <= 16'sd0;
+      end
+    end else begin
+      amp_pending <= quotient_valid && quotient_other && quotient_lane == 2'd0;
+      pending_band <= quotient_band;
+      amp_high_i <= other_corr_i[quotient_band] * $signed({1'b0, quotient[23:16]});
+      amp_low_i <= other_corr_i[quotient_band] * $signed({1'b0, quotient[15:8]});
+      amp_high_q <= other_corr_q[quotient_band] * $signed({1'b0, quotient[23:16]});
+      amp_low_q <= other_corr_q[quotient_band] * $signed({1'b0, quotient[15:8]});
+      if (quotient_valid && quotient_other && quotient_lane == 2'd0) begin
+        reciprocal[quotient_band] <= other_enable ? quotient[23:8] : 16'd0;
+      end
+      if (amp_pending) begin
+        other_amp_i[pending_band] <= other_enable ? saturate_wide(amp_sum_i[32:11]) : 16'sd0;
+        other_amp_q[pending_band] <= other_enable ? saturate_wide(amp_sum_q[32:11]) : 16'sd0;
+      end
+    end
+  end
+
+  // Check that each band's reciprocal and amplitude are renewed in the other-ray group before the
+  // search uses them, which the group's idle cycles must allow for
+  logic [2:0] other_fresh;
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_fresh <= 3'd0;
+    end else if (search_start) begin
+      other_fresh <= 3'd0;
+    end else if (amp_pending) begin
+      other_fresh[pending_band] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge update_clk) begin
+    assert (!(op4 == OP_SCORE && !other4) || other_fresh[band4]);
+    assert (!(cross_valid && !sequence_other) || other_fresh[cross_band]);
+    assert (!power_valid || lane_delay[3] == power_lane);
   end
 
   // Sum a reflection's three bands for each lane
@@ -423,11 +681,11 @@ module est_update (
       score_lane <= 2'd0;
       score_band <= 2'd0;
     end else begin
-      if (quotient_valid) begin
+      if (quotient_valid && !quotient_other) begin
         band_total[quotient_lane] <= running;
       end
       score <= running;
-      score_valid <= quotient_valid && (!reflection || quotient_band == 2'd2);
+      score_valid <= quotient_valid && !quotient_other && (!reflection || quotient_band == 2'd2);
       score_lane <= quotient_lane;
       score_band <= quotient_band;
     end
@@ -583,6 +841,28 @@ module est_update (
       return 16'h8000;
     end else begin
       return shifted[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate_wide(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -22'sd32768) begin
+      return -16'sd32768;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] take_out(input logic [15:0] word, input logic signed [17:0] correction);
+    logic signed [18:0] value;
+    value = 19'($signed(word)) - 19'(correction);
+    if (value > 19'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -19'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
     end
   endfunction
 

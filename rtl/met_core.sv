@@ -169,7 +169,12 @@ module met_core #(
   logic               acc_first_early;
   logic               acc_last_early;
   logic [127:0]       lane_scores;
-  logic [135:0]       lane_energies;
+  logic [71:0]        lane_energies;
+  logic [75:0]        lane_crosses;
+  logic signed [7:0]  lane_other_byte;
+  logic               ctrl_other;
+  logic [2:0]         ctrl_tap;
+  logic               other_enable;
   logic signed [15:0] lane0_operand;
   logic signed [31:0] lane0_product_i;
   logic signed [31:0] lane0_product_q;
@@ -656,6 +661,9 @@ module met_core #(
     .ctrl_band(ctrl_band),
     .ctrl_first(ctrl_first),
     .ctrl_last(ctrl_last),
+    .ctrl_other(ctrl_other),
+    .ctrl_tap(ctrl_tap),
+    .other_enable(other_enable),
     .search_start(search_start),
     .reflection(reflection),
     .same_ray(same_ray),
@@ -692,6 +700,7 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[1:0]),
     .word(lane_word),
+    .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
     .acc_last_early(acc_last_early),
@@ -702,7 +711,8 @@ module met_core #(
     .sum_q(lane0_sum_q),
     .score_i(lane_scores[31:16]),
     .score_q(lane_scores[15:0]),
-    .score_energy(lane_energies[33:0])
+    .score_energy(lane_energies[17:0]),
+    .score_cross(lane_crosses[18:0])
   );
 
   est_lane #(
@@ -722,6 +732,7 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[3:2]),
     .word(lane_word),
+    .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
     .acc_last_early(acc_last_early),
@@ -732,7 +743,8 @@ module met_core #(
     .sum_q(),
     .score_i(lane_scores[63:48]),
     .score_q(lane_scores[47:32]),
-    .score_energy(lane_energies[67:34])
+    .score_energy(lane_energies[35:18]),
+    .score_cross(lane_crosses[37:19])
   );
 
   est_lane #(
@@ -752,6 +764,7 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[5:4]),
     .word(lane_word),
+    .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
     .acc_last_early(acc_last_early),
@@ -762,7 +775,8 @@ module met_core #(
     .sum_q(),
     .score_i(lane_scores[95:80]),
     .score_q(lane_scores[79:64]),
-    .score_energy(lane_energies[101:68])
+    .score_energy(lane_energies[53:36]),
+    .score_cross(lane_crosses[56:38])
   );
 
   est_lane #(
@@ -782,6 +796,7 @@ module met_core #(
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[7:6]),
     .word(lane_word),
+    .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
     .acc_last_early(acc_last_early),
@@ -792,7 +807,8 @@ module met_core #(
     .sum_q(),
     .score_i(lane_scores[127:112]),
     .score_q(lane_scores[111:96]),
-    .score_energy(lane_energies[135:102])
+    .score_energy(lane_energies[71:54]),
+    .score_cross(lane_crosses[75:57])
   );
 
   // Estimator update
@@ -805,6 +821,9 @@ module met_core #(
     .ctrl_band(ctrl_band),
     .ctrl_first(ctrl_first),
     .ctrl_last(ctrl_last),
+    .ctrl_other(ctrl_other),
+    .ctrl_tap(ctrl_tap),
+    .other_enable(other_enable),
     .write_select(write_select),
     .search_start(search_start),
     .reflection(reflection),
@@ -812,6 +831,7 @@ module met_core #(
     .ret_word(ret_word),
     .ret_word_valid(ret_word_valid),
     .lane_word(lane_word),
+    .lane_other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
     .acc_last_early(acc_last_early),
@@ -822,6 +842,7 @@ module met_core #(
     .lane0_sum_q(lane0_sum_q),
     .lane_scores(lane_scores),
     .lane_energies(lane_energies),
+    .lane_crosses(lane_crosses),
     .write_data(word_wdata),
     .best_offset(best_offset),
     .best_offset_reflection(best_offset_reflection),

@@ -52,17 +52,22 @@ module mashamo_met_tb;
   localparam real LATENCY_PIN_MIN = 24004.0;
   real LATENCY_PIN_MAX = 24011.0;
   localparam int RECORD_DELAY = 24000;
-  localparam int HOST_WAIT_MAX = 16600;
-  localparam int EST_BUSY_MAX = 16500;
-  // Planned budgets with the score divider's tail of at most 200 cycles a fit, the largest held to the limit
+  localparam int HOST_WAIT_MAX = 16650;
+  localparam int EST_BUSY_MAX = 16550;
+  // Planned budgets: the plan's 4,762 cycles, the score dividers' tail of at most 200 cycles a fit and
+  // the other ray's 33 cycles in each of 12 ray steps; the largest held to the limit
   localparam int FIT_BUDGET_LARGEST = 5500;
-  localparam int FIT_BUDGET_PLANNED = 4962;
+  localparam int FIT_BUDGET_PLANNED = 5358;
   localparam int FIT_LIMIT = 5500;
 
   // Exact fit length: fixed part, each ray step, and each searched candidate
   localparam int FIT_FIXED = 152;
-  localparam int FIT_RAY_STEP = 196;
+  localparam int FIT_RAY_STEP = 229;
   localparam int FIT_CANDIDATE = 6;
+
+  // Window clamps
+  localparam int LARGEST_W1_LOS = 96;
+  localparam int LARGEST_W1_REFL = 96;
 
   // Short epochs in samples: a record ends well before the next mark
   localparam int SHORT_EPOCH = 8200;
@@ -111,6 +116,7 @@ module mashamo_met_tb;
   // ---------------------------------------------------------------------------
 
   string test_name = "";
+  string test_list [$];
   int unsigned seed = 1;
   real period_ns = 7.405;
   real ppm = 0.0;
@@ -738,8 +744,8 @@ module mashamo_met_tb;
     int reflection;
     int track;
     reflections = (win_track[9:8] == 2'd3) ? 2 : int'(win_track[9:8]);
-    line_of_sight = window_used(win_los[23:16], 128);
-    reflection = window_used(win_refl[23:16], 112);
+    line_of_sight = window_used(win_los[23:16], LARGEST_W1_LOS);
+    reflection = window_used(win_refl[23:16], LARGEST_W1_REFL);
     track = window_used(win_track[7:0], 16);
     return FIT_FIXED + 4 * (1 + reflections) * FIT_RAY_STEP
            + FIT_CANDIDATE * (line_of_sight + 3 * track + reflections * (reflection + 3 * track));
@@ -760,26 +766,22 @@ module mashamo_met_tb;
     return longest;
   endfunction
 
+  // Delays of a fit in which every score is 0, so that each search ends on its lowest candidate.
+  // The line of sight falls by WN/2 in iteration 2 and, with the low edge's shift, by WN in
+  // iterations 3 and 4.
   function automatic int los_result(int channel);
     int wn;
     wn = window_used(act_wn[channel], 16);
-    return int'(signed'(act_los_start[channel])) - 3 * (wn / 2);
+    return int'(signed'(act_los_start[channel])) - 5 * (wn / 2);
   endfunction
 
+  // The centre move m equals the line of sight's fall, which cancels the window's offset of
+  // -WN/2 + s in every tracking iteration, so a reflection keeps its first result.
   function automatic int refl_result(int channel, int ray);
-    int wn;
-    int excess;
     int count;
     count = (act_refl_count[channel] == 2'd3) ? 2 : int'(act_refl_count[channel]);
     if (ray > count) return 0;
-    wn = window_used(act_wn[channel], 16);
-    excess = int'(act_refl_start[channel]);
-    if (excess < 1) excess = 1;
-    for (int i = 0; i < 3; i++) begin
-      excess = excess - wn / 2;
-      if (excess < 1) excess = 1;
-    end
-    return excess;
+    return (act_refl_start[channel] < 8'd1) ? 1 : int'(act_refl_start[channel]);
   endfunction
 
   function automatic logic [31:0] code_field(int channel, int band, int count, logic [31:0] fraction);
@@ -1176,9 +1178,10 @@ module mashamo_met_tb;
     cfg_zero_shape[channel] = 1'b0;
   endfunction
 
-  logic skip_quiet_check = 1'b0;
-
-  // Keep the quiet property: the highest delay any step can search
+  // Keep the quiet property: the highest delay any step can search. With every score 0 the line
+  // of sight only falls and a reflection's window follows it, so each tracking search reaches
+  // highest in iteration 2, where ray 0 searches up to LOS_START + WN/2 - 1 and a reflection up
+  // to LOS_START + REFL_START + WN/2 - 1.
   function automatic void check_quiet(int channel);
     int highest;
     int w1;
@@ -1186,16 +1189,16 @@ module mashamo_met_tb;
     int w1r;
     int los;
     int refl;
-    if (cfg_zero_shape[channel] || skip_quiet_check) return;
-    w1 = window_used(cfg_w1_los[channel], 128);
+    if (cfg_zero_shape[channel]) return;
+    w1 = window_used(cfg_w1_los[channel], LARGEST_W1_LOS);
     wn = window_used(cfg_wn[channel], 16);
-    w1r = window_used(cfg_w1_refl[channel], 112);
+    w1r = window_used(cfg_w1_refl[channel], LARGEST_W1_REFL);
     los = int'(signed'(cfg_los_start[channel]));
-    refl = int'(cfg_refl_start[channel]);
+    refl = (cfg_refl_start[channel] < 8'd1) ? 1 : int'(cfg_refl_start[channel]);
     highest = los + w1 - 1;
     if (los + wn / 2 - 1 > highest) highest = los + wn / 2 - 1;
     if (los + refl + w1r - 1 > highest) highest = los + refl + w1r - 1;
-    if (los + refl + wn > highest) highest = los + refl + wn;
+    if (los + refl + wn / 2 - 1 > highest) highest = los + refl + wn / 2 - 1;
     for (int band = 0; band < 3; band++) begin
       for (int tap = 0; tap < 8; tap++) begin
         if (128 + int'(signed'(cfg_offset[channel][band][tap])) - band_scale(band) * highest <= 256) begin
@@ -1894,11 +1897,12 @@ module mashamo_met_tb;
     end
 
     // After the update every candidate lies below the energy floor and scores 0, so each band
-    // keeps the lowest candidate of its last window. The saturated L1 amplitudes there show only
+    // keeps the lowest candidate of its last window, LOS_START less 5 WN/2 once the last two
+    // windows have moved down past their low edge. The saturated L1 amplitudes there show only
     // in the record bytes, which are compared below
     win_los = case_updated.exists('h400) ? case_updated['h400] : 32'h0;
     win_track = case_updated.exists('h402) ? case_updated['h402] : 32'h0;
-    pinned = int'($signed(win_los[7:0])) - 3 * (window_used(win_track[7:0], 16) / 2);
+    pinned = int'($signed(win_los[7:0])) - 5 * (window_used(win_track[7:0], 16) / 2);
     for (int r = case_update_epoch + 1; r < case_epochs; r++) begin
       if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
       block = rx_offset[case_record[r]] + 8;
@@ -1917,6 +1921,69 @@ module mashamo_met_tb;
 
     void'(compare_case_records());
     expect_no_record($realtime + 1000.0, "line of sight between taps");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One clean reflection, eight signals, against the model and the true delays
+  // ---------------------------------------------------------------------------
+
+  localparam int REFL_EPOCHS = 8;
+
+  // Largest misses in grid steps
+  localparam int REFL_LOS_BOUND = 2;
+  localparam int REFL_EXCESS_BOUND = 3;
+
+  task automatic test_refl();
+    string band_name [3] = '{"L1", "L2", "L5"};
+    int block;
+    int delay;
+    int true_delay;
+    int error;
+    int missing;
+
+    boot();
+    case_dir = "tests/cases/refl_one/";
+    if (!case_file("truth.mem")) return;
+
+    // Fill with a word that no delay can take, so that a short file is caught
+    for (int i = 0; i < 64; i++) truth[i] = 32'h80000000;
+    $readmemh({case_dir, "truth.mem"}, truth);
+    missing = 0;
+    for (int i = 0; i < 4 * REFL_EPOCHS; i++) begin
+      if (truth[i] == 32'h80000000) missing++;
+    end
+    if (missing > 0) begin
+      fail($sformatf("truth.mem lacks %0d of its %0d words", missing, 4 * REFL_EPOCHS));
+      return;
+    end
+    replay_case(case_dir, REFL_EPOCHS, 9000);
+
+    // Hold the L1 and L2 line of sight and the excess delay to the truth
+    for (int r = 0; r < case_epochs; r++) begin
+      if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
+      block = rx_offset[case_record[r]] + 8;
+      for (int band = 0; band < 3; band++) begin
+        delay = int'($signed({rx_bytes[block + 11 + 22 * band], rx_bytes[block + 10 + 22 * band]}));
+        true_delay = int'($signed(truth[4 * r + band]));
+        error = delay * 1024 - true_delay;
+        note($sformatf("signal %0d, %s: line-of-sight delay %0d (true %0.2f)", r, band_name[band], delay,
+                       real'(true_delay) / 1024.0));
+        if (band < 2 && (error > 1024 * REFL_LOS_BOUND || error < -1024 * REFL_LOS_BOUND)) begin
+          fail($sformatf("signal %0d, %s: line-of-sight delay %0d against a true %0.2f", r, band_name[band], delay,
+                         real'(true_delay) / 1024.0));
+        end
+      end
+      delay = int'($signed({rx_bytes[block + 69], rx_bytes[block + 68]}));
+      true_delay = int'($signed(truth[4 * r + 3]));
+      error = delay * 1024 - true_delay;
+      note($sformatf("signal %0d: excess delay %0d (true %0.2f)", r, delay, real'(true_delay) / 1024.0));
+      if (error > 1024 * REFL_EXCESS_BOUND || error < -1024 * REFL_EXCESS_BOUND) begin
+        fail($sformatf("signal %0d: excess delay %0d against a true %0.2f", r, delay, real'(true_delay) / 1024.0));
+      end
+    end
+
+    void'(compare_case_records());
+    expect_no_record($realtime + 1000.0, "one clean reflection");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3070,11 +3137,8 @@ module mashamo_met_tb;
     check_records();
     check_fit_cycles(expected, num_sat, FIT_BUDGET_PLANNED, "second epoch of fits");
 
-    // The largest windows, written above their clamps; the two table ends that
-    // the line-of-sight search can reach are zero
+    // The largest windows, written above their clamps
     note("largest windows");
-    mem_write(0 * 256 + 64, 32'h0);
-    mem_write(0 * 256 + 129, 32'h0);
     big = (num_sat >= 2) ? 1 : 0;
     cfg_zero_shape[big] = 1'b0;
     for (int band = 0; band < 3; band++) begin
@@ -3089,9 +3153,7 @@ module mashamo_met_tb;
     cfg_w1_refl[big] = 8'd255;
     cfg_wn[big] = 8'd255;
     cfg_refl_count[big] = 2'd3;
-    skip_quiet_check = 1'b1;
     write_channel(big);
-    skip_quiet_check = 1'b0;
     commit();
     regular_mark(SHORT_EPOCH);
     previous = last_mark;
@@ -3219,22 +3281,61 @@ module mashamo_met_tb;
       run_smp_clock();
     join_none
 
-    case (test_name)
-      "workload": begin watchdog_ns = 12.0e6; fork watchdog(); join_none test_workload(); end
-      "resets": begin watchdog_ns = 7.0e6; fork watchdog(); join_none test_resets(); end
-      "reset_sweep": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_reset_sweep(); end
-      "spi": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_spi(); end
-      "ppm": begin watchdog_ns = 8.0e6; fork watchdog(); join_none test_ppm(); end
-      "host": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_host(); end
-      "settings": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_settings(); end
-      "marks": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_marks(); end
-      "fit": begin watchdog_ns = 4.0e6; fork watchdog(); join_none test_fit(); end
-      "test_mode": begin watchdog_ns = 1.0e6; fork watchdog(); join_none test_test_mode(); end
-      "los": begin watchdog_ns = 6.0e6; fork watchdog(); join_none test_los(); end
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // Run each test of the comma-separated list from its own boot, under one watchdog. The sign-off
+    // bench takes at most twelve runs, so related tests share one.
+    test_list.delete();
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (test_list[i]) watchdog_ns += test_watchdog(test_list[i]);
+    fork watchdog(); join_none
+    foreach (test_list[i]) run_test(test_list[i]);
     finish_run();
   end
+
+  function automatic real test_watchdog(string name);
+    case (name)
+      "workload": return 12.0e6;
+      "resets": return 7.0e6;
+      "reset_sweep": return 6.0e6;
+      "spi": return 4.0e6;
+      "ppm": return 8.0e6;
+      "host": return 6.0e6;
+      "settings": return 6.0e6;
+      "marks": return 4.0e6;
+      "fit": return 4.0e6;
+      "test_mode": return 1.0e6;
+      "los": return 6.0e6;
+      "refl": return 6.0e6;
+      default: return 1.0e3;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "spi": test_spi();
+      "ppm": test_ppm();
+      "host": test_host();
+      "settings": test_settings();
+      "marks": test_marks();
+      "fit": test_fit();
+      "test_mode": test_test_mode();
+      "los": test_los();
+      "refl": test_refl();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
 
   task automatic watchdog();
     #(watchdog_ns);
