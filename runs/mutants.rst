@@ -76,6 +76,19 @@ six survivors, with bench 16 of 16 and coverage 3 of 3)::
 
    PASS  mutants      3 of 3 items passed, 1056 s
 
+The projected search of commit 1ba2036 moved the draw by one place. ``signoff run
+signoff/mashamo_met.toml -j 6 --only lock,design,bench,coverage,mutants`` (``make THREADS=6
+mutants``, twelve bench runs, beside a layout run at 8 threads) passed with 26 of 30 over all
+modules and 17 of 20 in control logic::
+
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  bench        17 of 17 items passed, 150 s
+   PASS  mutants      3 of 3 items passed, 1352 s
+
+The survivors are the same seven mutants: 9, 18, 19 and 22 over all modules are the table's 7,
+the crossbar's ``pending[1]`` above, and the table's 18 and 21, and 90, 102 and 110 in control
+logic are as before. The bar of 26 of 30 is met with none to spare.
+
 Earlier draw
 ------------
 
