@@ -52,12 +52,13 @@ setattr -set keep 1 {*}$bank_control
 
 # Keep each lane's energy copy of the reference operand and of the sum control apart from the originals
 # They have the same inputs and clock, and merged, one operand bit drove the six multipliers of both sums and the
-# energy. Both sides are kept, since the merge keeps a marked flop and removes its unmarked twin.
+# energy. Both sides are kept, since the merge keeps a marked flop and removes its unmarked twin. The lanes' copies
+# of the broadcast word are kept too, so that each lane's products start beside it.
 set energy_copies {}
-foreach name {energy_operand energy_enable energy_first operand acc_enable acc_first} {
+foreach name {energy_operand energy_enable energy_first operand acc_enable acc_first word} {
     lappend energy_copies "c:*u_est_lane*\$driver\$$name"
 }
-select -assert-min 24 {*}$energy_copies
+select -assert-min 28 {*}$energy_copies
 setattr -set keep 1 {*}$energy_copies
 
 # Keep the divider's three half subtractions as mapping boundaries

@@ -22,7 +22,7 @@ module est_lane #(
   input  logic [1:0]         ret_lane_bank,
 
   // Multiply and accumulate
-  input  logic [31:0]        word,
+  input  logic [31:0]        word_next,
   input  logic signed [7:0]  other_byte,
   input  logic               acc_enable_early,
   input  logic               acc_first_early,
@@ -42,6 +42,7 @@ module est_lane #(
   localparam logic signed [13:0] STEP_WIDE = 14'(10 * LANE);
 
   logic               lane_clk;
+  logic [31:0]        word;
   logic signed [13:0] index;
   logic signed [34:0] next_i;
   logic signed [34:0] next_q;
@@ -89,6 +90,15 @@ module est_lane #(
     end else begin
       lane_bank = index[1:0];
       lane_addr = (band == 2'd1 ? 8'd65 : 8'd0) + {1'b0, index[8:2]};
+    end
+  end
+
+  // Take the broadcast word into the lane, so that the products start from a register beside them
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 32'd0;
+    end else begin
+      word <= word_next;
     end
   end
 

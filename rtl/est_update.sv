@@ -24,7 +24,7 @@ module est_update (
   input  logic               ret_word_valid,
 
   // Lanes
-  output logic [31:0]        lane_word,
+  output logic [31:0]        lane_word_next,
   output logic signed [7:0]  lane_other_byte,
   output logic               acc_enable_early,
   output logic               acc_first_early,
@@ -305,22 +305,24 @@ module est_update (
     end
   end
 
-  // Broadcast operand registers: the lanes take the amplitude instead when writing the model, and
-  // the residual less the other ray's model while searching
+  // Broadcast words: the lanes take the amplitude instead when writing the model, and the residual
+  // less the other ray's model while searching. Each lane registers its own copy.
+  always_comb begin
+    if (op5 == OP_MODEL) begin
+      lane_word_next = {amplitude_i[band5], amplitude_q[band5]};
+    end else if (ret_word_valid) begin
+      lane_word_next = {take_out(ret_word[31:16], correction_i), take_out(ret_word[15:0], correction_q)};
+    end else begin
+      lane_word_next = 32'd0;
+    end
+  end
+
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_operand <= 32'd0;
-      lane_word <= 32'd0;
       lane_other_byte <= 8'sd0;
     end else begin
       word_operand <= ret_word_valid ? ret_word : 32'd0;
-      if (op5 == OP_MODEL) begin
-        lane_word <= {amplitude_i[band5], amplitude_q[band5]};
-      end else if (ret_word_valid) begin
-        lane_word <= {take_out(ret_word[31:16], correction_i), take_out(ret_word[15:0], correction_q)};
-      end else begin
-        lane_word <= 32'd0;
-      end
       lane_other_byte <= search_byte_next;
     end
   end

@@ -164,7 +164,7 @@ module met_core #(
   logic [7:0]         ret_lane_bank;
   logic [31:0]        ret_word;
   logic               ret_word_valid;
-  logic [31:0]        lane_word;
+  logic [31:0]        lane_word_next;
   logic               acc_enable_early;
   logic               acc_first_early;
   logic               acc_last_early;
@@ -699,7 +699,7 @@ module met_core #(
     .ret_ref_data(ret_ref_data),
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[1:0]),
-    .word(lane_word),
+    .word_next(lane_word_next),
     .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
@@ -731,7 +731,7 @@ module met_core #(
     .ret_ref_data(ret_ref_data),
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[3:2]),
-    .word(lane_word),
+    .word_next(lane_word_next),
     .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
@@ -763,7 +763,7 @@ module met_core #(
     .ret_ref_data(ret_ref_data),
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[5:4]),
-    .word(lane_word),
+    .word_next(lane_word_next),
     .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
@@ -795,7 +795,7 @@ module met_core #(
     .ret_ref_data(ret_ref_data),
     .ret_ref_valid(ret_ref_valid),
     .ret_lane_bank(ret_lane_bank[7:6]),
-    .word(lane_word),
+    .word_next(lane_word_next),
     .other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
@@ -830,7 +830,7 @@ module met_core #(
     .same_ray(same_ray),
     .ret_word(ret_word),
     .ret_word_valid(ret_word_valid),
-    .lane_word(lane_word),
+    .lane_word_next(lane_word_next),
     .lane_other_byte(lane_other_byte),
     .acc_enable_early(acc_enable_early),
     .acc_first_early(acc_first_early),
