@@ -137,6 +137,7 @@ module est_update (
   logic signed [18:0] cross_value;
   logic [1:0]         cross_lane;
   logic [1:0]         cross_band;
+  logic [15:0]        cross_reciprocal;
   logic               cross_valid;
   logic signed [27:0] ratio_high;
   logic signed [27:0] ratio_low;
@@ -496,6 +497,7 @@ module est_update (
       cross_value <= 19'sd0;
       cross_lane <= 2'd0;
       cross_band <= 2'd0;
+      cross_reciprocal <= 16'd0;
       cross_valid <= 1'b0;
       ratio_high <= 28'sd0;
       ratio_low <= 28'sd0;
@@ -512,9 +514,10 @@ module est_update (
       cross_value <= lane_cross;
       cross_lane <= step[2:1];
       cross_band <= step_band;
+      cross_reciprocal <= reciprocal[step_band];
       cross_valid <= (score_start || score_active) && !step[0];
-      ratio_high <= cross_value * $signed({1'b0, reciprocal[cross_band][15:8]});
-      ratio_low <= cross_value * $signed({1'b0, reciprocal[cross_band][7:0]});
+      ratio_high <= cross_value * $signed({1'b0, cross_reciprocal[15:8]});
+      ratio_low <= cross_value * $signed({1'b0, cross_reciprocal[7:0]});
       ratio_cross1 <= cross_value;
       ratio <= saturate_wide(ratio_sum[35:14]);
       ratio_cross2 <= ratio_cross1;
