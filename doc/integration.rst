@@ -319,5 +319,5 @@ Status
 The design is not signed off. Sign-off counts one ``make signoff`` that runs from a clean
 checkout to SIGNOFF PASS without a stop, with the project's own checks passing, and no such run
 has been made on the current RTL. The figures in these notes that name clean run 14 come from
-release 1.1's RTL, before the least-squares score and the three reset and watchdog repairs. The
-README gives the verdict and the open items.
+release 1.1's RTL, before the search that projects the other ray out and the three reset and
+watchdog repairs. The README gives the verdict and the open items.

@@ -149,7 +149,7 @@ module est_seq #(
   logic signed [10:0] other_base [3];
   logic signed [10:0] los_move [3];
   logic signed [11:0] move_sum;
-  logic signed [10:0] excess_centre;
+  logic signed [10:0] tracking_low [2];
   logic [1:0]         edge_los [3];
   logic [1:0]         edge_refl [2];
 
@@ -279,9 +279,22 @@ module est_seq #(
   // Window starts of the next ray step. A reflection's tracking window is centred on its last
   // absolute delay, which the line of sight's search held, and a tracking window moves on by half
   // its width past the edge on which the last one ended.
+  // Form both reflections' tracking starts every cycle from values that settle at the search's
+  // end, long before the next set-up cycle takes one
   assign move_sum = 12'(los_move[0]) + 12'(los_move[1]);
-  assign excess_centre = excess[ray[1]] - 11'(move_sum >>> 1);
-  assign excess_low = excess_centre - half + edge_shift(edge_refl[ray[1]], half);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking_low[0] <= 11'sd0;
+      tracking_low[1] <= 11'sd0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        tracking_low[index] <= excess[index] - 11'(move_sum >>> 1) - half + edge_shift(edge_refl[index], half);
+      end
+    end
+  end
+
+  assign excess_low = tracking_low[ray[1]];
   assign excess_setup = iteration == 2'd0 ? 11'(refl_start) : (excess_low < 11'sd1 ? 11'sd1 : excess_low);
 
   // Sequence
