@@ -89,6 +89,10 @@ The survivors are the same seven mutants: 9, 18, 19 and 22 over all modules are 
 the crossbar's ``pending[1]`` above, and the table's 18 and 21, and 90, 102 and 110 in control
 logic are as before. The bar of 26 of 30 is met with none to spare.
 
+The same command on commit 621ba20, after three timing changes that keep every cycle, passed in
+1,352 s with 27 of 30 and 17 of 20: mutant 18 (``pending[1]``) did not survive this time, and
+the other six survivors are those above.
+
 Earlier draw
 ------------
 

@@ -432,3 +432,24 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations
      - 1,450,531 after synthesis
      - ``signoff.rst``, attempt 6
+   * - Projected search, first version (own build folder)
+     - 1ba2036 before its products were split (not kept)
+     - detailed placement repair, stopped
+     - -4.46 placed, before repair
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1,523,274 after synthesis (88,188 cells, 62.7% fill)
+     - ``signoff.rst``, attempt 7
+   * - Projected search, lanes' word copies (own build folder)
+     - 20cbdb3
+     - global route
+     - -1.56 placed before repair, -1.16 after repair, -1.18 after detailed placement, -2.06 after
+       the clock tree, -4.02 at global route with both corners
+     - -136, -18.8, -64.6, -69.9 and -1,518
+     - +0.05 after the clock tree; -1.13 at global route (fast)
+     - 0 (29.97% of resource used)
+     - not run
+     - 1,574,378 after synthesis (91,651 cells, 64.3% fill)
+     - ``signoff.rst``, attempt 7
