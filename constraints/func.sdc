@@ -101,13 +101,3 @@ set_max_delay 47.405 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_c
 # Drop hold across the host crossing, because clk_spi is asynchronous to the core.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
-
-# Scan links between the sample and host domains
-# Bound the paths between clk_smp and clk_spi flops to one core period. No functional signal crosses between the two,
-# but the stitcher can link a chain from one to the other through a lockup latch. With scan_en at 0 the scan data
-# pin never reaches a flop's output in this mode, and the clocks have no fixed phase, so the bound only keeps the
-# link bounded. The shift mode times these paths on clk_core.
-set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_spi]
-set_max_delay 7.405 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_spi]
-set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_smp]

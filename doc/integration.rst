@@ -219,7 +219,8 @@ Chain  Scan in           Scan out          Flops   Lockup latches  Run
 =====  ================  ================  ======  ==============  ===========
 
 A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain moves to another clock branch and is
-clocked by the branch that the chain leaves. The only falling-edge flop (``spi_miso``) heads
+clocked by the branch that the chain leaves. No chain links a ``clk_smp`` flop to a ``clk_spi``
+flop, since those clocks have no relation in any mode. The only falling-edge flop (``spi_miso``) heads
 chain 4. The shift constraints give the tester 10 ns of input and output delay against
 ``clk_core``. They leave ``scan_en`` free, so capture is timed at 40 ns as well, and no at-speed
 capture is constrained. The project writes no test patterns and has no fault coverage figure.

@@ -578,7 +578,9 @@ where a chain changes clock branch. ``scan_en`` selects shift. ``test_mode`` may
 
 The chains are stitched after global placement. The core is cut into eight bands from south to
 north with equal numbers of flops, and chain k holds band k's flops, ordered west to east by
-clock branch and along short strips inside a branch. Where the chain moves to another branch a
+clock branch and along short strips inside a branch. In each band the ``clk_spi`` branch comes
+first and the ``clk_smp`` branch last, so no chain links those two unrelated clocks, and the
+stitcher stops if it would. Where the chain moves to another branch a
 lockup latch (``sg13g2_dllrq_1``, reset tied high) is clocked by the branch it leaves. The one
 falling-edge flop (``spi_miso``) heads the chain of its band, and every synchronizer's first stage
 is followed directly by its second, so no chain ends on a first stage. In test mode each record

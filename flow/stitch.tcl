@@ -18,7 +18,40 @@ proc net_driver {net} {
     return NULL
 }
 
-# Collect the scan flops with their clock net, edge and place
+# Name the clock domain of a clock net by the mux or pad that it comes from
+proc clock_domain {net} {
+    for {set step 0} {$step < 16} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set name [plain_name $driver]
+        if {[string match u_core/u_clk_rst/u_smp_mux/* $name]} {
+            return sample
+        }
+        if {[string match u_core/u_clk_rst/u_spi_mux/* $name]} {
+            return host
+        }
+        if {[string match u_pad_clk_core/* $name]} {
+            return core
+        }
+        set input NULL
+        foreach pin {A CLK} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net $input
+    }
+    error "stitch: no clock domain found for net [$net getName]"
+}
+
+# Collect the scan flops with their clock net, edge, domain and place
 # A flop whose clock comes through an inverter takes the falling edge.
 set flops {}
 foreach inst [$block getInsts] {
@@ -37,7 +70,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict set flops [$inst getName] [dict create inst $inst clock [$clock getName] edge $edge x $x y $y]
+    dict set flops [$inst getName] [dict create inst $inst clock [$clock getName] edge $edge x $x y $y \
+        domain [clock_domain $clock]]
 }
 puts "stitch: [dict size $flops] scan flops"
 
@@ -69,6 +103,9 @@ set rising [lmap item [lsort -index 0 -integer $rising] { lindex $item 1 }]
 set band_size [expr {int(ceil([llength $rising] / double($chain_count)))}]
 
 # Order each band by clock branch, west to east by branch centre, snaking inside a branch
+# The host-domain branches go first and the sample-domain ones last, with the core branches between them. A link
+# from a sample flop to a host flop would be a path between two unrelated clocks that no mode times.
+set domain_rank {host 0 core 1 sample 2}
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lrange $rising [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
@@ -82,11 +119,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         foreach name $names {
             incr sum [dict get $flops $name x]
         }
-        lappend keyed [list [expr {$sum / [llength $names]}] $clock]
+        set rank [dict get $domain_rank [dict get $flops [lindex $names 0] domain]]
+        lappend keyed [list $rank [expr {$sum / [llength $names]}] $clock]
     }
     set order {}
-    foreach item [lsort -index 0 -integer $keyed] {
-        lappend order {*}[snake_order [dict get $branches [lindex $item 1]]]
+    foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+        lappend order {*}[snake_order [dict get $branches [lindex $item 2]]]
     }
     lappend chains $order
 }
@@ -193,6 +231,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach name $names {
         set info [dict get $flops $name]
         set inst [dict get $info inst]
+        if {$previous_flop ne ""
+                && [lsort [list [dict get $flops $previous_flop domain] [dict get $info domain]]] eq {host sample}} {
+            error "stitch: chain $chain links [plain_name [dict get $flops $previous_flop inst]] to [plain_name $inst]\
+                between the sample and host domains"
+        }
         if {$previous_flop ne "" && [dict get $flops $previous_flop clock] ne [dict get $info clock]
                 && [dict get $flops $previous_flop edge] eq "pos"} {
             set latch [add_lockup [dict get $flops $previous_flop inst] $lockups]
