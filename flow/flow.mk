@@ -68,7 +68,7 @@ eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DI
 antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna3.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-final-bad check-floorplan-bad flow-image flow-image-routed flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-final-bad check-floorplan-bad flow-image flow-image-routed flow-detours flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -226,6 +226,12 @@ flow-image-routed: $(FLOW_BUILD)/final.odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_BUILD)/image_routed.log 2>&1 \
 	    || { tail -10 $(FLOW_BUILD)/image_routed.log; exit 1; }
 	@grep "^image:" $(FLOW_BUILD)/image_routed.log
+
+# Global-route detours, and how many of them cross an SRAM
+flow-detours: $(FLOW_BUILD)/groute.odb
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/detours.tcl > $(FLOW_BUILD)/detours.log 2>&1 \
+	    || { tail -10 $(FLOW_BUILD)/detours.log; exit 1; }
+	@grep "^detours:" $(FLOW_BUILD)/detours.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -453,3 +453,25 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,574,378 after synthesis (91,651 cells, 64.3% fill)
      - ``signoff.rst``, attempt 7
+   * - Correlator banks fenced into their slices for global placement (own build folder)
+     - 1fb18b8 with a changed ``flow/synth.tcl`` and ``flow/place.tcl`` (not kept)
+     - global route
+     - -4.96 placed before repair, -2.83 after repair, -2.91 after detailed placement, -2.81 after
+       the clock tree, -16.51 at global route with both corners
+     - -851, -161, -216, -215 and -1,208
+     - +0.03 after the clock tree; -0.83 at global route (fast)
+     - 0 (29.64% of resource used)
+     - not run
+     - 1,581,219 after synthesis (92,530 cells)
+     - ``signoff.rst``, attempt 8
+   * - Clock tree repair on wires 1.3 times heavier, from attempt 7's detailed placement (own build
+       folder)
+     - 20cbdb3 with a changed ``flow/cts.tcl`` (not kept)
+     - global route
+     - -1.55 after the clock tree (heavier wires), -3.65 at global route with both corners
+     - -367 and -1,730
+     - +0.05 after the clock tree; -2.05 at global route (fast)
+     - 0 (29.95% of resource used)
+     - not run
+     - 1,574,378 after synthesis (91,651 cells)
+     - ``signoff.rst``, attempt 8
