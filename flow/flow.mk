@@ -68,7 +68,7 @@ eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DI
 antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 final_inputs := $(FLOW_BUILD)/antenna3.odb $(FLOW_DIR)/final.tcl $(FLOW_SHARED)
 
-.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-final-bad check-floorplan-bad flow-image flow-image-routed flow-detours flow-clean FORCE
+.PHONY: synth $(FLOW_STAGES) flow-placed ci-flow handoff check-final check-final-bad check-floorplan-bad flow-image flow-image-routed flow-detours flow-module-map flow-clean FORCE
 FORCE:
 
 $(FLOW_BUILD):
@@ -232,6 +232,12 @@ flow-detours: $(FLOW_BUILD)/groute.odb
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/detours.tcl > $(FLOW_BUILD)/detours.log 2>&1 \
 	    || { tail -10 $(FLOW_BUILD)/detours.log; exit 1; }
 	@grep "^detours:" $(FLOW_BUILD)/detours.log
+
+# Module map of the global-routed database
+flow-module-map: $(FLOW_BUILD)/groute.odb
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/instances.tcl > $(FLOW_BUILD)/instances.log 2>&1 \
+	    || { tail -10 $(FLOW_BUILD)/instances.log; exit 1; }
+	python3 scripts/module_map.py $(FLOW_BUILD)/instances.txt $(FLOW_BUILD)/module_map.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
