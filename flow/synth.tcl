@@ -27,7 +27,11 @@ hierarchy -check -top mashamo_met
 # Drop simulation-only assertions
 chformal -remove
 
-# Flatten with the sign-off hierarchy separator
+# Keep the correlator banks as modules until mapping is done, and flatten the rest
+# The banks' mapped cells then carry the bank's path, so that placement can fence each bank into its slice. The
+# banks step through their slots together, so their control flops are equal, and merged across banks one bank's
+# dump flag once drove the tap registers of all three across the west column: the module boundary keeps them apart.
+setattr -mod -set keep_hierarchy 1 {corr_bank$*}
 flatten -separator /
 opt_clean
 
@@ -35,20 +39,6 @@ opt_clean
 # Their inputs are equal across the banks, and one merged flop would then drive macros on both sides of the core.
 select -assert-min 13 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
 setattr -set keep 1 {c:*u_port_*$driver$sram_addr} {c:*u_port_*$driver$sram_wdata}
-
-# Keep each correlator bank's slot control registers apart
-# The three banks step through their slots together, so their control flops are equal. Merged, one bank's
-# dump flag drove the tap registers of all three banks across the west column.
-# The marked-frame flag is one of them: merged in trial 3 of clean run 15, L5's copy fed L2's mixers (-3.16 ns).
-set bank_control {}
-foreach stage {stage1 stage2} {
-    foreach name {hit channel proc dump mark part start} {
-        lappend bank_control "c:*u_corr_*\$driver\$${stage}_$name"
-    }
-}
-lappend bank_control "c:*u_corr_*\$driver\$frame_marked"
-select -assert-min 33 {*}$bank_control
-setattr -set keep 1 {*}$bank_control
 
 # Keep each lane's energy copy of the reference operand and of the sum control apart from the originals
 # They have the same inputs and clock, and merged, one operand bit drove the six multipliers of both sums and the
@@ -88,6 +78,13 @@ setundef -zero
 abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args -D [expr {int($::env(FLOW_PERIOD_NS) * 1000)}]
 splitnets
 opt_clean -purge
+
+# Name the banks' mapped cells and flatten them with their path
+yosys rename -enumerate -pattern _%_ {corr_bank$*/t:*}
+setattr -mod -unset keep_hierarchy {corr_bank$*}
+flatten -separator /
+opt_clean -purge
+select -assert-min 3000 {c:u_core/u_corr_l*/_*_}
 
 # Tie constants
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
