@@ -632,8 +632,11 @@ residual bank beside the hub. A north-to-south corridor of at least 60 um in the
 kept free of macros for the ``clk_core`` root and the host wiring. The CORDIC and the formatter lie
 between the hub and the east pads, and the SPI slave near the north pads.
 
-Each bank port's request and capture registers are placed by script in rows under their macro's
-pins. SRAMs keep a halo of 20 um and a channel of 40 um where pins face logic. Signals route on
+Global placement holds each correlator bank in its band's slice, west of the reference banks and
+clear of the shape banks' port channels, since signals cross an SRAM only on Metal5 (east to west)
+and a bank with cells on both sides of a shape bank routes round it. The rows between the core
+edge and each shape bank take no cells. Each bank port's request and capture registers are placed
+by script in rows under their macro's pins. SRAMs keep a halo of 20 um and a channel of 40 um where pins face logic. Signals route on
 Metal1 to Metal5 and cross the SRAMs only on Metal5. A core ring on TopMetal1 and TopMetal2 is fed
 from the eight core supply pairs, with straps of both across the core, and Metal5 straps cross
 each SRAM to reach its Metal4 supply pins.

@@ -454,7 +454,7 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 1,574,378 after synthesis (91,651 cells, 64.3% fill)
      - ``signoff.rst``, attempt 7
    * - Correlator banks fenced into their slices for global placement (own build folder)
-     - 1fb18b8 with a changed ``flow/synth.tcl`` and ``flow/place.tcl`` (not kept)
+     - 1fb18b8 with a changed ``flow/synth.tcl`` and ``flow/place.tcl`` (this form not kept)
      - global route
      - -4.96 placed before repair, -2.83 after repair, -2.91 after detailed placement, -2.81 after
        the clock tree, -16.51 at global route with both corners
@@ -463,6 +463,27 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 (29.64% of resource used)
      - not run
      - 1,581,219 after synthesis (92,530 cells)
+     - ``signoff.rst``, attempt 8
+   * - Fences kept through repair and detailed placement (own build folder)
+     - 1fb18b8 with a changed ``flow/synth.tcl``, ``flow/place.tcl`` and ``flow/detail.tcl`` (not kept)
+     - clock tree, stopped
+     - -4.96 placed before repair, -2.83 after repair, -9.05 after detailed placement
+     - -851, -161 and -2,036
+     - not run
+     - not run
+     - not run
+     - 1,581,219 after synthesis (92,530 cells)
+     - ``signoff.rst``, attempt 8
+   * - Fences for global placement, rows beside the shape banks blocked (own build folder)
+     - 5740c99's flow on the RTL of 1fb18b8
+     - global route
+     - -3.07 placed before repair, -1.71 after repair, -1.71 after detailed placement, -1.62 after
+       the clock tree, -1.81 at global route with both corners
+     - -868, -117, -184, -205 and -981
+     - +0.03 after the clock tree; -0.24 at global route (fast)
+     - 0 (28.40% of resource used)
+     - not run
+     - 1,581,219 after synthesis (92,530 cells, 64.5% fill)
      - ``signoff.rst``, attempt 8
    * - Clock tree repair on wires 1.3 times heavier, from attempt 7's detailed placement (own build
        folder)
