@@ -476,13 +476,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - ``signoff.rst``, attempt 8
    * - Fences for global placement, rows beside the shape banks blocked (own build folder)
      - 5740c99's flow on the RTL of 1fb18b8
-     - global route
+     - detailed routing
      - -3.07 placed before repair, -1.71 after repair, -1.71 after detailed placement, -1.62 after
-       the clock tree, -1.81 at global route with both corners
+       the clock tree, -1.81 at global route with both corners; not measured after routing
      - -868, -117, -184, -205 and -981
      - +0.03 after the clock tree; -0.24 at global route (fast)
      - 0 (28.40% of resource used)
-     - not run
+     - 0 router violations; 207 nets over the antenna ratio before repair
      - 1,581,219 after synthesis (92,530 cells, 64.5% fill)
      - ``signoff.rst``, attempt 8
    * - Clock tree repair on wires 1.3 times heavier, from attempt 7's detailed placement (own build
