@@ -13,7 +13,8 @@ all: signoff
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_los_case.py
-	python3 model/gen_refl_case.py
+	python3 model/gen_refl_case.py refl_one
+	python3 model/gen_refl_case.py refl_l5_between
 
 # Lint the RTL
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -70,7 +70,8 @@
     "data": [
       "tests/cases/workload",
       "tests/cases/los_between_taps",
-      "tests/cases/refl_one"
+      "tests/cases/refl_one",
+      "tests/cases/refl_l5_between"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -85,7 +86,7 @@
       "+test=settings +seed=8",
       "+test=marks +seed=9",
       "+test=fit +seed=10",
-      "+test=test_mode +seed=11",
+      "+test=test_mode,refl_l5 +seed=11",
       "+test=los,refl +seed=12"
     ]
   },

@@ -269,6 +269,18 @@ projected the other ray out (row 34).
        the model), ``fit`` (largest windows, exact length), the update unit's assertions that
        the other ray's amplitude is renewed before the search uses it, and
        ``model/fit_accuracy.py``
+   * - 35
+     - With L5's line of sight between grid steps (at -2.5), one clean reflection 12 to 22 steps
+       out came back 6 or 7 steps out, and the L1 and L2 line of sight up to 30 steps off (33% of
+       noise-free cases beyond 3 steps on the excess delay). L5's candidate within one L5 chip of
+       the line of sight took up the line of sight's misfit, and L1's and L2's scores vary too
+       little across the window to outweigh it
+     - S
+     - The shared excess delay is chosen by q\ :sub:`0` + q\ :sub:`1`. L5's reflection amplitude
+       is still fitted at that delay. The fit's length and schedule do not change
+     - ``refl_l5`` (eight signals with L5's line of sight between grid steps, records against the
+       model, delays against the truth wherever a two-ray least-squares fit meets the bounds),
+       ``refl``, ``model/fit_accuracy.py``
 
 Review of the projected search
 ------------------------------

@@ -282,8 +282,16 @@ beside the first reflection. With one reflection this is a least-squares step of
 two, the second reflection stays fixed while the others are searched, so the rays are not always
 separable. The first iteration places the line of sight before any reflection is known, so a
 strong reflection within a chip can pull it several grid steps off, and iterations 2 to 4 walk
-back at most ``WN`` grid steps each. On noise-free shapes with taps 8 grid steps apart and ``WN``
-8 (``model/fit_accuracy.py``, 400 cases each) the fit reaches the following.
+back at most ``WN`` grid steps each.
+
+The shared excess delay is chosen on L1 and L2 alone. L5's line of sight is placed on the shared
+grid, a tenth of an L5 chip per step, so its shapes cannot tell a reflection within an L5 chip
+(about 7 grid steps) from the line of sight's own misfit between two steps. A reflection that
+close is found from L1 and L2, which separate it poorly from the line of sight. On the shapes
+below, L5's line of sight comes out at most 0.7 grid steps from the truth.
+
+On noise-free shapes, with every band's line of sight and every reflection drawn anywhere
+between grid steps (``model/fit_accuracy.py``, 1,000 cases each), the fit reaches the following.
 
 .. list-table:: Delay errors on noise-free shapes, grid steps
    :header-rows: 1
@@ -291,23 +299,40 @@ back at most ``WN`` grid steps each. On noise-free shapes with taps 8 grid steps
    * - Signal
      - Excess delay, mean and largest
      - Excess delay within 3 steps
-     - Line of sight (worst band) within 2 steps
-   * - One reflection, half amplitude, 12 to 22 steps out, random phase
-     - 1.0, 21
-     - 97%
-     - 98%, largest 3
+     - L1 and L2 line of sight (worse band) within 2 steps
+   * - Taps 8 steps apart (-28 to 28), line of sight -4 to 4.5, one reflection of half amplitude
+       12 to 22 steps out, random phase, ``WN`` 8
+     - 1.0, 13
+     - 98%
+     - 96%, largest 3.3
    * - The same, in phase or in antiphase with the line of sight
-     - 1.5, 8
-     - 92%
-     - 95%, largest 4
-   * - Two reflections, 0.5 and 0.3, 12 to 44 steps out (worse of the two)
-     - 8.6, 26
-     - 24%
-     - 96%, largest 4
+     - 1.4, 33
+     - 91%
+     - 86%, largest 4.0
+   * - The same taps, two reflections of 0.5 and 0.3, 12 to 44 steps out (worse of the two)
+     - 7.7, 30
+     - 25%
+     - 90%, largest 4.8
+   * - The workload's taps, 18 steps apart over one chip, line of sight -24 to 24 (L5 -4 to 4.5),
+       one reflection of 0.5, 8 to 22 steps out, the planned windows
+     - 1.7, 51
+     - 90%
+     - 79%, largest 9.2
+   * - The workload's taps, reflections of 0.5 at 8 to 22 and 0.4 at 40 to 59 steps (worse of the
+       two)
+     - 11.9, 51
+     - 6%
+     - 14%, largest 16
 
-With two reflections, allow for reflection delays many grid steps from the truth. The case notes
-in ``tests/cases/README.rst`` give the errors on noisy signals, with the workload's filtered
-references and with one clean reflection.
+With two reflections, allow for reflection delays many grid steps from the truth. On noisy
+signals the fit falls further behind a two-ray least-squares fit of the same shape words. With
+one clean reflection at half the noise's amplitude, taps 8 steps apart and L5's line of sight
+between grid steps, the fit met the bounds of 2 steps on the L1 and L2 line of sight and 3 on the
+excess delay in 120 of the 146 records where the least-squares fit met them (24 draws of the
+noise and of the L2 register's start state, eight signals each). In the misses that were traced,
+the first iteration had placed the line of sight 3 to 4.5 steps off. The case notes in
+``tests/cases/README.rst`` give the errors of the bench's cases, among them the workload with its
+filtered references.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
 its planned size (68,949 cells after synthesis in clean run 14, against a plan of 31,000).

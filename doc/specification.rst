@@ -315,13 +315,20 @@ Ray step for ray *r*
 
       and q\ :sub:`b` = 0 when E\ :sub:`b` is below 2\ :sup:`28` or D\ :sub:`b` is below
       2\ :sup:`14`. For ray 0 each band keeps its own best delay by q\ :sub:`b`. For a reflection
-      the score is q\ :sub:`0` + q\ :sub:`1` + q\ :sub:`2`, and the best excess delay is shared.
-      Candidates are scored from the lowest delay up, and a candidate replaces the best only with
-      a strictly greater score, so the lowest delay wins a tie.
+      the score is q\ :sub:`0` + q\ :sub:`1`, and the best excess delay is shared by the three
+      bands. L5's q\ :sub:`2` is formed but not added. Candidates are scored from the lowest
+      delay up, and a candidate replaces the best only with a strictly greater score, so the lowest
+      delay wins a tie.
 
       The score is the residual energy that the candidate removes when the other ray's amplitude
       is fitted again beside it, so each ray step is a least-squares step of the two rays
-      together. Scored alone, a reflection's candidates whose reference reaches only the late taps
+      together, on L1 and L2 for the excess delay and on each band alone for the line of sight.
+      L5 is left out of the excess delay because its line of sight is placed on the shared grid,
+      and one grid step is 10 of L5's index steps. When L5's true delay lies between two steps,
+      the line of sight leaves a residual of several percent of L5's amplitude, and only a
+      reflection candidate within about one L5 chip (7 grid steps) reaches L5's taps at all. That
+      candidate takes up the misfit, and L1's and L2's scores vary too little across the window
+      to outweigh it. L5's reflection amplitude is still fitted at the shared delay in step 3. Scored alone, a reflection's candidates whose reference reaches only the late taps
       gain from the part of the reflection that the line of sight took up, and the search runs to
       the end of its window. The energy floor is the energy of one tap at the peak of a reference
       table scaled to 16384. A candidate whose taps reach only the table's tails has little

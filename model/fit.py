@@ -26,6 +26,9 @@ AMPLITUDE_SHIFT = 11
 CORRECTION_SHIFT = 6
 PROJECTION_SHIFT = 14
 PROJECTED_FLOOR = 1 << 14
+# Bands whose scores choose the shared excess delay. L5's line of sight is placed only to a grid step, a
+# tenth of its chip, and a reflection candidate within that chip would take up the misfit.
+EXCESS_BANDS = (0, 1)
 LARGEST_W1_LOS = 96
 LARGEST_W1_REFL = 96
 
@@ -197,7 +200,7 @@ class Fit:
                 first, count = max(1, centre - half + self.edge_refl[ray - 1] * half), settings.wn
             candidates = np.arange(first, first + count)
             score = sum(
-                self.scores(band, result.los_delay[band] + candidates, result.los_delay[band]) for band in range(3)
+                self.scores(band, result.los_delay[band] + candidates, result.los_delay[band]) for band in EXCESS_BANDS
             )
             best = int(np.argmax(score))
             excess = int(candidates[best])

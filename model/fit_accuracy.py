@@ -11,72 +11,99 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fit import BAND_STEP, Fit, FitSettings  # noqa: E402
 
-OFFSETS = [-28, -20, -12, -4, 4, 12, 20, 28]
 AMPLITUDE = 9000
+
+# Taps and windows of the clean-reflection cases, and of the workload
+NARROW_OFFSETS = [-28, -20, -12, -4, 4, 12, 20, 28]
+WIDE_OFFSETS = [-64, -46, -27, -9, 9, 27, 46, 64]
+NARROW_SETTINGS = dict(los_start=-12, w1_los=24, refl_start=4, wn=8)
+WIDE_SETTINGS = dict(los_start=-32, w1_los=64, refl_start=2, w1_refl=96, wn=16)
 
 
 def triangle_table():
     return [max(0, round(16384 * (1 - abs(index - 128) / 64))) for index in range(257)]
 
 
-def reference(table, band, delay):
-    index = 128 + np.array(OFFSETS) - BAND_STEP[band] * delay
-    return np.array([table[i] if 0 <= i < 257 else 0 for i in index], dtype=float)
+def triangle(offsets, band, delay):
+    """Ideal correlation triangle at each tap for a ray at any delay, in grid steps."""
+    distance = np.abs(np.array(offsets, dtype=float) - BAND_STEP[band] * delay)
+    return np.maximum(0.0, 1.0 - distance / 64)
 
 
-def shapes_of(rng, table, line_of_sight, excess, strength, aligned):
+def shapes_of(rng, offsets, line_of_sight, excess, strength, aligned):
     shapes = []
     for band in range(3):
         carrier = np.exp(2j * np.pi * rng.uniform())
-        signal = AMPLITUDE * carrier * reference(table, band, line_of_sight)
+        signal = AMPLITUDE * carrier * triangle(offsets, band, line_of_sight[band])
         for delay, ratio in zip(excess, strength):
             phase = carrier * rng.choice([1, -1]) if aligned else np.exp(2j * np.pi * rng.uniform())
-            signal = signal + ratio * AMPLITUDE * phase * reference(table, band, line_of_sight + delay)
-        signal /= 16384
+            signal = signal + ratio * AMPLITUDE * phase * triangle(offsets, band, line_of_sight[band] + delay)
         shapes.append([(int(round(value.real)), int(round(value.imag))) for value in signal])
     return shapes
 
 
-def run(reflections, cases, seed, aligned=False):
+def draw_rays(rng, workload, reflections):
+    """Each band's line of sight and the excess delays, anywhere between grid steps."""
+    if workload:
+        # Keep L5 within a chip of its table's centre, where its taps reach the peak
+        line_of_sight = list(rng.uniform(-24, 24, size=2)) + [rng.uniform(-4, 4.5)]
+        if reflections == 1:
+            return line_of_sight, [rng.uniform(8, 22)], [0.5]
+        return line_of_sight, [rng.uniform(8, 22), rng.uniform(40, 59)], [0.5, 0.4]
+    line_of_sight = list(rng.uniform(-4, 4.5, size=3))
+    if reflections == 1:
+        return line_of_sight, [rng.uniform(12, 22)], [0.5]
+    return line_of_sight, sorted(rng.uniform(12, 44, size=2)), [0.5, 0.3]
+
+
+def run(workload, reflections, cases, seed, aligned=False):
     rng = np.random.default_rng(seed)
     table = triangle_table()
-    settings = FitSettings(los_start=-12, w1_los=24, refl_start=4, w1_refl=32 if reflections == 1 else 48,
-                           wn=8, refl_count=reflections)
+    offsets = WIDE_OFFSETS if workload else NARROW_OFFSETS
+    if workload:
+        settings = FitSettings(**WIDE_SETTINGS, refl_count=reflections)
+    else:
+        settings = FitSettings(**NARROW_SETTINGS, w1_refl=32 if reflections == 1 else 48, refl_count=reflections)
     excess_error = []
     los_error = []
+    l5_error = []
     for case in range(cases):
-        line_of_sight = int(rng.integers(-4, 5))
-        if reflections == 1:
-            excess = [int(rng.integers(12, 23))]
-            strength = [0.5]
-        else:
-            excess = sorted(int(value) for value in rng.choice(np.arange(12, 45), size=2, replace=False))
-            strength = [0.5, 0.3]
-        result = Fit(shapes_of(rng, table, line_of_sight, excess, strength, aligned), [OFFSETS] * 3,
+        line_of_sight, excess, strength = draw_rays(rng, workload, reflections)
+        result = Fit(shapes_of(rng, offsets, line_of_sight, excess, strength, aligned), [offsets] * 3,
                      [table] * 3, settings).run()
         found = sorted(result.excess_delay[:reflections])
-        excess_error.append(max(abs(a - b) for a, b in zip(found, excess)))
-        los_error.append(max(abs(result.los_delay[band] - line_of_sight) for band in range(3)))
-        if (case + 1) % 100 == 0:
-            print(f"  {reflections} reflection(s): {case + 1} of {cases} cases", flush=True)
-    return np.array(excess_error), np.array(los_error)
+        excess_error.append(max(abs(a - b) for a, b in zip(found, sorted(excess))))
+        los_error.append(max(abs(result.los_delay[band] - line_of_sight[band]) for band in range(2)))
+        l5_error.append(abs(result.los_delay[2] - line_of_sight[2]))
+        if (case + 1) % 200 == 0:
+            print(f"  {case + 1} of {cases} cases", flush=True)
+    return np.array(excess_error), np.array(los_error), np.array(l5_error)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Delay errors of the reference model's fit on noise-free shapes")
-    parser.add_argument("--cases", type=int, default=400)
-    parser.add_argument("--seed", type=int, default=32)
+    parser.add_argument("--cases", type=int, default=1000)
+    parser.add_argument("--seed", type=int, default=35)
     arguments = parser.parse_args()
-    print(f"taps {OFFSETS}, line of sight -4 to 4 grid steps, reflections 12 to 22 steps (one, half amplitude)")
-    print("or 12 to 44 steps (two, 0.5 and 0.3 of the line of sight), random phases, triangle tables")
-    for reflections, aligned in ((1, False), (1, True), (2, False)):
-        excess, los = run(reflections, arguments.cases, arguments.seed, aligned)
-        phases = "in phase or in antiphase with the line of sight" if aligned else "random phases"
-        print(f"{reflections} reflection(s), {phases}, {arguments.cases} cases:")
-        print(f"  excess delay error: mean {excess.mean():.2f}, largest {excess.max()}, "
+    print("every band's line of sight and every reflection drawn anywhere between grid steps, triangle tables")
+    rows = (
+        ("taps 8 steps apart, line of sight -4 to 4.5, one reflection of 0.5 at 12 to 22, random phase",
+         False, 1, False),
+        ("the same, in phase or in antiphase with the line of sight", False, 1, True),
+        ("the same taps, reflections of 0.5 and 0.3 at 12 to 44 (worse of the two)", False, 2, False),
+        ("workload taps 18 steps apart over one chip, line of sight -24 to 24 (L5 -4 to 4.5), one reflection of 0.5 "
+         "at 8 to 22",
+         True, 1, False),
+        ("the same taps, reflections of 0.5 at 8 to 22 and 0.4 at 40 to 59 (worse of the two)", True, 2, False),
+    )
+    for title, workload, reflections, aligned in rows:
+        print(f"{title}, {arguments.cases} cases:")
+        excess, los, l5 = run(workload, reflections, arguments.cases, arguments.seed, aligned)
+        print(f"  excess delay error: mean {excess.mean():.2f}, largest {excess.max():.1f}, "
               f"within 3 steps {100 * (excess <= 3).mean():.1f}%")
-        print(f"  line-of-sight error (worst band): mean {los.mean():.2f}, largest {los.max()}, "
+        print(f"  L1 and L2 line-of-sight error (worse band): mean {los.mean():.2f}, largest {los.max():.1f}, "
               f"within 2 steps {100 * (los <= 2).mean():.1f}%")
+        print(f"  L5 line-of-sight error: mean {l5.mean():.2f}, largest {l5.max():.1f}")
 
 
 if __name__ == "__main__":

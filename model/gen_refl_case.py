@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # One clean reflection
 
+import argparse
 import math
 import os
 import sys
@@ -25,12 +26,6 @@ MARK_PERIOD = 9000
 EPOCHS = 8
 SAMPLES = EPOCHS * MARK_PERIOD + 1
 
-# The L2 register's start state and the noise are drawn from these seeds. They are the first pair, in the order
-# of signal seed from 31 and noise seed from 1, for which a two-ray least-squares fit of every signal's shapes
-# comes within 1.5 grid steps of the true line of sight and 2 steps of the true excess delay, so that the
-# case holds the rays more clearly than its bounds ask. The generator checks this margin and stops without it.
-SIGNAL_SEED = 32
-NOISE_SEED = 1
 REFERENCE_LOS_MARGIN = 1.5
 REFERENCE_EXCESS_MARGIN = 2.0
 
@@ -62,16 +57,36 @@ class Signal:
 
 # One signal an epoch. Delays are in grid steps of 1/64 L1 chip, and the phase is the reflection's
 # carrier phase against the line of sight on L1, in degrees.
-SIGNALS = [
-    Signal(los=(-4.0, -3.5, 0.25), excess=12.0, phase=0),
-    Signal(los=(-2.5, 1.75, -1.0), excess=13.4, phase=135),
-    Signal(los=(0.0, 0.5, 2.5), excess=14.7, phase=270),
-    Signal(los=(1.5, -1.25, 4.5), excess=16.0, phase=45),
-    Signal(los=(3.25, 4.0, -3.5), excess=17.3, phase=180),
-    Signal(los=(4.5, 2.0, -2.25), excess=18.6, phase=315),
-    Signal(los=(-1.75, -4.0, 1.0), excess=20.2, phase=90),
-    Signal(los=(0.75, 3.0, 3.75), excess=22.0, phase=225),
-]
+SIGNALS = {
+    "refl_one": [
+        Signal(los=(-4.0, -3.5, 0.25), excess=12.0, phase=0),
+        Signal(los=(-2.5, 1.75, -1.0), excess=13.4, phase=135),
+        Signal(los=(0.0, 0.5, 2.5), excess=14.7, phase=270),
+        Signal(los=(1.5, -1.25, 4.5), excess=16.0, phase=45),
+        Signal(los=(3.25, 4.0, -3.5), excess=17.3, phase=180),
+        Signal(los=(4.5, 2.0, -2.25), excess=18.6, phase=315),
+        Signal(los=(-1.75, -4.0, 1.0), excess=20.2, phase=90),
+        Signal(los=(0.75, 3.0, 3.75), excess=22.0, phase=225),
+    ],
+    "refl_l5_between": [
+        Signal(los=(-2.5, -2.0, -2.5), excess=14.0, phase=60),
+        Signal(los=(-2.0, -3.5, -2.5), excess=13.0, phase=200),
+        Signal(los=(-3.0, 3.5, -2.5), excess=12.0, phase=300),
+        Signal(los=(2.0, -4.0, -2.5), excess=15.0, phase=150),
+        Signal(los=(4.5, 2.5, -2.5), excess=12.0, phase=30),
+        Signal(los=(4.0, 4.0, -2.25), excess=14.0, phase=240),
+        Signal(los=(-1.0, 0.5, -3.5), excess=17.5, phase=110),
+        Signal(los=(1.5, -0.5, 1.7), excess=21.0, phase=330),
+    ],
+}
+
+# The L2 register's start state and the noise are drawn from these seeds. For refl_one they are the first
+# pair, in the order of signal seed from 31 and noise seed from 1, for which a two-ray least-squares fit of
+# every signal's shapes comes within 1.5 grid steps of the true line of sight and 2 steps of the true excess
+# delay, and the generator stops without that margin. refl_l5_between takes the first pair as it is and
+# checks each signal on which the least-squares fit comes within the bounds.
+SEEDS = {"refl_one": (32, 1), "refl_l5_between": (31, 1)}
+MARGIN_HELD = {"refl_one": True, "refl_l5_between": False}
 
 # Code edges start midway between samples, as in the los case
 SATELLITE = Satellite(
@@ -81,7 +96,7 @@ SATELLITE = Satellite(
     offsets=(OFFSETS, OFFSETS, OFFSETS), refl_count=REFL_COUNT,
 )
 
-OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "refl_one")
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
 def relative_phase(signal, band):
@@ -90,7 +105,7 @@ def relative_phase(signal, band):
     return math.radians(signal.phase) + 2 * math.pi * (CARRIER[0] - CARRIER[band]) * delay
 
 
-def make_samples(channels, noise_rng):
+def make_samples(channels, noise_rng, signals):
     index = np.arange(SAMPLES, dtype=np.int64)
     epoch = np.minimum(index // MARK_PERIOD, EPOCHS - 1)
     words = np.zeros(SAMPLES, dtype=np.int64)
@@ -100,9 +115,9 @@ def make_samples(channels, noise_rng):
         truth = channels[0][band]
         replica = truth["code_start"] + index * (truth["code_rate"] / 2 ** 32)
         carrier = 2 * np.pi * truth["doppler"] * index / SAMPLE_RATE + truth["carrier_phase"]
-        los = np.array([signal.los[band] for signal in SIGNALS])[epoch]
-        excess = np.array([signal.excess for signal in SIGNALS])[epoch]
-        turn = np.array([relative_phase(signal, band) for signal in SIGNALS])[epoch]
+        los = np.array([signal.los[band] for signal in signals])[epoch]
+        excess = np.array([signal.excess for signal in signals])[epoch]
+        turn = np.array([relative_phase(signal, band) for signal in signals])[epoch]
 
         # Add the line of sight and the reflection, each with its own code delay
         baseband = np.zeros(SAMPLES, dtype=np.complex128)
@@ -165,70 +180,85 @@ def least_squares(taps, table):
     return best[1], best[2]
 
 
-def print_summary(records):
-    """Model against truth for every signal; returns the number of delays beyond the bounds."""
+def print_summary(records, signals):
+    """Model against truth for every signal. Returns the misses of the model on checked signals, a flag for
+    each signal that is checked, and the number of signals on which the least-squares fit misses its margin."""
     misses = 0
+    checked = []
     reference_misses = 0
     log("summary: model against true delays, in grid steps")
-    for entry, signal in zip(records, SIGNALS):
+    for entry, signal in zip(records, signals):
         item = entry.channels[0]
         result = item.result
         largest = max(max(abs(value_i), abs(value_q)) for dump in item.dumps for value_i, value_q in dump.taps)
         phases = "  ".join(f"{BANDS[band]} {math.degrees(relative_phase(signal, band)) % 360:.0f}" for band in range(2))
         log(f"signal {entry.epoch}: reflection phase {phases} degrees, largest tap word {largest}")
 
+        # Fit both rays by least squares, which decides whether the shapes hold them
+        delays, excess = least_squares([dump.taps for dump in item.dumps], triangle_table())
+        los_error = max(abs(delays[band] - signal.los[band]) for band in range(2))
+        excess_error = abs(excess - signal.excess)
+        holds = los_error <= LOS_BOUND and excess_error <= EXCESS_BOUND
+        checked.append(holds)
+        reference_misses += los_error > REFERENCE_LOS_MARGIN or excess_error > REFERENCE_EXCESS_MARGIN
+        log(f"  two-ray least squares: line of sight L1 {delays[0]}  L2 {delays[1]}, excess {excess}"
+            f"{'' if holds else ' (beyond the bounds, so the signal is not checked)'}")
+
         # Compare each band's line of sight, then the shared excess delay
         parts = []
         for band in range(3):
             error = result.los_delay[band] - signal.los[band]
-            missed = band < 2 and abs(error) > LOS_BOUND
+            missed = holds and band < 2 and abs(error) > LOS_BOUND
             misses += missed
             parts.append(f"{BANDS[band]} {result.los_delay[band]} ({signal.los[band]:+.2f}){' MISS' if missed else ''}")
-        excess = result.excess_delay[0]
-        missed = abs(excess - signal.excess) > EXCESS_BOUND
+        missed = holds and abs(result.excess_delay[0] - signal.excess) > EXCESS_BOUND
         misses += missed
         log(f"  line of sight {'  '.join(parts)}")
-        log(f"  excess {excess} ({signal.excess:.2f}){' MISS' if missed else ''}")
-
-        # Check that the shapes hold the rays, with a least-squares fit of both
-        delays, excess = least_squares([dump.taps for dump in item.dumps], triangle_table())
-        missed = max(abs(delays[band] - signal.los[band]) for band in range(2)) > REFERENCE_LOS_MARGIN
-        missed = missed or abs(excess - signal.excess) > REFERENCE_EXCESS_MARGIN
-        reference_misses += missed
-        log(f"  two-ray least squares: line of sight L1 {delays[0]}  L2 {delays[1]}, excess {excess}"
-            f"{' MISS' if missed else ''}")
-    return misses, reference_misses
+        log(f"  excess {result.excess_delay[0]} ({signal.excess:.2f}){' MISS' if missed else ''}")
+    return misses, checked, reference_misses
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write one of the clean-reflection cases")
+    parser.add_argument("case", choices=sorted(SIGNALS))
+    arguments = parser.parse_args()
     started = time.time()
-    os.makedirs(OUTPUT, exist_ok=True)
-    rng = np.random.default_rng(SIGNAL_SEED)
-    noise_rng = np.random.default_rng(NOISE_SEED)
+    signals = SIGNALS[arguments.case]
+    signal_seed, noise_seed = SEEDS[arguments.case]
+    rng = np.random.default_rng(signal_seed)
+    noise_rng = np.random.default_rng(noise_seed)
 
-    log(f"settings: PRN {SATELLITE.prn}, {EPOCHS} signals of {MARK_PERIOD} samples, C/N0 {SATELLITE.cn0:.1f} dB-Hz")
+    log(f"{arguments.case}: PRN {SATELLITE.prn}, {EPOCHS} signals of {MARK_PERIOD} samples, "
+        f"C/N0 {SATELLITE.cn0:.1f} dB-Hz, seeds {signal_seed} and {noise_seed}")
     channels = build_channels([SATELLITE], rng)
     memory = reference_writes([triangle_table()] * 3)
-    samples = make_samples(channels, noise_rng)
+    samples = make_samples(channels, noise_rng, signals)
     marked = np.zeros(SAMPLES, dtype=bool)
     marked[::MARK_PERIOD] = True
 
     setup = setup_writes(channels)
     expected, records = expected_records(memory, samples, marked, {-1: setup})
-    misses, reference_misses = print_summary(records)
+    misses, checked, reference_misses = print_summary(records, signals)
+    log(f"{sum(checked)} of {len(signals)} signals checked")
+    if misses:
+        log(f"the model misses the bounds ({LOS_BOUND} steps line of sight, {EXCESS_BOUND} excess) {misses} times")
+    if MARGIN_HELD[arguments.case] and reference_misses:
+        log(f"the two-ray least-squares fit misses its margin on {reference_misses} signals, and nothing is written")
+        sys.exit(1)
+    if not any(checked):
+        log("no signal is checked, and nothing is written")
+        sys.exit(1)
 
     # Truth: each signal's three line-of-sight delays and its excess delay, in 1/1024 grid step
     truth = []
-    for signal in SIGNALS:
+    for signal in signals:
         truth += [round(1024 * delay) & 0xFFFFFFFF for delay in (*signal.los, signal.excess)]
 
-    write_case(OUTPUT, (SAMPLES, MARK_PERIOD, 0), samples, setup, memory, [], records, expected)
-    write_mem(OUTPUT, "truth.mem", truth, 8)
-    if misses:
-        log(f"the model misses the bounds ({LOS_BOUND} steps line of sight, {EXCESS_BOUND} excess) {misses} times")
-    if reference_misses:
-        log(f"the two-ray least-squares fit misses its margin on {reference_misses} signals, so the case cannot test them")
-        sys.exit(1)
+    output = os.path.join(CASES, arguments.case)
+    os.makedirs(output, exist_ok=True)
+    write_case(output, (SAMPLES, MARK_PERIOD, 0), samples, setup, memory, [], records, expected)
+    write_mem(output, "truth.mem", truth, 8)
+    write_mem(output, "checked.mem", [int(flag) for flag in checked], 1)
     log(f"done in {time.time() - started:.1f} s")
 
 

@@ -677,8 +677,10 @@ module est_update (
   end
 `endif
 
-  // Sum a reflection's three bands for each lane
-  assign running = (reflection && quotient_band != 2'd0 ? band_total[quotient_lane] : 26'd0) + 26'(quotient);
+  // Sum a reflection's L1 and L2 scores for each lane. L5's line of sight sits on a grid step, a tenth
+  // of its chip, so its score for a reflection within that chip holds the line of sight's misfit.
+  assign running = (reflection && quotient_band != 2'd0 ? band_total[quotient_lane] : 26'd0)
+                   + (reflection && quotient_band == 2'd2 ? 26'd0 : 26'(quotient));
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin

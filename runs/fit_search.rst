@@ -66,3 +66,81 @@ on the other ray's amplitude, 3.48 ns on the ratio and 2.31 ns on the search wor
 each a 16 to 19-bit product formed in one cycle. Each product is now split by byte over two
 cycles, as the lanes' are, and the divisor takes the other ray's term as the divider starts, so
 no latency was added. Not run: a bench case with shapes near full scale (review row P1).
+
+L5 left out of the excess delay
+===============================
+
+The projected search placed one clean reflection well when every band's line of sight lay on a
+grid step. Real signals do not keep to the grid, and one grid step is 10 of L5's index steps.
+With L5's true delay between two steps, the line of sight leaves a residual of several percent of
+L5's amplitude, and a reflection candidate within about one L5 chip, the only place where L5's
+reference reaches its taps, takes that residual up. L1's and L2's reflection scores are nearly
+flat across the window when the taps are 8 steps apart, so L5's term decided the shared excess
+delay. The model's first-window reflection scores on a noise-free signal (line of sight at 4.0,
+4.0 and -2.5, reflection at 14, after a first line-of-sight search that ended at 8, 7 and -3):
+
+.. code-block:: text
+
+   candidate   4    5    6    7    8   10   12   14   16   20   25   30   35
+   L1          0    0    0  249  257  258  251  250  245  233  238  239  241
+   L2          0    0  450  470  475  482  474  474  466  448  445  443  446
+   L5        187  180  176  168    0    0    0    0    0    0    0    0    0
+
+The shared excess delay is now chosen by q\ :sub:`0` + q\ :sub:`1`, and L5's amplitude is still
+fitted at that delay (specification, "The fit"). The RTL adds 0 for L5's quotient in the update
+unit's band sum. The schedule, the fit's length and the crossbar do not change.
+
+.. list-table:: Noise-free shapes, taps 8 steps apart, one reflection of 0.5 at 12 to 22 steps,
+   L1 and L2 line of sight -4 to 4.5 in half steps, 200 cases each
+   :header-rows: 1
+
+   * - L5 line of sight
+     - Excess delay beyond 3 steps, before and after
+     - L1 or L2 line of sight beyond 2 steps, before and after
+   * - -2.5
+     - 35.5%, 2.0%
+     - 28.5% (largest 30), 1.5% (largest 3)
+   * - -3.0 (on a grid step)
+     - 2.0%, 2.0%
+     - 1.5%, 1.5%
+
+``model/fit_accuracy.py`` now draws every band's line of sight and every reflection anywhere
+between grid steps, 1,000 cases of each kind. The integration notes give its figures after the
+change. Before and after, share within 3 steps (excess delay) and 2 steps (worse of L1 and L2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Before
+     - After
+   * - Taps 8 apart, one reflection, random phase
+     - 95.7%, 94.5% (largest 24.6)
+     - 97.6%, 95.7% (largest 3.3)
+   * - The same, in phase or antiphase
+     - 88.1%, 79.1% (largest 31.1)
+     - 91.0%, 85.9% (largest 4.0)
+   * - Taps 8 apart, two reflections
+     - 24.6%, 89.6%
+     - 25.0%, 89.8%
+   * - Workload taps, one reflection
+     - 84.2%, 70.6% (largest 23.3)
+     - 89.7%, 78.9% (largest 9.2)
+   * - Workload taps, two reflections
+     - 6.1%, 14.4% (largest 41.7)
+     - 6.1%, 14.3% (largest 15.8)
+
+The bench case ``refl_l5_between`` has eight noisy signals of the ``refl_one`` kind with L5's line
+of sight at -2.5, -2.25, -3.5 and +1.7, on the first pair of seeds. A two-ray least-squares fit
+meets the bounds on five of them, which are checked. Before the change the model reported signal
+4 (true 4.5, 2.5 and -2.5, excess 12) with L2 at -14 and the excess delay at 23. After it, every
+checked signal meets the bounds. Over 24 pairs of seeds (signal seeds 31 to 36, noise seeds 1 to
+4) of the same eight signals, the least-squares fit met the bounds in 146 records, and the model
+in 89 of them before the change and in 120 after. In the remaining misses that were traced, the
+first line-of-sight search had ended 3 to 4.5 steps off, before any reflection was known. The
+``refl_one`` records are unchanged, and so is its census over 50 pairs of seeds (least squares on
+all eight signals in 15, the model in 9). In the workload, channel 1's L2 line of sight in epoch
+2 moved from 24 steps off to 3, and channel 0's from 13 to 8.
+
+Not run: a trace of every remaining noisy miss, and a search for a mend of the first iteration's
+pull, which has another cause.

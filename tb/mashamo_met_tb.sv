@@ -1924,51 +1924,87 @@ module mashamo_met_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // One clean reflection, eight signals, against the model and the true delays
+  // One clean reflection a signal, against the model and the true delays
   // ---------------------------------------------------------------------------
-
-  localparam int REFL_EPOCHS = 8;
 
   // Largest misses in grid steps
   localparam int REFL_LOS_BOUND = 2;
   localparam int REFL_EXCESS_BOUND = 3;
 
-  task automatic test_refl();
+  logic [31:0] refl_checked [0:15];
+
+  task automatic test_refl(string folder, string title);
     string band_name [3] = '{"L1", "L2", "L5"};
+    string state;
+    int epochs;
     int block;
     int delay;
     int true_delay;
     int error;
     int missing;
+    int checked;
 
     boot();
-    case_dir = "tests/cases/refl_one/";
-    if (!case_file("truth.mem")) return;
+    case_dir = folder;
+    if (!case_file("counts.mem") || !case_file("truth.mem") || !case_file("checked.mem")) return;
 
-    // Fill with a word that no delay can take, so that a short file is caught
+    // Take the number of signals from the records per run
+    for (int i = 0; i < 16; i++) counts[i] = 32'hFFFFFFFF;
+    $readmemh({case_dir, "counts.mem"}, counts);
+    epochs = int'(counts[2]);
+    if (epochs < 1 || epochs > $size(case_record)) begin
+      fail($sformatf("counts.mem gives %0d records per run, expected 1 to %0d", epochs, $size(case_record)));
+      return;
+    end
+
+    // Fill with a word that no delay or flag can take, so that a short file is caught
     for (int i = 0; i < 64; i++) truth[i] = 32'h80000000;
+    for (int i = 0; i < 16; i++) refl_checked[i] = 32'h80000000;
     $readmemh({case_dir, "truth.mem"}, truth);
+    $readmemh({case_dir, "checked.mem"}, refl_checked);
     missing = 0;
-    for (int i = 0; i < 4 * REFL_EPOCHS; i++) begin
+    for (int i = 0; i < 4 * epochs; i++) begin
       if (truth[i] == 32'h80000000) missing++;
     end
     if (missing > 0) begin
-      fail($sformatf("truth.mem lacks %0d of its %0d words", missing, 4 * REFL_EPOCHS));
+      fail($sformatf("truth.mem lacks %0d of its %0d words", missing, 4 * epochs));
       return;
     end
-    replay_case(case_dir, REFL_EPOCHS, 9000);
+    missing = 0;
+    checked = 0;
+    for (int s = 0; s < epochs; s++) begin
+      if (refl_checked[s] == 32'h80000000) begin
+        missing++;
+      end else if (refl_checked[s] !== 32'h0 && refl_checked[s] !== 32'h1) begin
+        fail($sformatf("checked.mem flag %0d is %0h, expected 0 or 1", s, refl_checked[s]));
+        return;
+      end
+      if (refl_checked[s] == 32'h1) checked++;
+    end
+    if (missing > 0) begin
+      fail($sformatf("checked.mem lacks %0d of its %0d flags", missing, epochs));
+      return;
+    end
+    if (checked == 0) begin
+      fail("checked.mem checks no signal");
+      return;
+    end
+    note($sformatf("%0d of %0d signals checked against the true delays", checked, epochs));
+    replay_case(case_dir, epochs, 9000);
 
-    // Hold the L1 and L2 line of sight and the excess delay to the truth
+    // Hold the L1 and L2 line of sight and the excess delay of checked signals to the truth
     for (int r = 0; r < case_epochs; r++) begin
       if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
       block = rx_offset[case_record[r]] + 8;
+      state = (refl_checked[r] == 32'h1) ? "" : ", not checked";
       for (int band = 0; band < 3; band++) begin
         delay = int'($signed({rx_bytes[block + 11 + 22 * band], rx_bytes[block + 10 + 22 * band]}));
         true_delay = int'($signed(truth[4 * r + band]));
         error = delay * 1024 - true_delay;
-        note($sformatf("signal %0d, %s: line-of-sight delay %0d (true %0.2f)", r, band_name[band], delay,
-                       real'(true_delay) / 1024.0));
-        if (band < 2 && (error > 1024 * REFL_LOS_BOUND || error < -1024 * REFL_LOS_BOUND)) begin
+        note($sformatf("signal %0d, %s: line-of-sight delay %0d (true %0.2f)%s", r, band_name[band], delay,
+                       real'(true_delay) / 1024.0, state));
+        if (refl_checked[r] == 32'h1 && band < 2
+            && (error > 1024 * REFL_LOS_BOUND || error < -1024 * REFL_LOS_BOUND)) begin
           fail($sformatf("signal %0d, %s: line-of-sight delay %0d against a true %0.2f", r, band_name[band], delay,
                          real'(true_delay) / 1024.0));
         end
@@ -1976,14 +2012,14 @@ module mashamo_met_tb;
       delay = int'($signed({rx_bytes[block + 69], rx_bytes[block + 68]}));
       true_delay = int'($signed(truth[4 * r + 3]));
       error = delay * 1024 - true_delay;
-      note($sformatf("signal %0d: excess delay %0d (true %0.2f)", r, delay, real'(true_delay) / 1024.0));
-      if (error > 1024 * REFL_EXCESS_BOUND || error < -1024 * REFL_EXCESS_BOUND) begin
+      note($sformatf("signal %0d: excess delay %0d (true %0.2f)%s", r, delay, real'(true_delay) / 1024.0, state));
+      if (refl_checked[r] == 32'h1 && (error > 1024 * REFL_EXCESS_BOUND || error < -1024 * REFL_EXCESS_BOUND)) begin
         fail($sformatf("signal %0d: excess delay %0d against a true %0.2f", r, delay, real'(true_delay) / 1024.0));
       end
     end
 
     void'(compare_case_records());
-    expect_no_record($realtime + 1000.0, "one clean reflection");
+    expect_no_record($realtime + 1000.0, title);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3282,7 +3318,7 @@ module mashamo_met_tb;
     join_none
 
     // Run each test of the comma-separated list from its own boot, under one watchdog. The sign-off
-    // bench takes at most twelve runs, so related tests share one.
+    // bench takes at most twelve runs, so several tests share one.
     test_list.delete();
     begin
       int first;
@@ -3315,6 +3351,7 @@ module mashamo_met_tb;
       "test_mode": return 1.0e6;
       "los": return 6.0e6;
       "refl": return 6.0e6;
+      "refl_l5": return 6.0e6;
       default: return 1.0e3;
     endcase
   endfunction
@@ -3332,7 +3369,8 @@ module mashamo_met_tb;
       "fit": test_fit();
       "test_mode": test_test_mode();
       "los": test_los();
-      "refl": test_refl();
+      "refl": test_refl("tests/cases/refl_one/", "one clean reflection");
+      "refl_l5": test_refl("tests/cases/refl_l5_between/", "L5 line of sight between grid steps");
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
