@@ -271,7 +271,7 @@ projected the other ray out (row 34).
        ``model/fit_accuracy.py``
    * - 35
      - With L5's line of sight between grid steps (at -2.5), one clean reflection 12 to 22 steps
-       out came back 6 or 7 steps out, and the L1 and L2 line of sight up to 30 steps off (33% of
+       out came back 6 or 7 steps out, and the L1 and L2 line of sight up to 31 steps off (40% of
        noise-free cases beyond 3 steps on the excess delay). L5's candidate within one L5 chip of
        the line of sight took up the line of sight's misfit, and L1's and L2's scores vary too
        little across the window to outweigh it
@@ -325,3 +325,45 @@ model, with cases worked through the model.
      - M
      - The model clamps at 96
      - ``fit`` (largest windows, exact length)
+
+Review of the excess delay on L1 and L2
+---------------------------------------
+
+The change in row 35 was read against the requirements, the specification, the reference model
+and the update unit's band sum, with cases worked through the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 36 26
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - X1
+     - A reflection within about 6 grid steps of the line of sight is no longer found. L1's and
+       L2's divisors are below their floor there for every signal, and only L5 scored such a
+       candidate. A reflection of 0.5 at 5 steps, in phase, taps 8 apart, ``REFL_START`` 1, came
+       out at 10. With reflections 2 to 8 steps out, 53% of excess delays come within 3 steps,
+       against 61% before, while the L1 and L2 line of sight within 2 steps rose from 25% to 50%
+     - S
+     - None in this change. Scoring L5 there again lets its line-of-sight misfit decide wherever
+       the reflection is weak. A mend would place L5's line of sight on its own index step, which
+       changes the reference interleave and the crossbar's addressing. The specification and the
+       integration notes state the limit and its figures
+     - ``model/fit_accuracy.py`` (reflections 2 to 8 steps out)
+   * - X2
+     - L5's reflection amplitude, normalized where L5's reference touches only the tail of one
+       tap, comes out far too large and can saturate. This was possible before the change and
+       is now more frequent, because L5 no longer takes part in choosing the delay
+     - M
+     - None in this change. Listed in the integration notes
+     - Not covered by a test
+   * - X3
+     - The figure of row 35 was not the one of the run record, and the draw with L5's line of
+       sight at -2.5 could not be rerun from the repository
+     - M
+     - ``model/fit_accuracy.py`` draws that case, and both documents give its figures
+     - ``model/fit_accuracy.py``
+

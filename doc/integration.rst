@@ -286,9 +286,13 @@ back at most ``WN`` grid steps each.
 
 The shared excess delay is chosen on L1 and L2 alone. L5's line of sight is placed on the shared
 grid, a tenth of an L5 chip per step, so its shapes cannot tell a reflection within an L5 chip
-(about 7 grid steps) from the line of sight's own misfit between two steps. A reflection that
-close is found from L1 and L2, which separate it poorly from the line of sight. On the shapes
-below, L5's line of sight comes out at most 0.7 grid steps from the truth.
+(about 7 grid steps) from the line of sight's own misfit between two steps. L1 and L2 cannot
+score a reflection within about 6 grid steps either, because their candidates there lie almost
+along the line of sight and their divisors fall below the floor. Such a reflection is placed 6
+steps out or beyond, and the line of sight takes up the rest. L5's amplitude for a reflection
+whose reference touches only the tail of one tap can also come out far too large, up to
+saturation, because step 3 has no energy floor. With the reflection beyond 8 steps, L5's line
+of sight comes out at most 0.7 grid steps from the truth on the shapes below.
 
 On noise-free shapes, with every band's line of sight and every reflection drawn anywhere
 between grid steps (``model/fit_accuracy.py``, 1,000 cases each), the fit reaches the following.
@@ -313,6 +317,15 @@ between grid steps (``model/fit_accuracy.py``, 1,000 cases each), the fit reache
      - 7.7, 30
      - 25%
      - 90%, largest 4.8
+   * - The same taps, L1 and L2 line of sight -4 to 4.5 in half steps, L5's at -2.5, one
+       reflection of 0.5, 12 to 22 steps out
+     - 1.0, 20
+     - 97%
+     - 97%, largest 3.5
+   * - The same taps, one reflection of 0.5, 2 to 8 steps out, ``REFL_START`` 1
+     - 3.0, 10
+     - 53%
+     - 50%, largest 13 (L5 largest 2.5)
    * - The workload's taps, 18 steps apart over one chip, line of sight -24 to 24 (L5 -4 to 4.5),
        one reflection of 0.5, 8 to 22 steps out, the planned windows
      - 1.7, 51

@@ -323,14 +323,21 @@ Ray step for ray *r*
       The score is the residual energy that the candidate removes when the other ray's amplitude
       is fitted again beside it, so each ray step is a least-squares step of the two rays
       together, on L1 and L2 for the excess delay and on each band alone for the line of sight.
+      Scored alone, a reflection's candidates whose reference reaches only the late taps gain from
+      the part of the reflection that the line of sight took up, and the search runs to the end
+      of its window.
+
       L5 is left out of the excess delay because its line of sight is placed on the shared grid,
       and one grid step is 10 of L5's index steps. When L5's true delay lies between two steps,
-      the line of sight leaves a residual of several percent of L5's amplitude, and only a
-      reflection candidate within about one L5 chip (7 grid steps) reaches L5's taps at all. That
-      candidate takes up the misfit, and L1's and L2's scores vary too little across the window
-      to outweigh it. L5's reflection amplitude is still fitted at the shared delay in step 3. Scored alone, a reflection's candidates whose reference reaches only the late taps
-      gain from the part of the reflection that the line of sight took up, and the search runs to
-      the end of its window. The energy floor is the energy of one tap at the peak of a reference
+      the line of sight leaves a residual of several percent of L5's amplitude. With L5's line of
+      sight near the table's centre, only a reflection candidate within about one L5 chip
+      (7 grid steps) reaches L5's taps, so that candidate takes up the misfit, and L1's and L2's
+      scores vary too little across the window to outweigh it. L5's reflection amplitude is
+      still fitted at the shared delay in step 3. Note that L1's and L2's divisors fall below
+      their floor for a candidate within about 6 grid steps of the line of sight, so no band
+      scores a reflection that close, and the search places it at or beyond that distance.
+
+      The energy floor is the energy of one tap at the peak of a reference
       table scaled to 16384. A candidate whose taps reach only the table's tails has little
       energy, and its noise would outscore the true peak once divided by it, so such a band adds
       nothing. The second floor, 2\ :sup:`24` in units of E, drops a candidate whose reference

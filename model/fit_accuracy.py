@@ -44,6 +44,12 @@ def shapes_of(rng, offsets, line_of_sight, excess, strength, aligned):
 
 def draw_rays(rng, workload, reflections):
     """Each band's line of sight and the excess delays, anywhere between grid steps."""
+    if workload == "l5_half":
+        # L1 and L2 in half steps, L5 halfway between two steps
+        line_of_sight = list(rng.integers(-8, 10, size=2) / 2) + [-2.5]
+        return line_of_sight, [rng.uniform(12, 22)], [0.5]
+    if workload == "near":
+        return list(rng.uniform(-4, 4.5, size=3)), [rng.uniform(2, 8)], [0.5]
     if workload:
         # Keep L5 within a chip of its table's centre, where its taps reach the peak
         line_of_sight = list(rng.uniform(-24, 24, size=2)) + [rng.uniform(-4, 4.5)]
@@ -59,9 +65,11 @@ def draw_rays(rng, workload, reflections):
 def run(workload, reflections, cases, seed, aligned=False):
     rng = np.random.default_rng(seed)
     table = triangle_table()
-    offsets = WIDE_OFFSETS if workload else NARROW_OFFSETS
-    if workload:
+    offsets = WIDE_OFFSETS if workload is True else NARROW_OFFSETS
+    if workload is True:
         settings = FitSettings(**WIDE_SETTINGS, refl_count=reflections)
+    elif workload == "near":
+        settings = FitSettings(**dict(NARROW_SETTINGS, refl_start=1), w1_refl=32, refl_count=reflections)
     else:
         settings = FitSettings(**NARROW_SETTINGS, w1_refl=32 if reflections == 1 else 48, refl_count=reflections)
     excess_error = []
@@ -91,6 +99,9 @@ def main():
          False, 1, False),
         ("the same, in phase or in antiphase with the line of sight", False, 1, True),
         ("the same taps, reflections of 0.5 and 0.3 at 12 to 44 (worse of the two)", False, 2, False),
+        ("the same taps, L1 and L2 line of sight -4 to 4.5 in half steps, L5 at -2.5, one reflection of 0.5 at "
+         "12 to 22", "l5_half", 1, False),
+        ("the same taps, one reflection of 0.5 at 2 to 8, REFL_START 1", "near", 1, False),
         ("workload taps 18 steps apart over one chip, line of sight -24 to 24 (L5 -4 to 4.5), one reflection of 0.5 "
          "at 8 to 22",
          True, 1, False),

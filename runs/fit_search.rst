@@ -90,23 +90,11 @@ The shared excess delay is now chosen by q\ :sub:`0` + q\ :sub:`1`, and L5's amp
 fitted at that delay (specification, "The fit"). The RTL adds 0 for L5's quotient in the update
 unit's band sum. The schedule, the fit's length and the crossbar do not change.
 
-.. list-table:: Noise-free shapes, taps 8 steps apart, one reflection of 0.5 at 12 to 22 steps,
-   L1 and L2 line of sight -4 to 4.5 in half steps, 200 cases each
-   :header-rows: 1
-
-   * - L5 line of sight
-     - Excess delay beyond 3 steps, before and after
-     - L1 or L2 line of sight beyond 2 steps, before and after
-   * - -2.5
-     - 35.5%, 2.0%
-     - 28.5% (largest 30), 1.5% (largest 3)
-   * - -3.0 (on a grid step)
-     - 2.0%, 2.0%
-     - 1.5%, 1.5%
-
 ``model/fit_accuracy.py`` now draws every band's line of sight and every reflection anywhere
-between grid steps, 1,000 cases of each kind. The integration notes give its figures after the
-change. Before and after, share within 3 steps (excess delay) and 2 steps (worse of L1 and L2):
+between grid steps, 1,000 cases of each kind, and two kinds more: L5's line of sight held at -2.5,
+and a reflection within 8 steps. The integration notes give its figures after the change. The
+figures before come from the same script with L5's term put back into a copy of the model. Before
+and after, share within 3 steps (excess delay) and 2 steps (worse of L1 and L2):
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +102,12 @@ change. Before and after, share within 3 steps (excess delay) and 2 steps (worse
    * - Signal
      - Before
      - After
+   * - Taps 8 apart, L1 and L2 in half steps, L5 at -2.5, one reflection at 12 to 22
+     - 60.1%, 68.6% (largest 31.0)
+     - 97.2%, 96.6% (largest 3.5)
+   * - Taps 8 apart, one reflection at 2 to 8, ``REFL_START`` 1
+     - 60.5%, 24.7% (largest 24.4)
+     - 52.6%, 50.4% (largest 13.4)
    * - Taps 8 apart, one reflection, random phase
      - 95.7%, 94.5% (largest 24.6)
      - 97.6%, 95.7% (largest 3.3)
@@ -141,6 +135,17 @@ first line-of-sight search had ended 3 to 4.5 steps off, before any reflection w
 ``refl_one`` records are unchanged, and so is its census over 50 pairs of seeds (least squares on
 all eight signals in 15, the model in 9). In the workload, channel 1's L2 line of sight in epoch
 2 moved from 24 steps off to 3, and channel 0's from 13 to 8.
+
+A reflection within about 6 grid steps is now found by no band, because L1's and L2's divisors
+are below their floor there (review row X1), which the second row shows. On the RTL, the bench's
+``refl_l5`` test fails on the previous ``est_update.sv`` with these lines and passes on the
+current one:
+
+.. code-block:: text
+
+   BENCH FAIL at 4955770.333 ns: signal 4, L2: line-of-sight delay -14 against a true 2.50
+   BENCH FAIL at 4955770.333 ns: signal 4: excess delay 23 against a true 12.00
+   BENCH FAIL at 4955770.333 ns: record of epoch 0 byte 11 is 0x92, expected 0x96
 
 Not run: a trace of every remaining noisy miss, and a search for a mend of the first iteration's
 pull, which has another cause.
