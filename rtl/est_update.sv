@@ -167,7 +167,11 @@ module est_update (
   logic signed [24:0] amp_low_q;
   logic signed [32:0] amp_sum_i;
   logic signed [32:0] amp_sum_q;
+  logic signed [15:0] amp_next_i;
+  logic signed [15:0] amp_next_q;
   logic signed [7:0]  search_byte;
+  logic signed [15:0] search_amp_i;
+  logic signed [15:0] search_amp_q;
   logic signed [7:0]  search_byte_next;
   logic signed [23:0] correction_product_i;
   logic signed [23:0] correction_product_q;
@@ -186,6 +190,8 @@ module est_update (
   logic [4:0]         divided_tag;
   logic               quotient_valid;
   logic [23:0]        quotient;
+  logic signed [15:0] quotient_corr_i;
+  logic signed [15:0] quotient_corr_q;
   logic [1:0]         quotient_lane;
   logic [1:0]         quotient_band;
   logic               quotient_other;
@@ -279,20 +285,23 @@ module est_update (
     end
   end
 
-  // Form the other ray's model of the next search word a cycle ahead, from its reference byte looked
-  // up a cycle before that
+  // Form the other ray's model of the next search word a cycle ahead, from its reference byte and
+  // amplitude looked up a cycle before that. The amplitude can be written in that cycle, so it is
+  // taken on its way in.
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_byte <= 8'sd0;
-    end else if (op3 == OP_SCORE && !other3) begin
-      search_byte <= other_bytes[{band3, tap3}];
+      search_amp_i <= 16'sd0;
+      search_amp_q <= 16'sd0;
     end else begin
-      search_byte <= 8'sd0;
+      search_byte <= (op3 == OP_SCORE && !other3) ? other_bytes[{band3, tap3}] : 8'sd0;
+      search_amp_i <= (amp_pending && pending_band == band3) ? amp_next_i : other_amp_i[band3];
+      search_amp_q <= (amp_pending && pending_band == band3) ? amp_next_q : other_amp_q[band3];
     end
   end
 
-  assign correction_product_i = other_amp_i[band4] * search_byte;
-  assign correction_product_q = other_amp_q[band4] * search_byte;
+  assign correction_product_i = search_amp_i * search_byte;
+  assign correction_product_q = search_amp_q * search_byte;
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -593,12 +602,16 @@ module est_update (
     if (!rst_n) begin
       quotient_valid <= 1'b0;
       quotient <= 24'd0;
+      quotient_corr_i <= 16'sd0;
+      quotient_corr_q <= 16'sd0;
       quotient_lane <= 2'd0;
       quotient_band <= 2'd0;
       quotient_other <= 1'b0;
     end else begin
       quotient_valid <= divided;
       quotient <= divided_score;
+      quotient_corr_i <= other_corr_i[divided_tag[3:2]];
+      quotient_corr_q <= other_corr_q[divided_tag[3:2]];
       quotient_lane <= divided_tag[1:0];
       quotient_band <= divided_tag[3:2];
       quotient_other <= divided_tag[4];
@@ -622,6 +635,8 @@ module est_update (
   // Each amplitude product is split by byte of the reciprocal over two cycles.
   assign amp_sum_i = 33'(amp_high_i) * 33'sd256 + 33'(amp_low_i);
   assign amp_sum_q = 33'(amp_high_q) * 33'sd256 + 33'(amp_low_q);
+  assign amp_next_i = other_enable ? saturate_wide(amp_sum_i[32:11]) : 16'sd0;
+  assign amp_next_q = other_enable ? saturate_wide(amp_sum_q[32:11]) : 16'sd0;
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -639,16 +654,16 @@ module est_update (
     end else begin
       amp_pending <= quotient_valid && quotient_other && quotient_lane == 2'd0;
       pending_band <= quotient_band;
-      amp_high_i <= other_corr_i[quotient_band] * $signed({1'b0, quotient[23:16]});
-      amp_low_i <= other_corr_i[quotient_band] * $signed({1'b0, quotient[15:8]});
-      amp_high_q <= other_corr_q[quotient_band] * $signed({1'b0, quotient[23:16]});
-      amp_low_q <= other_corr_q[quotient_band] * $signed({1'b0, quotient[15:8]});
+      amp_high_i <= quotient_corr_i * $signed({1'b0, quotient[23:16]});
+      amp_low_i <= quotient_corr_i * $signed({1'b0, quotient[15:8]});
+      amp_high_q <= quotient_corr_q * $signed({1'b0, quotient[23:16]});
+      amp_low_q <= quotient_corr_q * $signed({1'b0, quotient[15:8]});
       if (quotient_valid && quotient_other && quotient_lane == 2'd0) begin
         reciprocal[quotient_band] <= other_enable ? quotient[23:8] : 16'd0;
       end
       if (amp_pending) begin
-        other_amp_i[pending_band] <= other_enable ? saturate_wide(amp_sum_i[32:11]) : 16'sd0;
-        other_amp_q[pending_band] <= other_enable ? saturate_wide(amp_sum_q[32:11]) : 16'sd0;
+        other_amp_i[pending_band] <= amp_next_i;
+        other_amp_q[pending_band] <= amp_next_q;
       end
     end
   end
@@ -672,6 +687,7 @@ module est_update (
 `ifndef FORMAL
   always_ff @(posedge update_clk) begin
     assert (!(op4 == OP_SCORE && !other4) || other_fresh[band4]);
+    assert (!(divided && divided_tag[4] && score_start && other9 && band9 == divided_tag[3:2]));
     assert (!(cross_valid && !sequence_other) || other_fresh[cross_band]);
     assert (!power_valid || lane_delay[3] == power_lane);
   end
