@@ -496,3 +496,36 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - not run
      - 1,574,378 after synthesis (91,651 cells)
      - ``signoff.rst``, attempt 8
+   * - The excess delay on L1 and L2 (own build folder)
+     - 66a4094
+     - global route
+     - -5.72 placed before repair, -2.27 after repair, -2.46 after detailed placement, -2.99 after
+       the clock tree, -3.34 at global route with both corners
+     - -811, -144, -220, -253 and -1,055
+     - +0.05 after the clock tree; -0.25 at global route (fast)
+     - 0 (29.48% of resource used)
+     - not run
+     - 1,581,729 after synthesis (92,509 cells, 64.5% fill)
+     - ``signoff.rst``, attempt 9
+   * - Band-selected operands registered, ``dch -f`` in the mapping script (own build folder)
+     - 4b07cda with a changed ``flow/abc.script`` (not kept)
+     - global route
+     - -3.60 placed before repair, -2.25 after repair, -2.57 after detailed placement, -2.48 after
+       the clock tree, -2.71 at global route with both corners
+     - -1,109, -142, -252, -312 and -1,138
+     - +0.05 after the clock tree; -0.07 at global route (fast)
+     - 0 (29.15% of resource used)
+     - not run
+     - 93,074 cells after synthesis, over the size bar
+     - ``signoff.rst``, attempt 9
+   * - Band-selected operands registered (own build folder)
+     - 4b07cda
+     - global route
+     - -4.23 placed before repair, -1.62 after repair, -1.80 after detailed placement, -1.72 after
+       the clock tree, -2.54 at global route with both corners
+     - -546, -41, -113, -111 and -881
+     - +0.05 after the clock tree; -0.97 at global route (fast)
+     - 0 (28.16% of resource used)
+     - not run
+     - 92,791 cells after synthesis
+     - ``signoff.rst``, attempt 9
