@@ -520,12 +520,13 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - ``signoff.rst``, attempt 9
    * - Band-selected operands registered (own build folder)
      - 4b07cda
-     - global route
+     - first ECO round, antenna repair stopped
      - -4.23 placed before repair, -1.62 after repair, -1.80 after detailed placement, -1.72 after
-       the clock tree, -2.54 at global route with both corners
-     - -546, -41, -113, -111 and -881
-     - +0.05 after the clock tree; -0.97 at global route (fast)
+       the clock tree, -2.54 at global route with both corners, -1.74 routed on sign-off's
+       parasitics, -1.40 after the first ECO round (flow's estimate)
+     - -546, -41, -113, -111, -881 and -93 (routed, 1,237 endpoints)
+     - +0.05 after the clock tree; -0.97 at global route, -0.61 routed, +0.05 after the ECO (fast)
      - 0 (28.16% of resource used)
-     - not run
+     - 0 router violations; 214 nets over the antenna ratio before repair
      - 92,791 cells after synthesis
      - ``signoff.rst``, attempt 9
