@@ -16,6 +16,12 @@ cases:
 	python3 model/gen_refl_case.py refl_one
 	python3 model/gen_refl_case.py refl_l5_between
 
+# Count the noisy one-reflection records where the fit meets its bounds wherever a two-ray least-squares
+# fit does; it fails while any such record is missed
+.PHONY: fit-census
+fit-census:
+	python3 model/fit_census.py --jobs $(THREADS) --misses
+
 # Lint the RTL
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_,1P_256x16_c2_bm_bist.v 1P_256x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v 1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)

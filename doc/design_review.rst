@@ -281,6 +281,20 @@ projected the other ray out (row 34).
      - ``refl_l5`` (eight signals with L5's line of sight between grid steps, records against the
        model, delays against the truth wherever a two-ray least-squares fit meets the bounds),
        ``refl``, ``model/fit_accuracy.py``
+   * - 36
+     - One clean reflection on noisy records of the ``refl_l5`` kind (24 draws of noise and of the
+       L2 register's start state, eight signals each): where a two-ray least-squares fit of the
+       shape words puts the L1 and L2 line of sight within 1.5 steps and the excess delay within
+       2, the fit misses 2 and 3 steps in 9 of 101 records, for instance L1 and L2 at 4 and 7
+       against a true 4.5 and 2.5
+     - S
+     - None. The best pair of the first windows on the chip's own scores misses in 7 of the 101,
+       so no search that ranks by these scores meets the bounds. The 16-bit correlation sums
+       cannot rank pairs whose least-squares residuals are this close. With 20-bit sums an
+       exhaustive search meets all 101, but the squarer alone then grows by more than the cells
+       left under the size bar. The integration notes state the figures, and the miss stands in
+       ``signoff/pending``
+     - ``make fit-census`` (fails)
 
 Review of the projected search
 ------------------------------

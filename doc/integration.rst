@@ -337,15 +337,18 @@ between grid steps (``model/fit_accuracy.py``, 1,000 cases each), the fit reache
      - 6%
      - 14%, largest 16
 
-With two reflections, allow for reflection delays many grid steps from the truth. On noisy
-signals the fit falls further behind a two-ray least-squares fit of the same shape words. With
-one clean reflection at half the noise's amplitude, taps 8 steps apart and L5's line of sight
-between grid steps, the fit met the bounds of 2 steps on the L1 and L2 line of sight and 3 on the
-excess delay in 120 of the 146 records where the least-squares fit met them (24 draws of the
-noise and of the L2 register's start state, eight signals each). In the misses that were traced,
-the first iteration had placed the line of sight 3 to 4.5 steps off. The case notes in
-``tests/cases/README.rst`` give the errors of the bench's cases, among them the workload with its
-filtered references.
+With two reflections, allow for reflection delays many grid steps from the truth. On noisy signals
+the fit falls further behind a two-ray least-squares fit of the same shape words, and the precision
+of its scores sets the limit. Take one clean reflection at half the noise's amplitude, taps 8 steps
+apart and L5's line of sight between grid steps, over 24 draws of the noise and of the L2 register's
+start state, eight signals each (``make fit-census``). Where the least-squares fit puts the L1 and
+L2 line of sight within 1.5 steps and the excess delay within 2, the fit meets 2 and 3 steps in 92
+of 101 records. Where it is within 2 and 3, the fit meets them in 120 of 146. Scoring every pair of
+line-of-sight and excess delays in the first windows by the chip's own arithmetic meets them in 94
+and 117, about what the fit does, so the search is not what limits it. The correlation sums are cut
+to 16 bits before squaring, which cannot rank pairs whose least-squares residuals differ this
+little. The case notes in ``tests/cases/README.rst`` give the errors of the bench's cases, among
+them the workload with its filtered references.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice
 its planned size (68,949 cells after synthesis in clean run 14, against a plan of 31,000).

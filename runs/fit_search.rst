@@ -149,3 +149,85 @@ current one:
 
 Not run: a trace of every remaining noisy miss, and a search for a mend of the first iteration's
 pull, which has another cause.
+
+The precision of the search scores
+==================================
+
+On the noisy records of the ``refl_l5_between`` kind, the fit looked limited by its search. Each
+ray step holds the other ray, so after a first line-of-sight search that a reflection pulls off,
+the tracking steps approach the joint best of both rays only part of the way. A joint search of
+each band's line of sight and the shared excess delay was the planned mend. Before it was built,
+``model/fit_census.py`` measured how well any search can do on the chip's own scores. It models
+the 24 pairs of seeds of the census above (192 records), fits two rays by least squares in
+floating point, and also scores every pair of the first windows (every L1 and L2 line of sight
+against every excess delay, shared by the two bands) by the chip's arithmetic: the line of sight's
+score alone plus the reflection's score with the line of sight taken out. The best pair is then
+the result of a search that misses nothing. The script also repeats that exhaustive search in
+floating point, with the line of sight taken out of the words before the reflection's sums are
+formed, as in the chip, and each sum truncated toward zero to a multiple of 2\ :sup:`s`.
+
+.. code-block:: text
+
+   census: least squares within 1.5 and 2.0 steps in 101 records; the fit within 2 and 3 in 92; the best pair on the chip's scores in 94
+   census:   the best pair in floating point with the sums cut to 2^0: 101
+   census:   the best pair in floating point with the sums cut to 2^13: 101
+   census:   the best pair in floating point with the sums cut to 2^17: 95
+   census: least squares within 2.0 and 3.0 steps in 146 records; the fit within 2 and 3 in 120; the best pair on the chip's scores in 117
+   census:   the best pair in floating point with the sums cut to 2^0: 146
+   census:   the best pair in floating point with the sums cut to 2^13: 144
+   census:   the best pair in floating point with the sums cut to 2^17: 124
+   census: FAIL, the fit misses its bounds where the least-squares fit meets them
+
+.. list-table:: Records within 2 steps (L1 and L2 line of sight) and 3 steps (excess delay)
+   :header-rows: 1
+
+   * - Result
+     - Where least squares is within 1.5 and 2 (101 records)
+     - Where least squares is within 2 and 3 (146 records)
+   * - The fit (reference model, commit 2092004)
+     - 92
+     - 120
+   * - Best pair of the first windows on the chip's scores
+     - 94
+     - 117
+   * - Best pair in floating point, sums cut to 16 bits as in the chip (2\ :sup:`17`)
+     - 95
+     - 124
+   * - Best pair in floating point, sums cut to 20 bits (2\ :sup:`13`)
+     - 101
+     - 144
+
+A search that misses nothing does no better on the chip's scores than the fit does, so the
+search is not what limits the fit on these records. The least-squares objective is flat across
+many pairs here, and the chip's scores cannot rank them: the correlation sums are truncated to 16
+bits before they are squared, and with that truncation alone an exhaustive search in floating
+point meets 95 of the 101 records. Four more bits give 101. A joint step of both rays was also
+tried in a copy of the model, a line-of-sight search followed by five held line-of-sight settings
+(each band's line of sight moved by -1, 0 or +1 steps, one band at a time) against eight excess
+delays, with the held ray's own score added. It met the bounds in 93 of the 101 records, and was
+not kept.
+
+Four more bits would widen the lanes' score outputs, the update unit's squarer, its power
+register and the score dividers' inputs. They would not be enough: in a copy of the model with
+20-bit sums and the rest of the chip's arithmetic unchanged, the best pair met 93 of the 101
+records, so the held ray's amplitude and the search-word correction would need more bits too.
+The squarer alone grows by more than the 209 cells left under the size check's bar. A registered
+squarer, synthesized on its own with the flow's ABC script and the slow library, takes 1,514
+cells at 16 bits and 2,386 at 20:
+
+.. code-block:: text
+
+   module sq (input clk, input signed [W-1:0] a, output reg [2*W-1:0] p);
+     reg signed [W-1:0] r;
+     always @(posedge clk) begin r <= a; p <= r*r; end
+   endmodule
+
+   yosys -p "read_verilog sq.v; synth -flatten -top sq; dfflibmap -liberty $LIB; \
+             abc -script flow/abc.script -liberty $LIB -D 7405; stat"
+
+So the target of one clean reflection on noisy records (every record where the least-squares fit is
+within 1.5 and 2 steps) is not met. A search that ranks pairs by the chip's scores cannot meet it,
+and scores precise enough cost more cells than the size bar leaves. ``make fit-census`` runs the
+script. It fails on the current model, and the miss stands in ``signoff/pending``. Not run: the
+census on the RTL or on a netlist. The RTL matches the model byte for byte on every record of the
+bench's cases, but the census records were not simulated.
