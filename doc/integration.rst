@@ -276,13 +276,15 @@ Nothing has been measured on silicon.
 Known weaknesses
 ----------------
 
-Each search scores a candidate by the residual energy that it removes with one other ray's
-amplitude fitted again beside it: a reflection beside the line of sight, and the line of sight
-beside the first reflection. With one reflection this is a least-squares step of both rays. With
-two, the second reflection stays fixed while the others are searched, so the rays are not always
-separable. The first iteration places the line of sight before any reflection is known, so a
-strong reflection within a chip can pull it several grid steps off, and iterations 2 to 4 walk
-back at most ``WN`` grid steps each.
+Each search scores a candidate by the residual energy that it removes with one other ray's amplitude
+fitted again beside it: a reflection beside the line of sight, and the line of sight beside the
+first reflection. With one reflection this is a least-squares step of both rays. With two, the
+second reflection stays fixed while the others are searched, so the rays are not always separable.
+The first iteration places the line of sight before any reflection is known, so a strong reflection
+within a chip can pull it several grid steps off. Each later step holds the other ray where it is,
+so it moves only part of the way toward the best pair of both rays, and four iterations can end 2 to
+4 steps from it even though the last searches end inside their windows. On noisy signals the
+precision of the scores limits the fit more than this does (see below).
 
 The shared excess delay is chosen on L1 and L2 alone. L5's line of sight is placed on the shared
 grid, a tenth of an L5 chip per step, so its shapes cannot tell a reflection within an L5 chip
