@@ -361,7 +361,9 @@ Status
 ------
 
 The design is not signed off. Sign-off counts one ``make signoff`` that runs from a clean
-checkout to SIGNOFF PASS without a stop, with the project's own checks passing, and no such run
-has been made on the current RTL. The figures in these notes that name clean run 14 come from
-release 1.1's RTL, before the search that projects the other ray out and the three reset and
+checkout to SIGNOFF PASS without a stop, with the project's own checks passing. On the current
+RTL, clean run 18 built the sealed, filled GDS, and its sign-off found setup 1.08 ns short in the
+update unit's score dividers, hold misses behind stacked useful skew, a stale crossing entry with
+85 unlisted crossings, and one net over its capacitance limit. The figures in these notes that name clean run 14 come
+from release 1.1's RTL, before the search that projects the other ray out and the three reset and
 watchdog repairs. The README gives the verdict and the open items.

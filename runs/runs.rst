@@ -530,3 +530,15 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; 214 nets over the antenna ratio before repair
      - 92,791 cells after synthesis
      - ``signoff.rst``, attempt 9
+   * - Clean run 18, ``make signoff`` from a fresh clone
+     - 2092004 (RTL of 4b07cda)
+     - sign-off (running when the record was written)
+     - -1.62 after repair, -1.80 after detailed placement, -2.54 at global route, -1.74, -1.19 and
+       -1.09 on sign-off's parasitics before the three ECO rounds, -1.084 at sign-off
+     - -41, -113, -881, -93, then -27.3 at sign-off (100 endpoints)
+     - -0.97 at global route, +0.05 after each ECO round (fast); -0.83 (slow) and -0.33 (fast) at
+       sign-off, ``next_model`` into ``ray_residual`` behind twelve skew buffers
+     - 0 (28.16% of resource used)
+     - 0 router violations; antennas pass
+     - 92,791 cells after synthesis
+     - ``signoff.rst``, run 18
