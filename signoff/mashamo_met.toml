@@ -64,12 +64,19 @@ reason = "The SPI slave is reset by rst_n and released only when spi_cs_n falls.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_smp_if.u_rd_reset.u_sync.q"]
-to = ["u_core.u_clk_rst.u_core_sync.*", "u_core.u_clk_rst.u_smp_sync.*", "u_core.u_smp_if.u_rd_reset.*", "u_core.u_smp_if.u_wr_reset.*"]
+to = ["u_core.u_clk_rst.u_core_sync.*", "u_core.u_clk_rst.u_smp_sync.*", "u_core.u_smp_if.u_wr_reset.*"]
 reason = "The pad reset and the FIFO reader's reset reach only two-flop reset synchronizers, which release them in the receiving domain. Their assertion is asynchronous: the pad reset clears every flop of the chip, and the reader's reset, which asserts at a clk_core edge because it comes from the datapath run flag and the synchronized sample-domain run flag, clears the FIFO writer only while every reader flop that takes the writer's outputs is already held in reset."
+
+# In test mode spi_cs_n no longer frames the SPI slave, and the constraints of shift time it as a tester input
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["spi_cs_n"]
+reason = "spi_cs_n reaches the core through the two-flop synchronizer u_cs_sync and otherwise only frames the SPI slave, whose logic it resets while high. In test mode the frame reset takes rst_n instead, and the shift constraints time spi_cs_n as a tester input against clk_core."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n", "u_core.u_clk_rst.smp_req", "u_core.u_clk_rst.smp_run", "u_core.u_regs.resp_toggle", "u_core.u_smp_if.u_fifo.rd_gray*", "u_core.u_smp_if.u_fifo.rd_bin[3]", "u_core.u_smp_if.u_fifo.wr_gray*", "u_core.u_smp_if.u_fifo.wr_bin[3]", "u_core.u_smp_if.u_fifo.wr_lost_toggle", "u_core.u_spi.armed", "u_core.u_spi.due_toggle", "u_core.u_spi.req_toggle"]
+from = ["u_core.u_clk_rst.smp_req", "u_core.u_clk_rst.smp_run", "u_core.u_regs.resp_toggle", "u_core.u_smp_if.u_fifo.rd_gray*", "u_core.u_smp_if.u_fifo.rd_bin[3]", "u_core.u_smp_if.u_fifo.wr_gray*", "u_core.u_smp_if.u_fifo.wr_bin[3]", "u_core.u_smp_if.u_fifo.wr_lost_toggle", "u_core.u_spi.armed", "u_core.u_spi.due_toggle", "u_core.u_spi.req_toggle"]
 reason = "Gray pointer bits, request and response toggles and level flags, each through a two-flop synchronizer. Synthesis merges each pointer's top Gray bit with its binary top bit, so the binary name stands for it."
 
 [[crossing]]
