@@ -360,10 +360,11 @@ read 0. The register map and the record format keep their room for three channel
 Status
 ------
 
-The design is not signed off. Sign-off counts one ``make signoff`` that runs from a clean
-checkout to SIGNOFF PASS without a stop, with the project's own checks passing. On the current
-RTL, clean run 18 built the sealed, filled GDS, and its sign-off found setup 1.08 ns short in the
-update unit's score dividers, hold misses behind stacked useful skew, a stale crossing entry with
-85 unlisted crossings, and one net over its capacitance limit. The figures in these notes that name clean run 14 come
-from release 1.1's RTL, before the search that projects the other ray out and the three reset and
-watchdog repairs. The README gives the verdict and the open items.
+The design is not signed off. Sign-off counts one ``make signoff`` that runs from a clean checkout
+to SIGNOFF PASS without a stop, with the project's own checks passing. On the current RTL, clean run
+18 built the sealed, filled GDS, and its sign-off found setup 1.08 ns short in the update unit's
+score dividers, hold, clock slew and port skew misses behind stacked useful skew, and one net over
+its capacitance limit. Two crossing entries that it found out of date have since been mended. The
+figures in these notes that name clean run 14 come from release 1.1's RTL, before the search that
+projects the other ray out and the three reset and watchdog repairs. The README gives the verdict
+and the open items.
