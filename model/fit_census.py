@@ -24,7 +24,7 @@ case.log = lambda message: None
 SIGNAL_SEEDS = range(31, 37)
 NOISE_SEEDS = range(1, 5)
 
-# The least-squares fit decides which records count: the margin, and the bench case's bounds
+# Margins of the least-squares fit that decide which records count: the README's target, and the bench case's bounds
 MARGINS = ((1.5, 2.0), (2.0, 3.0))
 
 # Truncations of the correlation sums for the exhaustive search in floating point: none, four bits finer
