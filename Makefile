@@ -13,6 +13,7 @@ all: signoff
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_los_case.py
+	python3 model/gen_los_case.py los_wide_window
 	python3 model/gen_refl_case.py refl_one
 	python3 model/gen_refl_case.py refl_l5_between
 

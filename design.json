@@ -70,6 +70,7 @@
     "data": [
       "tests/cases/workload",
       "tests/cases/los_between_taps",
+      "tests/cases/los_wide_window",
       "tests/cases/refl_one",
       "tests/cases/refl_l5_between"
     ],
@@ -85,7 +86,7 @@
       "+test=host +seed=7",
       "+test=settings +seed=8",
       "+test=marks +seed=9",
-      "+test=fit +seed=10",
+      "+test=fit,los_wide +seed=10",
       "+test=test_mode,refl_l5 +seed=11",
       "+test=los,refl +seed=12"
     ]

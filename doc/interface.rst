@@ -347,6 +347,11 @@ phase.
    * - 70, 71
      - Excess delay e\ :sub:`2`
 
+``FLAGS.RECORD_DONE`` is set once an epoch's record has been sent. With ``IRQ_EN`` bit 4 set and
+the flag clear before, ``rec_epoch_irq`` rises at the falling edge of ``clk_rec`` at which
+``rec_valid`` falls after the last byte, two ``clk_core`` periods after that byte went out. It
+does not rise while any byte of the record is still to come.
+
 Requests that meet
 ------------------
 

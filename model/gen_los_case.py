@@ -22,8 +22,6 @@ from gen_cases import (  # noqa: E402
 )
 
 MARK_PERIOD = 9000
-EPOCHS = 4
-SAMPLES = EPOCHS * MARK_PERIOD + 1
 FILTER_LENGTH = 65536
 UPDATE_EPOCH = 2
 
@@ -31,8 +29,6 @@ SIGNAL_SEED = 26
 NOISE_SEED = 1
 
 OFFSETS = [-56, -40, -24, -8, 8, 24, 40, 56]
-LOS_START = -12
-W1_LOS = 24
 WN = 8
 SPACING = 20000
 TIMEOUT = 40000
@@ -64,16 +60,24 @@ SATELLITE = Satellite(
     offsets=(OFFSETS, OFFSETS, OFFSETS), refl_count=0,
 )
 
-OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "los_between_taps")
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# Case variants: the first window, the epochs, and whether the saturating update follows.
+# In los_wide_window the widest first window starts 76 steps below the line of sight, so its
+# best candidate lies past offset 63 and needs the offset's seventh bit.
+VARIANTS = {
+    "los_between_taps": {"los_start": -12, "w1_los": 24, "epochs": 4, "update": True},
+    "los_wide_window": {"los_start": -76, "w1_los": 96, "epochs": 2, "update": False},
+}
 
 
 def triangle_table():
     return [max(0, round(16384 * (1 - abs(index - 128) / 64))) for index in range(257)]
 
 
-def setup_writes(channels):
+def setup_writes(channels, variant):
     writes = [(CH_ENABLE, 0x1)] + band_writes(channels)
-    writes.append((estimator_register(0, WIN_LOS), (LOS_START & 0xFF) | (W1_LOS << 16)))
+    writes.append((estimator_register(0, WIN_LOS), (variant["los_start"] & 0xFF) | (variant["w1_los"] << 16)))
     writes.append((estimator_register(0, WIN_TRACK), WN | (SATELLITE.refl_count << 8)))
     writes.append((MARK_SPACING, SPACING))
     writes.append((MARK_TIMEOUT, TIMEOUT))
@@ -135,28 +139,43 @@ def signed(value, bits):
 
 
 def main():
+    name = sys.argv[1] if len(sys.argv) > 1 else "los_between_taps"
+    if name not in VARIANTS:
+        raise SystemExit(f"unknown case {name}, expected one of {', '.join(VARIANTS)}")
+    variant = VARIANTS[name]
+    epochs = variant["epochs"]
+
+    # Stop unless a first window wider than 64 puts every true delay past its offset 63
+    offsets = [delay - variant["los_start"] for delay in TRUE_DELAY]
+    if variant["w1_los"] > 64 and not all(64 <= offset < variant["w1_los"] for offset in offsets):
+        raise SystemExit(f"true delays at offsets {offsets} of the first window, expected 64 to {variant['w1_los'] - 1}")
+    samples_total = epochs * MARK_PERIOD + 1
     started = time.time()
-    os.makedirs(OUTPUT, exist_ok=True)
+    output = os.path.join(CASES, name)
+    os.makedirs(output, exist_ok=True)
     rng = np.random.default_rng(SIGNAL_SEED)
     noise_rng = np.random.default_rng(NOISE_SEED)
 
-    log(f"settings: PRN {SATELLITE.prn}, true delays L1 {TRUE_DELAY[0]}, L2 {TRUE_DELAY[1]}, L5 {TRUE_DELAY[2]}")
+    log(f"case {name}: PRN {SATELLITE.prn}, true delays L1 {TRUE_DELAY[0]}, L2 {TRUE_DELAY[1]}, L5 {TRUE_DELAY[2]}, "
+        f"LOS_START {variant['los_start']}, W1_LOS {variant['w1_los']}, {epochs} epochs")
     channels = build_channels([SATELLITE], rng)
     channels[0][0]["carrier_phase"] = L1_CARRIER_PHASE
     memory = reference_writes([triangle_table()] * 3)
-    samples = make_samples([SATELLITE], channels, noise_rng, SAMPLES, FILTER_LENGTH, None)
-    marked = np.zeros(SAMPLES, dtype=bool)
+    samples = make_samples([SATELLITE], channels, noise_rng, samples_total, FILTER_LENGTH, None)
+    marked = np.zeros(samples_total, dtype=bool)
     marked[::MARK_PERIOD] = True
 
-    setup = setup_writes(channels)
-    update = tail_writes()
-    expected, records = expected_records(memory, samples, marked, {-1: setup, UPDATE_EPOCH: update})
+    setup = setup_writes(channels, variant)
+    update = tail_writes() if variant["update"] else []
+    update_epoch = UPDATE_EPOCH if variant["update"] else 0
+    checked = UPDATE_EPOCH + 1 if variant["update"] else epochs
+    expected, records = expected_records(memory, samples, marked, {-1: setup, update_epoch: update})
 
     # Compare the model's delays and codes with the truth
     truth = [round(1024 * delay) & 0xFFFFFFFF for delay in TRUE_DELAY]
     misses = 0
     log("summary: line-of-sight delay and corrected code against the truth, in grid steps")
-    for entry in records[:UPDATE_EPOCH + 1]:
+    for entry in records[:checked]:
         item = entry.channels[0]
         largest = max(max(abs(value_i), abs(value_q)) for dump in item.dumps for value_i, value_q in dump.taps)
         log(f"record of epoch {entry.epoch}, largest tap word {largest}")
@@ -172,12 +191,13 @@ def main():
         raise SystemExit(f"the model misses the truth by more than a grid step {misses} times")
 
     # Check the epoch after the update
-    tail = records[-1]
-    log(f"record of epoch {tail.epoch}: taps on the table's tail, delays {tail.channels[0].result.los_delay}")
-    check_tail(tail, triangle_table())
+    if variant["update"]:
+        tail = records[-1]
+        log(f"record of epoch {tail.epoch}: taps on the table's tail, delays {tail.channels[0].result.los_delay}")
+        check_tail(tail, triangle_table())
 
-    write_case(OUTPUT, (SAMPLES, MARK_PERIOD, UPDATE_EPOCH), samples, setup, memory, update, records, expected)
-    write_mem(OUTPUT, "truth.mem", truth, 8)
+    write_case(output, (samples_total, MARK_PERIOD, update_epoch), samples, setup, memory, update, records, expected)
+    write_mem(output, "truth.mem", truth, 8)
     log(f"done in {time.time() - started:.1f} s")
 
 

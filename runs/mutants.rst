@@ -201,6 +201,40 @@ with the settings epoch kept (the specification's Resets table and the interface
 table of requests that meet). It caught no mutant. Written without the reset bit, it fails as it
 should (``STATUS`` 0x1a, ``EPOCH`` 0x00020004).
 
+One-line faults outside the draw
+--------------------------------
+
+Two one-line faults outside the tool's draw passed every bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it changes
+     - Test that now fails on it
+   * - ``rtl/rec_fmt.sv``: ``record_done = sending || rec_phase && last_byte``
+     - ``FLAGS.RECORD_DONE`` sets in the first cycle of the record, not with its last byte. The
+       ``settings`` run only looked at ``rec_epoch_irq`` once the record had ended
+     - ``settings`` run: the interrupt must rise once, at the ``clk_rec`` falling edge two core
+       periods after the last byte went out, as the interface description states
+   * - ``rtl/est_seq.sv``: the line of sight takes ``best_offset[7 * band +: 6]``
+     - The line of sight loses the offset's seventh bit. No bench window put the best candidate
+       past offset 63 (the workload's first window is 64 wide)
+     - ``los_wide`` test in the ``fit`` run (``tests/cases/los_wide_window``): the widest first
+       window, with the true delays 75 to 77 candidates in
+
+On a copy of the RTL with each fault, ``signoff run signoff/mashamo_met.toml -j 4 --only
+design,bench`` failed on the new checks alone::
+
+   fail run/test=settings,seed=8: BENCH FAIL at 3991076.553 ns: rec_epoch_irq rose -156.00 core
+   periods after the record's last byte went out, expected 2
+
+   fail run/test=fit,los_wide,seed=10: BENCH FAIL at 4886814.973 ns: record of epoch 0, L1: delay
+   -47 against a true -1.00, corrected code 46.00 steps off
+
+and on the unchanged RTL the same command passed 17 of 17 items. The ``fit`` run grew from 4 s to
+13 s of wall time, most of it the reference load of the new case.
+
 Survivors
 ---------
 

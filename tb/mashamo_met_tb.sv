@@ -315,10 +315,12 @@ module mashamo_met_tb;
   int rx_offset [0:4095];
   int rx_length [0:4095];
   real rx_time [0:4095];
+  real rx_last_time [0:4095];
   int rx_count = 0;
   int rx_taken = 0;
   int rx_fill = 0;
   int irq_rises = 0;
+  real irq_rise_time = 0.0;
 
   always @(rec_data or rec_parity or rec_valid) begin
     if (pin_checks) begin
@@ -332,7 +334,12 @@ module mashamo_met_tb;
 
   always @(posedge rec_valid) valid_rise_time = $realtime;
 
-  always @(posedge rec_epoch_irq) if (pin_checks) irq_rises++;
+  always @(posedge rec_epoch_irq) begin
+    if (pin_checks) begin
+      irq_rises++;
+      irq_rise_time = $realtime;
+    end
+  end
 
   // Every change of the record bus lies on a falling edge of clk_rec
   always @(posedge clk_rec) begin
@@ -362,6 +369,7 @@ module mashamo_met_tb;
           rx_bytes[rx_fill] = rec_data;
           rx_fill++;
           rx_length[rx_count]++;
+          rx_last_time[rx_count] = rec_fall_time;
         end
       end else begin
         if (rec_data !== 8'h00 || rec_parity !== 1'b0 || rec_valid !== 1'b0) begin
@@ -1500,6 +1508,7 @@ module mashamo_met_tb;
   logic [31:0] case_ctrl = 32'h0;
   int case_epochs = 0;
   int case_update_epoch = 0;
+  int case_update_count = 0;
   int case_expected_total = 0;
   int case_marks [0:8];
   int case_record [0:7];
@@ -1601,6 +1610,7 @@ module mashamo_met_tb;
     case_epochs = epochs;
     case_expected_total = int'(counts[5 + num_sat]);
     case_update_epoch = int'(counts[9]);
+    case_update_count = update_count;
     if (counts[1] != 32'(period) || counts[2] != 32'(epochs) || samples_total != epochs * period + 1
         || setup_count < 1 || setup_count > 4096 || ref_count > 4096 || update_count > 4096
         || case_expected_total > 4096 || case_update_epoch < 0 || case_update_epoch >= epochs) begin
@@ -1843,8 +1853,10 @@ module mashamo_met_tb;
 
   logic [31:0] truth [0:63];
 
-  task automatic test_los();
+  task automatic test_los(string folder, int epochs, string title);
     string band_name [3] = '{"L1", "L2", "L5"};
+    int truth_words;
+    int checked_epochs;
     int block;
     int delay;
     int true_delay;
@@ -1859,24 +1871,28 @@ module mashamo_met_tb;
     logic [15:0] phase;
 
     boot();
-    case_dir = "tests/cases/los_between_taps/";
+    case_dir = folder;
     if (!case_file("truth.mem")) return;
+    replay_case(case_dir, epochs, 9000);
+
+    // Check the epochs fitted before the update, or every epoch of a case without one
+    checked_epochs = (case_update_count > 0) ? case_update_epoch + 1 : case_epochs;
+    truth_words = 3 + 3 * checked_epochs;
 
     // Fill with a word that no delay or code can take, so that a short file is caught
     for (int i = 0; i < 64; i++) truth[i] = 32'h80000000;
     $readmemh({case_dir, "truth.mem"}, truth);
     missing = 0;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < truth_words; i++) begin
       if (truth[i] == 32'h80000000) missing++;
     end
     if (missing > 0) begin
-      fail($sformatf("truth.mem lacks %0d of its 12 words", missing));
+      fail($sformatf("truth.mem lacks %0d of its %0d words", missing, truth_words));
       return;
     end
-    replay_case(case_dir, 4, 9000);
 
     // Hold each band's delay and corrected code to the true ones, within a grid step
-    for (int r = 0; r <= case_update_epoch && r < case_epochs; r++) begin
+    for (int r = 0; r < checked_epochs; r++) begin
       if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
       block = rx_offset[case_record[r]] + 8;
       for (int band = 0; band < 3; band++) begin
@@ -1903,7 +1919,7 @@ module mashamo_met_tb;
     win_los = case_updated.exists('h400) ? case_updated['h400] : 32'h0;
     win_track = case_updated.exists('h402) ? case_updated['h402] : 32'h0;
     pinned = int'($signed(win_los[7:0])) - 5 * (window_used(win_track[7:0], 16) / 2);
-    for (int r = case_update_epoch + 1; r < case_epochs; r++) begin
+    for (int r = checked_epochs; r < case_epochs; r++) begin
       if (case_record[r] < 0 || rx_length[case_record[r]] < 80) continue;
       block = rx_offset[case_record[r]] + 8;
       for (int band = 0; band < 3; band++) begin
@@ -1920,7 +1936,7 @@ module mashamo_met_tb;
     end
 
     void'(compare_case_records());
-    expect_no_record($realtime + 1000.0, "line of sight between taps");
+    expect_no_record($realtime + 1000.0, title);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2886,6 +2902,9 @@ module mashamo_met_tb;
 
   task automatic test_settings();
     logic applied;
+    int rises;
+    int record;
+    real delta;
     int low;
     int high;
     int middle;
@@ -2941,10 +2960,25 @@ module mashamo_met_tb;
     reg_write(REG_IRQ_EN, FLAG_RECORD_DONE);
     clear_flags();
     if (rec_epoch_irq !== 1'b0) fail("rec_epoch_irq high with FLAGS clear");
+    rises = irq_rises;
+    record = rx_count;
     regular_mark(SHORT_EPOCH);
     check_records();
     wait_core(20);
     if (rec_epoch_irq !== 1'b1) fail("rec_epoch_irq low after a record with RECORD_DONE enabled");
+
+    // Expect one rise, at the clk_rec falling edge that ends the record's last byte
+    if (rx_count != record + 1 || irq_rises != rises + 1) begin
+      fail($sformatf("%0d records and %0d rec_epoch_irq rises in an epoch with RECORD_DONE enabled, expected 1 and 1",
+                     rx_count - record, irq_rises - rises));
+    end else begin
+      delta = (irq_rise_time - rx_last_time[record]) / core_period;
+      note($sformatf("rec_epoch_irq rose %0.2f core periods after the record's last byte went out", delta));
+      if (delta < 1.999 || delta > 2.001) begin
+        fail($sformatf("rec_epoch_irq rose %0.2f core periods after the record's last byte went out, expected 2",
+                       delta));
+      end
+    end
     reg_write(REG_FLAGS, 32'h0);
     reg_expect(REG_FLAGS, FLAG_RECORD_DONE, FLAG_RECORD_DONE, "FLAGS after writing 0");
 
@@ -3350,6 +3384,7 @@ module mashamo_met_tb;
       "fit": return 4.0e6;
       "test_mode": return 1.0e6;
       "los": return 6.0e6;
+      "los_wide": return 4.0e6;
       "refl": return 6.0e6;
       "refl_l5": return 6.0e6;
       default: return 1.0e3;
@@ -3368,7 +3403,8 @@ module mashamo_met_tb;
       "marks": test_marks();
       "fit": test_fit();
       "test_mode": test_test_mode();
-      "los": test_los();
+      "los": test_los("tests/cases/los_between_taps/", 4, "line of sight between taps");
+      "los_wide": test_los("tests/cases/los_wide_window/", 2, "line of sight late in the widest first window");
       "refl": test_refl("tests/cases/refl_one/", "one clean reflection");
       "refl_l5": test_refl("tests/cases/refl_l5_between/", "L5 line of sight between grid steps");
       default: fail($sformatf("unknown test '%s'", name));
