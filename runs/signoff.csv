@@ -2,7 +2,7 @@ name,figure,value
 mashamo_met,bench_epoch_latency_max,24000
 mashamo_met,bench_epoch_latency_min,24000
 mashamo_met,bench_epochs,3
-mashamo_met,bench_fit_cycles,4724
+mashamo_met,bench_fit_cycles,5300
 mashamo_met,bench_xbar_latency_max,5
 mashamo_met,bench_xbar_latency_min,5
 mashamo_met,cell_area_um2,1.50547e+06
