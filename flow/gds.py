@@ -525,6 +525,16 @@ def stream(arguments):
     pad_boxes = instance_boxes(layout, top, pads)
     block_boxes = {name: instance_boxes(layout, top, {name}) for name in blocks}
 
+    # Let metal fill into the pad ring's spacer cells on the layers they leave empty.
+    # The corner and filler cells draw no Metal2, and with them kept out of the fill the pad
+    # ring holds too little Metal2 for the global minimum of M2.j.
+    spacers = {name for name in pads if lef_macros[name]["class"] == "PAD SPACER"}
+    spacer_boxes = {name: instance_boxes(layout, top, {name}) for name in spacers}
+    spacer_layers = {name: {layer for layer in METAL_FILL if layout.cell(layout.cell_by_name(name)).bbox_per_layer(
+        layout.layer(LAYERS[layer], DRAWING)).empty()} for name in spacers}
+    for name in sorted(spacers):
+        log(f"{name}: metal fill on {', '.join(layer for layer in METAL_FILL if layer in spacer_layers[name]) or 'no layer'}")
+
     # Draw the pads' metal exits
     with Step("pad metal exits"):
         added = extend_pad_exits(layout, top, pad_boxes)
@@ -551,6 +561,9 @@ def stream(arguments):
                 passes = [dict(passes[0], pitch=(passes[0]["pitch"][0], row_pitch * dbu))]
                 origin = db.Point(die.left, row_y + (row_pitch - height) // 2)
             blocked = pad_boxes.dup()
+            for spacer, boxes in spacer_boxes.items():
+                if name in spacer_layers[spacer]:
+                    blocked -= boxes
             for block, boxes in block_boxes.items():
                 if name in lef_macros[block]["obs"]:
                     blocked += boxes
