@@ -16,7 +16,7 @@ mashamo_met,multicycles,3
 mashamo_met,period_ns,7.405
 mashamo_met,power_mw,35.3759
 mashamo_met,setup_slack_ns,0.024181
-mashamo_met,synth_cells,68847
+mashamo_met,synth_cells,92689
 mashamo_met,timed_endpoints,74307
 mashamo_met,wire_length_um,4.49913e+06
 mashamo_met,xbar_latency_spread,0
