@@ -544,12 +544,12 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - ``signoff.rst``, run 18
    * - Clean run 19, ``make gds handoff check-final`` from a fresh clone
      - 660870b, with be0ffce's ``flow/gds.py`` before the GDS stage
-     - first antenna stage when the record was written
+     - third ECO round when the record was written
      - -1.62 after repair, -1.80 after detailed placement, as run 18
      - as run 18
      - not read
      - not read
      - density deck on a GDS of the routed database: Metal2 34.82% (``M2.j``) with the earlier
-       fill, 42.09% and clean with be0ffce's
+       fill, 42.09% and clean with be0ffce's; sign-off ``drc`` 3 of 3 on that GDS
      - 92,689 cells as sign-off counts them (``size``)
      - ``signoff.rst``, run 19
