@@ -16,6 +16,7 @@ cases:
 	python3 model/gen_los_case.py los_wide_window
 	python3 model/gen_refl_case.py refl_one
 	python3 model/gen_refl_case.py refl_l5_between
+	python3 model/gen_refl_case.py refl_pull
 
 # Count the noisy one-reflection records where the fit meets its bounds wherever a two-ray least-squares
 # fit does; it fails while any such record is missed
@@ -37,6 +38,24 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Run the testbench's refl_pull test, a reflection close to in phase, on the RTL; it fails while the fit
+# misses the bounds on any of its checked signals
+REFL_PULL_BUILD := $(BUILD)/refl_pull
+IO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+.PHONY: refl-pull
+refl-pull:
+	mkdir -p $(REFL_PULL_BUILD)
+	@echo "refl-pull: building the testbench with Verilator"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --build-jobs $(THREADS) --top-module mashamo_met_tb \
+	  --Mdir $(REFL_PULL_BUILD)/obj -o bench $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(IO_MODELS) \
+	  flow/bondpad_70x70.v $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/mashamo_met_tb.sv > $(REFL_PULL_BUILD)/build.log 2>&1 || { tail -20 $(REFL_PULL_BUILD)/build.log; exit 1; }
+	@echo "refl-pull: running +test=refl_pull"
+	$(REFL_PULL_BUILD)/obj/bench +test=refl_pull +seed=13 +period_ns=7.405 > $(REFL_PULL_BUILD)/run.log 2>&1; \
+	    grep -E "BENCH|signal [0-9]" $(REFL_PULL_BUILD)/run.log; \
+	    ! grep -q "BENCH FAIL" $(REFL_PULL_BUILD)/run.log && test "$$(tail -1 $(REFL_PULL_BUILD)/run.log)" = "BENCH PASS"
 
 # Prove the divider multicycle path of the func constraints, and see the proof fail on a divider that
 # steps in the cycle after a start

@@ -288,13 +288,15 @@ projected the other ray out (row 34).
        2, the fit misses 2 and 3 steps in 9 of 101 records, for instance L1 and L2 at 4 and 7
        against a true 4.5 and 2.5
      - S
-     - None. The best pair of the first windows on the chip's own scores misses in 7 of the 101,
-       so no search that ranks by these scores meets the bounds. The 16-bit correlation sums
-       cannot rank pairs whose least-squares residuals are this close. With 20-bit sums an
-       exhaustive search meets all 101, but the squarer alone then grows by more than the cells
-       left under the size bar. The integration notes state the figures, and the miss stands in
-       ``signoff/pending``
-     - ``make fit-census`` (fails)
+     - None. A reflection near in phase or in antiphase pulls the first line-of-sight search,
+       and each step holds the other ray. A joint tracking search of both rays meets all 101 in
+       floating point but 93 on the chip's scores, whose 16-bit correlation sums, byte references
+       and 12-bit reciprocal cannot rank pairs whose residuals are this close. Such a search takes
+       about 2,300 cycles an iteration at ``WN`` 16, twice the fit's limit in all, and the
+       precision costs more cells than the size bar leaves. The integration notes state the
+       figures, and both misses stand in ``signoff/pending``
+     - ``make fit-census`` and ``make refl-pull`` (``refl_pull`` test, four records of a
+       reflection 13 degrees short of in phase), both failing
 
 Review of the projected search
 ------------------------------

@@ -347,9 +347,13 @@ start state, eight signals each (``make fit-census``). Where the least-squares f
 L2 line of sight within 1.5 steps and the excess delay within 2, the fit meets 2 and 3 steps in 92
 of 101 records. Where it is within 2 and 3, the fit meets them in 120 of 146. Scoring every pair of
 line-of-sight and excess delays in the first windows by the chip's own arithmetic meets them in 94
-and 117, about what the fit does, so the search is not what limits it. The correlation sums are cut
-to 16 bits before squaring, which cannot rank pairs whose least-squares residuals differ this
-little. The case notes in ``tests/cases/README.rst`` give the errors of the bench's cases, among
+and 117, about what the fit does. The misses have two causes. A reflection close to in phase or in
+antiphase pulls the first line-of-sight search, which takes nothing out, and each later step moves
+its ray only part of the way while the other ray is held. And the scores cannot rank pairs whose
+least-squares residuals differ this little, since the correlation sums are cut to 16 bits before
+squaring. A joint search of both rays' delays meets every record in floating point but only 93 on
+the chip's scores. Expect records like those of the ``refl_pull`` case, in which the L2 line of
+sight ends 4 steps off and one excess delay 25 steps off. The case notes in ``tests/cases/README.rst`` give the errors of the bench's cases, among
 them the workload with its filtered references.
 
 The chip carries one satellite channel (``NUM_SAT`` = 1), because the design came out at about twice

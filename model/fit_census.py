@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_refl_case as case  # noqa: E402
 from chip import Chip  # noqa: E402
-from fit import Fit, FitSettings  # noqa: E402
+from fit import Fit, FitResult, FitSettings  # noqa: E402
 from gen_cases import build_channels, reference_writes  # noqa: E402
 from gen_los_case import triangle_table  # noqa: E402
 from fit import BAND_STEP, TABLE_PEAK, TABLE_POINTS  # noqa: E402
@@ -30,6 +30,9 @@ MARGINS = ((1.5, 2.0), (2.0, 3.0))
 # Truncations of the correlation sums for the exhaustive search in floating point: none, four bits finer
 # than the chip's, and the chip's own
 CUT_SHIFTS = (0, 13, 17)
+
+# Side of the square of line-of-sight and excess delays that a joint tracking search scores
+TRACK_WIDTH = 12
 
 SETTINGS = FitSettings(los_start=case.LOS_START, w1_los=case.W1_LOS, refl_start=case.REFL_START,
                        w1_refl=case.W1_REFL, wn=case.WN, refl_count=case.REFL_COUNT)
@@ -113,11 +116,51 @@ def best_with_cut_sums(taps, shift):
     return [int(delays[np.argmax(energies[band][:, column])]) for band in range(2)], int(excess[column])
 
 
+def joint_tracking(taps, exact):
+    """The chip's first iteration, then three joint searches of every pair in a square of TRACK_WIDTH L1 and L2
+    line-of-sight delays and TRACK_WIDTH excess delays around the last estimate, on the chip's scores or, with
+    exact set, by a two-ray least-squares fit in floating point."""
+    fit = Fit(taps, [case.OFFSETS] * 3, [triangle_table()] * 3, SETTINGS)
+    result = FitResult()
+    fit.step(0, 0, result)
+    fit.step(1, 0, result)
+    los, excess = list(result.los_delay[:2]), result.excess_delay[0]
+    fit.ray = [[tuple(word) for word in band] for band in taps]
+    table = np.array(triangle_table(), dtype=float)
+    offsets = np.array(case.OFFSETS)
+
+    def references(band, values):
+        index = TABLE_PEAK + offsets[None, :] - BAND_STEP[band] * np.asarray(values)[:, None]
+        return np.where((index >= 0) & (index < TABLE_POINTS), table[np.clip(index, 0, TABLE_POINTS - 1)], 0.0)
+
+    for _ in range(3):
+        delays = [np.arange(los[band] - TRACK_WIDTH // 2, los[band] + TRACK_WIDTH // 2) for band in range(2)]
+        first = max(1, excess - TRACK_WIDTH // 2)
+        candidates = np.arange(first, first + TRACK_WIDTH)
+        energies = np.zeros((2, TRACK_WIDTH, TRACK_WIDTH))
+        for band in range(2):
+            shape = np.array([complex(value_i, value_q) for value_i, value_q in taps[band]])
+            for row, delay in enumerate(delays[band]):
+                if not exact:
+                    energies[band, row] = int(fit.scores(band, [delay])[0]) + fit.scores(band, delay + candidates,
+                                                                                          int(delay))
+                    continue
+                for column, value in enumerate(candidates):
+                    basis = np.stack([references(band, [delay])[0], references(band, [delay + value])[0]], axis=1)
+                    amplitudes = np.linalg.lstsq(basis, shape, rcond=None)[0]
+                    energies[band, row, column] = -float(np.sum(np.abs(shape - basis @ amplitudes) ** 2))
+        column = int(np.argmax(energies[0].max(axis=0) + energies[1].max(axis=0)))
+        los = [int(delays[band][np.argmax(energies[band][:, column])]) for band in range(2)]
+        excess = int(candidates[column])
+    return los, excess
+
+
 def census_of(seeds):
     records = records_of(seeds)
     for record in records:
         record["bound"] = best_on_chip_scores(record["taps"])
         record["cut"] = {shift: best_with_cut_sums(record["taps"], shift) for shift in CUT_SHIFTS}
+        record["joint"] = {exact: joint_tracking(record["taps"], exact) for exact in (True, False)}
     return records
 
 
@@ -158,6 +201,11 @@ def main():
             cut_met = [record for record in counted if within(record["cut"][shift], record["truth"], case.LOS_BOUND,
                                                               case.EXCESS_BOUND)]
             print(f"census:   the best pair in floating point with the sums cut to 2^{shift}: {len(cut_met)}")
+        for exact, title in ((True, "by least squares in floating point"), (False, "on the chip's scores")):
+            joint_met = [record for record in counted if within(record["joint"][exact], record["truth"],
+                                                                case.LOS_BOUND, case.EXCESS_BOUND)]
+            print(f"census:   joint tracking searches of {TRACK_WIDTH} by {TRACK_WIDTH} pairs {title}: "
+                  f"{len(joint_met)}")
         missed = missed or len(fit_met) < len(counted) or not counted
         if arguments.misses:
             for record in counted:

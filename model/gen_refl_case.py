@@ -78,15 +78,33 @@ SIGNALS = {
         Signal(los=(-1.0, 0.5, -3.5), excess=17.5, phase=110),
         Signal(los=(1.5, -0.5, 1.7), excess=21.0, phase=330),
     ],
+    # A reflection close to in phase pulls the first line-of-sight search late. Every other signal is the
+    # first kind again.
+    "refl_pull": [
+        Signal(los=(-1.0, -1.0, -2.5), excess=17.0, phase=347),
+        Signal(los=(4.5, 2.5, -2.5), excess=12.0, phase=300),
+        Signal(los=(-1.0, -1.0, -2.5), excess=17.0, phase=347),
+        Signal(los=(1.5, -3.5, -2.5), excess=13.0, phase=70),
+        Signal(los=(-1.0, -1.0, -2.5), excess=17.0, phase=347),
+        Signal(los=(-3.5, -1.5, -2.5), excess=12.0, phase=254),
+        Signal(los=(-1.0, -1.0, -2.5), excess=17.0, phase=347),
+        Signal(los=(4.0, -2.0, -2.5), excess=17.0, phase=187),
+    ],
 }
 
 # The L2 register's start state and the noise are drawn from these seeds. For refl_one they are the first
 # pair, in the order of signal seed from 31 and noise seed from 1, for which a two-ray least-squares fit of
 # every signal's shapes comes within 1.5 grid steps of the true line of sight and 2 steps of the true excess
 # delay, and the generator stops without that margin. refl_l5_between takes the first pair as it is and
-# checks each signal on which the least-squares fit comes within the bounds.
-SEEDS = {"refl_one": (32, 1), "refl_l5_between": (31, 1)}
-MARGIN_HELD = {"refl_one": True, "refl_l5_between": False}
+# checks each signal on which the least-squares fit comes within the bounds. refl_pull checks each signal on
+# which the least-squares fit comes within the margin, and its seeds are a pair on which the model misses.
+SEEDS = {"refl_one": (32, 1), "refl_l5_between": (31, 1), "refl_pull": (33, 3)}
+MARGIN_HELD = {"refl_one": True, "refl_l5_between": False, "refl_pull": False}
+CHECK_MARGIN = {
+    "refl_one": (LOS_BOUND, EXCESS_BOUND),
+    "refl_l5_between": (LOS_BOUND, EXCESS_BOUND),
+    "refl_pull": (REFERENCE_LOS_MARGIN, REFERENCE_EXCESS_MARGIN),
+}
 
 # Code edges start midway between samples, as in the los case
 SATELLITE = Satellite(
@@ -180,7 +198,7 @@ def least_squares(taps, table):
     return best[1], best[2]
 
 
-def print_summary(records, signals):
+def print_summary(records, signals, margin):
     """Model against truth for every signal. Returns the misses of the model on checked signals, a flag for
     each signal that is checked, and the number of signals on which the least-squares fit misses its margin."""
     misses = 0
@@ -198,11 +216,11 @@ def print_summary(records, signals):
         delays, excess = least_squares([dump.taps for dump in item.dumps], triangle_table())
         los_error = max(abs(delays[band] - signal.los[band]) for band in range(2))
         excess_error = abs(excess - signal.excess)
-        holds = los_error <= LOS_BOUND and excess_error <= EXCESS_BOUND
+        holds = los_error <= margin[0] and excess_error <= margin[1]
         checked.append(holds)
         reference_misses += los_error > REFERENCE_LOS_MARGIN or excess_error > REFERENCE_EXCESS_MARGIN
         log(f"  two-ray least squares: line of sight L1 {delays[0]}  L2 {delays[1]}, excess {excess}"
-            f"{'' if holds else ' (beyond the bounds, so the signal is not checked)'}")
+            f"{'' if holds else '  (outside the check margin, so the signal is not checked)'}")
 
         # Compare each band's line of sight, then the shared excess delay
         parts = []
@@ -238,7 +256,7 @@ def main():
 
     setup = setup_writes(channels)
     expected, records = expected_records(memory, samples, marked, {-1: setup})
-    misses, checked, reference_misses = print_summary(records, signals)
+    misses, checked, reference_misses = print_summary(records, signals, CHECK_MARGIN[arguments.case])
     log(f"{sum(checked)} of {len(signals)} signals checked")
     if misses:
         log(f"the model misses the bounds ({LOS_BOUND} steps line of sight, {EXCESS_BOUND} excess) {misses} times")

@@ -231,3 +231,56 @@ and scores precise enough cost more cells than the size bar leaves. ``make fit-c
 script. It fails on the current model, and the miss stands in ``signoff/pending``. Not run: the
 census on the RTL or on a netlist. The RTL matches the model byte for byte on every record of the
 bench's cases, but the census records were not simulated.
+
+Joint tracking search
+=====================
+
+A record that the fit misses is first pulled by a reflection close to in phase. The first
+line-of-sight search, with nothing taken out, peaks between the two rays, and the reflection's
+first search then works on what that line of sight leaves, so its scores are nearly flat and it
+can end anywhere in its window. After that, each ray step moves its ray only part of the way
+toward the joint best, because the other ray is held at its last delay.
+
+``model/fit_census.py`` now also runs a joint tracking search on each census record: the chip's
+first iteration, then three searches of every pair in a square of 12 L1 and L2 line-of-sight
+delays and 12 excess delays around the last estimate, each band's line of sight chosen for each
+excess delay. In floating point, with both amplitudes fitted by least squares, it meets the bounds
+on every record. Ranked by the chip's own scores (the line of sight's score alone plus the
+reflection's score with that line of sight taken out), it meets 93:
+
+.. code-block:: text
+
+   census: least squares within 1.5 and 2.0 steps in 101 records; the fit within 2 and 3 in 92; the best pair on the chip's scores in 94
+   census:   joint tracking searches of 12 by 12 pairs by least squares in floating point: 101
+   census:   joint tracking searches of 12 by 12 pairs on the chip's scores: 93
+   census: least squares within 2.0 and 3.0 steps in 146 records; the fit within 2 and 3 in 120; the best pair on the chip's scores in 117
+   census:   joint tracking searches of 12 by 12 pairs by least squares in floating point: 146
+   census:   joint tracking searches of 12 by 12 pairs on the chip's scores: 116
+
+So the steps are half of the cause and the scores' precision the other half. Between neighbouring
+pairs near the best, the energy that the two rays remove differs by about 10\ :sup:`-5` of its
+value. In a copy of the model with eight more bits in the correlation sums, in the held ray's
+amplitude and in the reference bytes, the joint tracking search met 97 of the 101. The reciprocal
+of the held ray's energy, about 12 bits at these levels, still limits it there.
+
+The mend does not fit the chip's limits:
+
+- Cycles. With the search unit as it is, each held line-of-sight position is one pass: 33 cycles
+  for the held ray's reference, 6 for each excess delay and 15 for the score dividers' tail. A
+  joint search of ``WN`` by ``WN`` pairs then takes ``WN`` (48 + 6 ``WN``) cycles. At ``WN`` 16
+  that is 2,304 cycles an iteration, where the line-of-sight step and the first reflection's step
+  that it replaces take 650, so the fit at the largest windows would grow from 5,492 cycles to
+  about 10,500, against the limit of 5,500.
+- Cells. The pass order needs each band's best score for every excess delay kept across the
+  passes, 2 ``WN`` scores of at least 24 bits, or about 770 flops at ``WN`` 16, and the precision
+  above widens the lanes' byte multipliers, the update unit's squarer and the score dividers. The
+  size bar leaves 311 cells (92,689 against 93,000 in sign-off's count).
+
+The target therefore stays not met, and the RTL and the specification keep the fit as it is.
+
+The bench case ``refl_pull`` (``tests/cases/README.rst``) holds four records of the first kind
+(line of sight at -1.0, -1.0 and -2.5, excess delay 17, reflection at 347 degrees on L1) among
+eight, on a pair of seeds on which the model misses. ``make refl-pull`` runs the testbench's
+``refl_pull`` test on the RTL. It fails, and it stands in ``signoff/pending`` until a fit meets
+it. It is not one of the sign-off bench runs, which must all pass for the mutant and netlist
+checks.

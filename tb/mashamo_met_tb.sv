@@ -3387,6 +3387,7 @@ module mashamo_met_tb;
       "los_wide": return 4.0e6;
       "refl": return 6.0e6;
       "refl_l5": return 6.0e6;
+      "refl_pull": return 6.0e6;
       default: return 1.0e3;
     endcase
   endfunction
@@ -3407,6 +3408,7 @@ module mashamo_met_tb;
       "los_wide": test_los("tests/cases/los_wide_window/", 2, "line of sight late in the widest first window");
       "refl": test_refl("tests/cases/refl_one/", "one clean reflection");
       "refl_l5": test_refl("tests/cases/refl_l5_between/", "L5 line of sight between grid steps");
+      "refl_pull": test_refl("tests/cases/refl_pull/", "reflection that pulls the first line-of-sight search");
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
