@@ -41,6 +41,14 @@ set before [net_signatures]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
+# Size up the drivers that break the slew or capacitance limit on sign-off's parasitics
+# The functional ECO times each net that it changes on the old wires until the router lays the net again, so it
+# cannot see what the new wires break. Clean run 19's first round upsized fit_tap_offset[8], whose scan input
+# hangs on fit_tap_offset[24]'s net, and sign-off then found that net at 422 fF against 300.
+source $::env(FLOW_DIR)/limits.tcl
+set ::eco_buffered {}
+puts "eco_shift: repaired [size_up_drivers shift$::eco_suffix] slew or capacitance drivers"
+
 # Size the shift output path of spi_miso, whose falling-edge flop leaves half a shift period to the tester
 repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 

@@ -34,35 +34,35 @@ route_inputs := $(FLOW_BUILD)/shift_hold.odb $(FLOW_DIR)/route.tcl $(FLOW_SHARED
 ECO_SIGNOFF ?= build/signoff/eco_parasitics
 ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
 export ECO_PARASITICS
-eco_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+eco_inputs := $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO_SIGNOFF ?= build/signoff/eco_shift_parasitics
 SHIFT_ECO_PARASITICS := $(SHIFT_ECO_SIGNOFF)/parasitics
 export SHIFT_ECO_PARASITICS
-eco_shift_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) constraints/shift.sdc \
+eco_shift_inputs := $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) constraints/shift.sdc \
     $(SHIFT_ECO_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO_PARASITICS)/fast_1p32V_m40C.spef
 antenna_inputs := $(FLOW_BUILD)/eco_shift.odb $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 # A second round of the three stages, each on sign-off's parasitics of the database before it
 ECO2_SIGNOFF ?= build/signoff/eco2_parasitics
 ECO2_PARASITICS := $(ECO2_SIGNOFF)/parasitics
 export ECO2_PARASITICS
-eco2_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) \
+eco2_inputs := $(FLOW_BUILD)/antenna.odb $(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) \
     $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO2_SIGNOFF ?= build/signoff/eco_shift2_parasitics
 SHIFT_ECO2_PARASITICS := $(SHIFT_ECO2_SIGNOFF)/parasitics
 export SHIFT_ECO2_PARASITICS
-eco_shift2_inputs := $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco_shift2.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
+eco_shift2_inputs := $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco_shift2.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) \
     constraints/shift.sdc $(SHIFT_ECO2_PARASITICS)/slow_1p08V_125C.spef $(SHIFT_ECO2_PARASITICS)/fast_1p32V_m40C.spef
 antenna2_inputs := $(FLOW_BUILD)/eco_shift2.odb $(FLOW_DIR)/antenna2.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)
 # A third round, for the misses that the second round's reroute leaves
 ECO3_SIGNOFF ?= build/signoff/eco3_parasitics
 ECO3_PARASITICS := $(ECO3_SIGNOFF)/parasitics
 export ECO3_PARASITICS
-eco3_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/eco3.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_SHARED) \
+eco3_inputs := $(FLOW_BUILD)/antenna2.odb $(FLOW_DIR)/eco3.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) \
     $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef
 SHIFT_ECO3_SIGNOFF ?= build/signoff/eco_shift3_parasitics
 SHIFT_ECO3_PARASITICS := $(SHIFT_ECO3_SIGNOFF)/parasitics
 export SHIFT_ECO3_PARASITICS
-eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_SHARED) \
+eco_shift3_inputs := $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco_shift3.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/limits.tcl $(FLOW_SHARED) \
     constraints/shift.sdc $(SHIFT_ECO3_PARASITICS)/slow_1p08V_125C.spef \
     $(SHIFT_ECO3_PARASITICS)/fast_1p32V_m40C.spef
 antenna3_inputs := $(FLOW_BUILD)/eco_shift3.odb $(FLOW_DIR)/antenna3.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_SHARED)

@@ -12,9 +12,14 @@
 #
 # Registers at the chip's ports are left alone, since sign-off holds them near their branch's mean arrival, and
 # so are the clock and reset unit's, the sample interface's and the SPI slave's, which meet other clocks.
+# In shift, scan_en is a timed tester input that reaches every scan flop, so sign-off takes 13,336 of the 13,574
+# clock pins as port registers there and holds each within 1.2 ns of the mean. No register can be kept out of
+# that check, so each step is bounded by it instead.
 
 set skew_buffer sg13g2_buf_2
-# Each register gets at most this many buffers on its clock pin
+# Each register gets at most this many buffers on its clock pin, counted over every ECO round
+# Clean run 18's three rounds stacked twelve on the ray_residual registers, whose clock then came 2.7 ns after
+# the mean at slow and missed hold by 0.83 ns.
 set skew_max_buffers 4
 # Setup slack sought at the register, in ns: the setup repair's own margin, since the reroute after the ECO
 # slowed some paths by up to 0.2 ns
@@ -30,6 +35,9 @@ set skew_max_pads 2
 set skew_pad_setup 1.5
 # Registers that keep their clock
 set skew_skipped {u_core/u_rec_fmt/* u_core/u_clk_rst/* u_core/u_smp_if/* u_core/u_spi/*}
+# Latest clock arrival after the mean at slow, in ns: sign-off's shift port skew bar of 1.2 ns, less 0.3 ns
+# because clean run 19's second round read 0.41 ns for four buffers where sign-off found 0.68 ns
+set skew_port_offset 0.9
 
 proc skew_worst {args} {
     set worst 1e9
@@ -42,6 +50,40 @@ proc skew_worst {args} {
 # The latest arrival is the slow corner's, the earliest the fast corner's
 proc skew_clock_arrival {pin {edge max}} {
     return [get_property $pin arrival_${edge}_rise]
+}
+
+# Count the skew buffers that earlier rounds left between the clock tree and a register's clock pin
+proc skew_buffers_before {db_inst} {
+    set count 0
+    set net [[$db_inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match eco_skew_buf* [$driver getName]]} {
+            break
+        }
+        incr count
+        set net [[$driver findITerm A] getNet]
+    }
+    return $count
+}
+
+# Mean clock arrival at slow over the core clock's registers, the reference of sign-off's port skew
+proc skew_mean_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 100.0} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : 0.0}]
 }
 
 # The register's inputs other than its clock and scan pins
@@ -112,6 +154,8 @@ proc delay_capture_clocks {} {
         }
     }
 
+    set mean [skew_mean_arrival]
+    puts [format "skew: mean clock arrival %.3f ns at slow" $mean]
     set skewed 0
     set buffers 0
     set stops {}
@@ -137,7 +181,8 @@ proc delay_capture_clocks {} {
         set added_fast 0
         set step 0.15
         set step_fast 0.10
-        set count 0
+        set earlier [skew_buffers_before $db_inst]
+        set count $earlier
         set pads 0
         set stop "setup met"
         while {1} {
@@ -151,13 +196,20 @@ proc delay_capture_clocks {} {
                 break
             }
             # Judge the next step by the last one's delay at each corner
+            if {[skew_clock_arrival $clock_pin] + $step - $mean > $::skew_port_offset} {
+                set stop "port skew"
+                break
+            }
             set out [skew_worst -path_delay max -from $clock_pin]
             if {$out - $step < $::skew_out_margin} {
                 set stop "outgoing paths"
                 break
             }
-            set hold [skew_worst -path_delay min -to $inputs]
-            if {$hold - $step_fast < $::skew_hold_margin} {
+            # Judge hold at each corner by its own step, since the slow corner's step is the larger one
+            # Judged on both corners together against the fast step, three rounds left -0.83 ns at slow.
+            set hold_slow [skew_worst -path_delay min -to $inputs -corner slow]
+            set hold_fast [skew_worst -path_delay min -to $inputs -corner fast]
+            if {$hold_slow - $step < $::skew_hold_margin || $hold_fast - $step_fast < $::skew_hold_margin} {
                 if {$pads < $::skew_max_pads && [pad_hold_path $inputs]} {
                     incr pads
                     continue
@@ -181,10 +233,10 @@ proc delay_capture_clocks {} {
             set added_fast [expr {$now_fast - $before_fast}]
         }
         dict incr stops $stop
-        if {$count || $pads} {
+        if {$count > $earlier || $pads} {
             incr skewed
-            puts [format "skew: %s from %.3f ns, clock %.3f ns later by %d buffers and %d delay cells, slack now %.3f ns (%s)" \
-                $name $slack $added $count $pads [skew_worst -path_delay max -to $inst] $stop]
+            puts [format "skew: %s from %.3f ns, clock %.3f ns later by %d buffers and %d delay cells, %d buffers in all, slack now %.3f ns (%s)" \
+                $name $slack $added [expr {$count - $earlier}] $pads $count [skew_worst -path_delay max -to $inst] $stop]
         }
     }
     puts "skew: [dict size $failing] registers were short of the margin; $skewed got $buffers clock buffers, $kept were left alone"
