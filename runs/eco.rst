@@ -537,3 +537,87 @@ results:
 
 The gain is small in the first round, where the far moves are few, and the session's figure is
 now closer to what sign-off reads. No clean run has built it yet.
+
+Useful skew bounded over the rounds
+-----------------------------------
+
+Clean run 18 ended its sign-off with misses that the skew made: hold at -0.826 ns (slow) and
+-0.327 ns (fast) from ``next_model[15]`` to ``ray_residual[1]``, clock pin slew at 180.69 ps on
+three ``ray_residual`` pins, and port skew in ``shift`` at 2.73 ns against 1.2 on 23 port
+registers. Each of the three rounds gave the ``ray_residual`` registers up to four
+``eco_skew_buf`` cells without counting the ones already there, so their clock passed twelve.
+Each step also judged hold on both corners at once against the fast corner's step, which is
+the smaller one.
+
+``flow/skew.tcl`` now counts the ``eco_skew_buf`` cells between the tree and each clock pin and
+stops at four in all, judges hold at the slow and the fast corner apart, each against its own
+step, and stops a register whose latest clock arrival would come more than 0.9 ns after the mean
+of the core clock's registers at slow. The last bound stands for sign-off's port skew in
+``shift``: there ``scan_en`` is a timed tester input that reaches every scan flop, so sign-off
+takes 13,336 of the 13,574 clock pins as port registers, and none can be kept out of the skew.
+The clock pin slew cannot be judged in the session, since a new buffer's nets have no
+parasitics until they are routed. It is left to the next round's clock driver sizing.
+
+The capacitance miss has the same root as clean run 19's first-round one. The ECO upsized
+``fit_tap_offset[8]`` (389.6 fF on its own net), whose scan input hangs on the net of
+``fit_tap_offset[24]``. That net went from 236.5 fF to 416 fF in sign-off's extraction when the
+router laid it again, which the ECO cannot see, since it times each changed net on its old wires. The shift ECO
+reads sign-off's parasitics of the functional ECO's database, so it now sizes up the drivers
+over a slew or capacitance limit there (``flow/limits.tcl``, shared with the ECO). A check of
+the changed nets on their new global routes was tried and dropped: it read 196 fF for that net.
+
+Trial: a clone took clean run 19's build up to its routed database and sign-off parasitics, and
+``make FLOW_THREADS=4 build/flow/eco.odb`` ran the first round alone (75 minutes). ``signoff run
+--only parasitics,slack,clocks,electrical`` judged its database. Clean run 19's figures come from
+sign-off's timing sessions of its own first-round database, read by the same rules.
+
+.. code-block:: text
+
+   skew: 409 registers were short of the margin; 345 got 760 clock buffers, 46 were left alone
+   skew: 84 registers stopped at: buffer limit
+   skew: 2 registers stopped at: port skew
+
+Only ``correction_q[15]`` and ``correction_q[17]``, already 0.69 ns late, took fewer buffers than
+in clean run 19 (two each, for three and four), and their session slack fell by 0.09 and 0.18 ns.
+Clean run 19's one slow hold miss after the round, ``search_amp_q[15]`` to ``correction_q[17]``
+at -0.117 ns, is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure after the first round
+     - Clean run 19
+     - Trial
+   * - Setup, ``func``, slow
+     - -1.151 ns, 507 endpoints, -127.8 ns in all
+     - -1.153 ns, 596 endpoints, -130.9 ns in all
+   * - Hold, ``func``, slow
+     - -0.117 ns, 1 endpoint
+     - -0.204 ns, 22 endpoints
+   * - Hold, ``func``, fast
+     - -0.111 ns, 7 endpoints
+     - -0.088 ns, 14 endpoints
+   * - Clock pin slew, typical
+     - 156.9 ps, 2 pins
+     - 312.7 ps, 3 pins
+   * - Port skew, ``shift``, slow
+     - 1.236 ns at most, on any register
+     - 1.585 ns, 34 of 13,336 port registers
+   * - Capacitance
+     - 422.1 fF, 3 pins
+     - 390.7 fF, 3 pins
+
+The trial's new misses are the router's, not the skew's. Its detailed routing at four threads
+laid two clock nets that the ECO had changed with far more wire than clean run 19's at eight:
+lane 2's gated clock ``lane_clk`` (0.138 to 0.206 pF in sign-off's file) and the sample clock's
+leaf ``clknet_5_16__leaf_u_core/smp_clk`` (0.179 to 0.248 pF). The first put 369 of lane 2's
+clock pins 0.486 ns later, which makes 20 of the 22 hold misses (``amplitude_q`` into lane 2's
+``word``) and the port skew (``u_est_lane2/low_q[23]`` at 4.558 ns, mean 2.973). The second
+drives the slew pin, ``u_smp_req_sync/meta``. Neither is judged before sign-off, and the shift
+ECO sizes signal nets only.
+
+``make FLOW_THREADS=4 build/flow/eco_shift.odb`` then ran on that database, with the judging run
+above as its sign-off parasitics. It sized up four drivers (the three ``fit_tap_offset`` flops and
+one on a slew miss), delayed 69 register inputs for shift hold, and routed with 0 violations. Its
+database was not judged, and antenna and the second and third rounds were not run, so the bound's
+effect on rounds that stack skew is still unmeasured on a layout.
