@@ -542,14 +542,16 @@ outputs are left out of the figures (see ``clock_tree.rst``).
      - 0 router violations; antennas pass
      - 92,791 cells after synthesis
      - ``signoff.rst``, run 18
-   * - Clean run 19, ``make gds handoff check-final`` from a fresh clone
+   * - Clean run 19, ``make gds handoff check-final`` from a fresh clone, the third ECO round run
+       again at 8 threads after a stop
      - 660870b, with be0ffce's ``flow/gds.py`` before the GDS stage
-     - third ECO round when the record was written
-     - -1.62 after repair, -1.80 after detailed placement, as run 18
+     - final GDS, ``check-final`` passed; sign-off in two parts (``drc`` alone, the other layout
+       checks with ``--record``)
+     - as run 18: -1.09 before and -1.087 after the third round, -1.084 at sign-off
+     - as run 18: -27.3 at sign-off (100 endpoints)
+     - as run 18: -0.826 (slow), -0.509 (typical), -0.327 (fast) at sign-off
      - as run 18
-     - not read
-     - not read
      - density deck on a GDS of the routed database: Metal2 34.82% (``M2.j``) with the earlier
-       fill, 42.09% and clean with be0ffce's; sign-off ``drc`` 3 of 3 on that GDS
+       fill, 42.09% and clean with be0ffce's; LVS 25 of 25 on the final layout
      - 92,689 cells as sign-off counts them (``size``)
-     - ``signoff.rst``, run 19
+     - ``signoff.rst``, runs 19 and "Run 19 to the final GDS"
